@@ -1,0 +1,719 @@
+Esztergom-VOQ interface
+=======================
+
+Esztergom-VOQ takes packets on two ingress streams, keeps them in 2,048 queues
+and sends them on two egress streams, each stream 256 bits a beat on ``clk``.
+A packet's queue ID picks its slice, its queue and its egress port. A register
+ring on ``ring_clk`` sets thresholds and reads counters. This note gives what
+is seen at the ports of ``voq_top`` and of ``voq_slice``. The derivations
+behind the numbers are in the Esztergom-VOQ plan.
+
+Conventions
+-----------
+
+- A cycle is a ``clk`` cycle unless a ring cycle is named. Signals are sampled
+  at the rising edge that ends a cycle.
+- "Asserted" means high for active-high signals and low for ``rst_n`` and
+  ``ring_rst_n``.
+- A queue ID is 11 bits. Bits 2:0 are the slice, bits 10:3 the local queue,
+  and bit 10 the egress port.
+- A packet of L bytes (64 to 9,216) has ceil(L/32) beats and ceil(L/128)
+  pages.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - ring reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - low in operation, high makes both resets bypass their synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static in operation
+     - scan shift enable, low in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     - chain's clock
+     - bits 0 to 7 are ``clk`` chains (chain k runs through ``u_slice_k``),
+       bit 8 the ``ring_clk`` chain
+   * - ``ingN_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat is offered
+   * - ``ingN_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the beat offered in this cycle, from a flop
+   * - ``ingN_data``
+     - in
+     - 256
+     - ``clk``
+     - beat data
+   * - ``ingN_queue``
+     - in
+     - 11
+     - ``clk``
+     - queue ID, used on the start beat only
+   * - ``ingN_sop``, ``ingN_eop``
+     - in
+     - 1, 1
+     - ``clk``
+     - first beat, last beat of a packet
+   * - ``ingN_bytes``
+     - in
+     - 14
+     - ``clk``
+     - packet length in bytes, 64 to 9,216, used on the start beat only
+   * - ``egrN_valid``
+     - out
+     - 1
+     - ``clk``
+     - a beat is on the port, with no ready
+   * - ``egrN_data``
+     - out
+     - 256
+     - ``clk``
+     - beat data, exactly as received
+   * - ``egrN_queue``
+     - out
+     - 11
+     - ``clk``
+     - queue ID, on every beat of the packet
+   * - ``egrN_sop``, ``egrN_eop``
+     - out
+     - 1, 1
+     - ``clk``
+     - first beat, last beat of a packet
+   * - ``egrN_bytes``
+     - out
+     - 14
+     - ``clk``
+     - packet length, on every beat of the packet
+   * - ``egrN_credit``
+     - in
+     - 1
+     - ``clk``
+     - high for one cycle returns the space of one beat
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - a ring word is offered
+   * - ``ring_in_data``
+     - in
+     - 42
+     - ``ring_clk``
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - a ring word leaves the ring, from a flop
+   * - ``ring_out_data``
+     - out
+     - 42
+     - ``ring_clk``
+     - ring word, from a flop
+
+N is 0 or 1. Ingress pins are on the west edge, egress and credit pins on the
+east edge, and clock, reset, ring and test pins on the south edge. The north
+edge has none.
+
+Ingress
+-------
+
+A beat transfers in a cycle in which ``ingN_valid`` and ``ingN_ready`` are both
+high. The sender can change ``ingN_valid`` in any cycle. ``ingN_ready`` can
+fall while a beat is offered, and the beat then waits for a later cycle.
+
+The sender must keep these rules on each stream:
+
+- A packet is a run of beats from a beat with ``ingN_sop`` high to a beat with
+  ``ingN_eop`` high, at least two beats. Beats of two packets do not
+  interleave on one stream.
+- ``ingN_bytes`` on the start beat is between 64 and 9,216, and the packet has
+  exactly ceil(bytes/32) beats.
+- Every beat carries 32 bytes of the packet except the last, which can be
+  partly used. The block keeps whole beats, so bytes past the length in the
+  last beat leave as they arrived.
+
+The block does not check these rules. A packet that breaks them can corrupt its
+queue.
+
+``ingN_ready`` falls when a start beat cannot be admitted and the stream's FIFO
+fills behind it. A start beat is admitted when its slice has a free in-flight
+slot, has free pages for the whole packet, and is not receiving a packet from
+the other stream. An admitted packet is never stalled again on its way to the
+slice, so a stream stalls only at start beats and while its FIFO is full.
+
+A packet is dropped, after it has been accepted at the pins, when its queue's
+pages (counting packets still landing) plus its own would exceed the queue
+page limit, or when its queue is not empty and the slice's uncharged pages
+after charging it would fall below the free-page reserve. A dropped packet
+never leaves and is counted in the slice's dropped counter.
+
+Egress and credits
+------------------
+
+A beat is on port N in a cycle in which ``egrN_valid`` is high. The receiver
+must take every beat. On one port, packets leave one after another without
+interleaving, and a packet's beats leave in order. ``egrN_sop`` marks the first
+beat and ``egrN_eop`` the last, and ``egrN_queue`` and ``egrN_bytes`` are valid
+on every beat. Idle cycles can appear between two beats of one packet when
+credits run short. Packets of one queue leave in the order in which their
+start beats were admitted. Packets of different queues leave in any order.
+
+Credits:
+
+- The block holds one credit counter per port. It starts at zero at power-on.
+  Each cycle with ``egrN_credit`` high adds one credit, and the block spends
+  one credit for each beat it sends on that port. A beat is never sent without
+  a credit, so the receiver's buffer never overflows.
+- After power-on, the receiver returns its whole buffer (B beats) as B credit
+  pulses, once both resets have ended. No credit limit is configured.
+- The receiver must never have more than B credits outstanding, and B must not
+  exceed the counter range in the table of latencies below.
+- A credit pulse and a credit spend in one cycle are both applied.
+
+The receiver's buffer must be at least
+
+    B_min = L_issue + L_credit + T_rx
+
+beats for the block to send a beat every cycle, where T_rx is the receiver's
+own time from taking a beat to pulsing ``egrN_credit`` for it, and L_issue and
+L_credit are in the table of latencies below. A smaller buffer is safe but
+slows the port.
+
+Register ring
+-------------
+
+A ring word is 42 bits on ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 41
+     - write
+     - 1 for a write, 0 for a read
+   * - 40
+     - done
+     - set by the node that served the word, sent as 0
+   * - 39:36
+     - hop
+     - nodes to pass before the serving node
+   * - 35:32
+     - address
+     - register within the node
+   * - 31:0
+     - data
+     - write data, or read data filled in by the serving node
+
+Nodes are in this order: the top node (hop 0), ``u_slice_0`` (hop 1) to
+``u_slice_7`` (hop 8), then ``ring_out``. Every node registers the word for one
+ring cycle. At a node:
+
+- A word with done = 1 passes unchanged.
+- A word with done = 0 and hop = 0 is served: a write updates the register, a
+  read replaces the data field with the register's value, zero-extended, and
+  the node sets done.
+- A word with done = 0 and hop not 0 passes with hop decreased by one.
+
+Every word sent in leaves on ``ring_out`` after the fixed ring latency, in the
+order sent, so words can be sent in every ring cycle. A word whose hop is
+larger than 8 leaves with done = 0. A write to an address that a node does not
+have, or to a read-only register that is not listed below as clearing, is
+ignored and still marked done. A read of such an address returns 0.
+
+Slice registers (hop 1 to 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Width
+     - Reset value
+     - Meaning
+   * - 0
+     - queue page limit
+     - RW
+     - 9
+     - 256
+     - a packet is dropped when its queue's pages plus its own would exceed
+       this
+   * - 1
+     - free-page reserve
+     - RW
+     - 9
+     - 0
+     - a packet to a non-empty queue is dropped when the slice's uncharged
+       pages after charging it would fall below this
+   * - 2
+     - packets in
+     - RO, write clears
+     - 32
+     - 0 at power-on
+     - packets enqueued
+   * - 3
+     - packets out
+     - RO, write clears
+     - 32
+     - 0 at power-on
+     - packets whose last beat the slice has sent
+   * - 4
+     - packets dropped
+     - RO, write clears
+     - 32
+     - 0 at power-on
+     - packets dropped at their start beat
+   * - 5
+     - page high-water mark
+     - RO, write clears
+     - 9
+     - 0 at power-on
+     - the largest number of pages charged at once since the last clear
+   * - 6 to 15
+     -
+     - none
+     -
+     -
+     - reads return 0, writes are ignored
+
+A write to any of addresses 2 to 5 clears all four counters of that slice,
+whatever the data. The counters wrap at their width. The high-water mark
+follows the charged total from the cycle after a clear. Thresholds (addresses 0
+and 1) are in the ring domain and return to their defaults on a ring reset.
+The counters are in the core domain and are cleared only at power-on or by a
+clearing write. Counter reads return a snapshot that is at most a few ring
+cycles old.
+
+Top node registers (hop 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Width
+     - Reset value
+     - Meaning
+   * - 0
+     - egress 0 credits
+     - RO
+     - counter range
+     - 0 at power-on
+     - credits held for port 0
+   * - 1
+     - egress 1 credits
+     - RO
+     - counter range
+     - 0 at power-on
+     - credits held for port 1
+   * - 2
+     - slices ready
+     - RO
+     - 8
+     - 0
+     - bit s is high when ``u_slice_s`` has finished initialising
+   * - 3 to 15
+     -
+     - none
+     -
+     -
+     - reads return 0, writes are ignored
+
+Top-node reads are snapshots of the core domain, as for the counters.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - one slice
+     - start beats of both streams in one cycle
+     - the stream that lost the previous collision for any slice goes first,
+       the other waits at the head of its FIFO
+   * - one slice
+     - a start beat while the slice receives a packet
+     - the start beat waits until the packet's end beat has been launched
+   * - one stream
+     - a start beat that cannot be admitted
+     - every later beat of that stream waits behind it, and the other stream
+       goes on
+   * - one queue
+     - packets from the two streams
+     - they leave in admission order
+   * - one queue
+     - an enqueue and a dequeue in one cycle
+     - no packet is lost or repeated and the queue's order holds, with the
+       dequeue counted first
+   * - one queue
+     - two packets landing out of order
+     - the younger is enqueued only after the older, so the queue's order
+       holds
+   * - one queue
+     - a drop and packets of the queue in flight
+     - the dropped packet is removed without changing the order of the rest
+   * - one page
+     - the writer and the reader
+     - never meet: a page is read only after its packet is enqueued, which is
+       after every row has landed
+   * - one page
+     - freeing and allocating
+     - a page freed by the reader can be allocated from the next cycle on
+   * - one bank
+     - a read and a write
+     - the read goes first; the write waits in the staging buffer, and from
+       the staging high mark the slice raises ``in_hold``
+   * - one bank
+     - two writes
+     - never in one cycle, the second waits
+   * - one tracker slot
+     - release and reuse
+     - a slot is returned to admission one cycle at a time after its enqueue
+       or drop, and admission reuses it only after the return
+   * - link macro port
+     - enqueue link write, writer link write, reader prefetch
+     - writes and reads alternate on a fixed schedule, and the enqueue's write
+       goes before the writer's
+   * - descriptor macro port
+     - a write and the enqueue's read
+     - the read goes first and the write follows one cycle later
+   * - tail table
+     - a read and a write of one queue in one cycle
+     - the read returns the old word and the new tail is forwarded
+   * - head table
+     - a dequeue's head advance and an enqueue into an empty queue
+     - the enqueue writes first, and the dequeue's word waits one cycle and is
+       forwarded to reads of its queue
+   * - one egress port
+     - packets of several slices
+     - the slices are served round-robin, and across queues the order is free
+   * - one slice
+     - packets for both egress ports
+     - the slice serves one port at a time, in the order of its requests
+   * - one credit counter
+     - a credit pulse and a spend in one cycle
+     - both are applied
+   * - one ring register
+     - two ring words
+     - served in the order sent
+   * - one threshold
+     - a ring write and a start-beat decision
+     - the order is free until the write has crossed to the core domain
+       (table of latencies)
+   * - one counter
+     - a clearing write and an increment in one core cycle
+     - the increment is lost, and counting resumes in the next cycle
+   * - one counter
+     - a read and an increment
+     - the order is free within the snapshot age
+
+Resets
+------
+
+Each reset pin must be held asserted for at least eight cycles of its own
+clock. Power-on is both resets asserted together for at least eight ring
+cycles. No port takes a transfer while the logic behind it is in reset:
+``ingN_ready`` is low, egress credits are counted by logic outside the core
+reset, and ring words are dropped while the ring is in reset.
+
+Power-on, both resets together:
+
+- Everything returns to its reset value: queues empty, every page free,
+  thresholds at their defaults, counters and credit counters at zero.
+- Credit pulses during power-on are lost, so the receiver returns its credits
+  after both resets have ended.
+- In the first cycle after both resets end, ``ingN_ready`` and ``egrN_valid``
+  are low, both credit counters read 0, and the ring behaves as after a ring
+  reset alone.
+
+Core reset alone (``rst_n``):
+
+- Every queue is emptied, every page freed and every packet in flight dropped.
+  Packets discarded by the reset are not counted.
+- ``ingN_ready`` falls within the reset latency in the table below and stays
+  low until every slice has finished initialising. A beat offered meanwhile is
+  not taken.
+- After ``ingN_ready`` rises, each stream discards beats up to the next start
+  beat. These beats are taken at the pins and dropped, so a packet cut by the
+  reset is lost whole.
+- ``egrN_valid`` is low from the same point until initialisation ends. A
+  packet cut off by the reset is left without its end beat. The receiver drops
+  a packet that is followed by a start beat.
+- The credit counters keep counting pulses in every cycle. A credit spent for
+  a beat that never reaches the pins is returned to its counter. When the
+  receiver has drained after a core reset, each counter again equals B.
+- Ring registers keep their values, and the ring serves words throughout. The
+  slices-ready register reads 0 for a slice during its reset and
+  initialisation.
+- In the first cycle after ``rst_n`` rises, ``ingN_ready`` is still low, so a
+  beat offered in that cycle waits, and it is taken in the first cycle in
+  which ``ingN_ready`` is high.
+
+Ring reset alone (``ring_rst_n``):
+
+- The ring nodes and thresholds return to their defaults. Counters and traffic
+  are not affected. Start beats that reach a slice before the default
+  thresholds have crossed to the core domain use the old values.
+- ``ring_out_valid`` is low and every ring word offered is dropped, including
+  words inside the ring when the reset is asserted, until the ring reset
+  latency in the table below has passed after ``ring_rst_n`` rises.
+- The first word offered after that latency is served. A word offered in the
+  first ring cycle after ``ring_rst_n`` rises is dropped unless L_ring_reset is
+  zero.
+
+Slice ports
+-----------
+
+Every input is registered at the slice edge and every output is a flop. The
+slice is instantiated without a parameter override.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``, ``ring_clk``
+     - in
+     - 1, 1
+     -
+     - core and ring clocks
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - synchronous core reset, active low, synchronized in the top
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - synchronous ring reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - bit 0 ``clk``, bit 1 ``ring_clk``
+     - scan chains
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat arrives
+   * - ``in_data``
+     - in
+     - 256
+     - ``clk``
+     - beat data
+   * - ``in_queue``
+     - in
+     - 8
+     - ``clk``
+     - local queue, used with ``in_sop``
+   * - ``in_sop``, ``in_eop``
+     - in
+     - 1, 1
+     - ``clk``
+     - first, last beat
+   * - ``in_bytes``
+     - in
+     - 14
+     - ``clk``
+     - packet length, used with ``in_sop``
+   * - ``ret_slot``
+     - out
+     - 1
+     - ``clk``
+     - one in-flight slot returned this cycle
+   * - ``ret_pages``
+     - out
+     - 7
+     - ``clk``
+     - pages returned this cycle, 0 to 127
+   * - ``ready``
+     - out
+     - 1
+     - ``clk``
+     - initialisation is done
+   * - ``in_hold``
+     - out
+     - 1
+     - ``clk``
+     - the staging buffer is at its high mark: launch no further beat to this
+       slice; at most eight more beats may arrive after it rises
+   * - ``req_valid``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle pulse, a new packet request
+   * - ``req_port``
+     - out
+     - 1
+     - ``clk``
+     - the request's egress port (local queue bit 7)
+   * - ``req_beats``
+     - out
+     - 9
+     - ``clk``
+     - the request's length in beats, 2 to 288
+   * - ``send``
+     - in
+     - 1
+     - ``clk``
+     - strobe for one beat
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - a beat leaves
+   * - ``out_data``
+     - out
+     - 256
+     - ``clk``
+     - beat data
+   * - ``out_queue``
+     - out
+     - 8
+     - ``clk``
+     - local queue
+   * - ``out_sop``, ``out_eop``
+     - out
+     - 1, 1
+     - ``clk``
+     - first, last beat
+   * - ``out_bytes``
+     - out
+     - 14
+     - ``clk``
+     - packet length, on every beat
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 42
+     - ``ring_clk``
+     - ring word from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 42
+     - ``ring_clk``
+     - ring word to the next node
+
+Rules at the slice edge:
+
+- Ingress. The top sends at most one beat a cycle and the beats of one packet
+  at a time, in order, possibly with idle cycles between them. A start beat
+  never arrives before the previous packet's end beat. The slice takes every
+  beat.
+- Admission. After reset the slice returns INFLIGHT slots (``ret_slot``
+  pulses) and 256 pages (``ret_pages``, over several cycles), then raises
+  ``ready``. The top's counters for the slice start at zero. The top launches
+  a packet only when the slice has a free slot and at least ceil(bytes/128)
+  free pages, and charges them at launch. The slice returns a slot when the
+  packet is enqueued or dropped, and pages one by one as the reader frees them,
+  or all of a dropped packet's pages at once.
+- Requests. ``req_valid`` is a one-cycle pulse that carries the port and
+  length of the packet that the slice will send after the ones already
+  requested. At most two requests are outstanding (requested, and the first
+  ``send`` not yet received). The top keeps a two-entry FIFO per slice and
+  grants a slice's requests in order.
+- Strobes. ``send`` high in cycle t puts the next beat on ``out_*`` in cycle
+  t+2 exactly. A packet's strobes come in order and can have gaps.
+  ``out_valid`` is low in every cycle without a beat.
+- Reset. While ``rst_n`` is low and until ``ready`` rises, the top sends no
+  beat and no strobe to the slice.
+- Eligibility. A packet whose last row is written in cycle t can be selected
+  for dequeue in cycle t+5 at the latest when there is no contention.
+
+Latencies
+---------
+
+These values are fixed by the RTL and measured on the integrated design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - From
+     - To
+     - Value
+   * - L_issue
+     - credit spent
+     - beat valid on ``egrN_*``
+     - measured at integration
+   * - L_credit
+     - ``egrN_credit`` high at the pin
+     - first cycle in which that credit can be spent
+     - measured at integration
+   * - L_reset
+     - ``rst_n`` low at the pin
+     - ``ingN_ready`` and ``egrN_valid`` low
+     - measured at integration
+   * - L_init
+     - ``rst_n`` high at the pin
+     - ``ingN_ready`` can first be high
+     - measured at integration
+   * - L_ring
+     - word on ``ring_in``
+     - same word on ``ring_out`` (ring cycles)
+     - measured at integration
+   * - L_ring_reset
+     - ``ring_rst_n`` high at the pin
+     - last ring cycle in which a word offered is dropped (ring cycles, 0 when
+       the first cycle after the rise serves)
+     - measured at integration
+   * - L_threshold
+     - threshold write served
+     - first start beat that uses the new value
+     - measured at integration
+   * - counter range
+     - credit counter
+     - largest number of credits held
+     - measured at integration

@@ -1,0 +1,934 @@
+Esztergom-VOQ plan
+==================
+
+Esztergom-VOQ is the on-chip virtual output queue buffer of the deep-buffer
+router. It holds 2,048 queues in 256 KB of SRAM, takes packets from two 256-bit
+ingress streams and returns them on two 256-bit credit-based egress streams at
+1.0 GHz in ASAP7. The block is eight identical hardened slices under a top level
+that admits, steers, gathers and arbitrates.
+
+Levels and names
+----------------
+
+The sign-off limits use these names, so they do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and sign-off level
+     - ``voq_top``
+   * - Hardened partition, eight copies
+     - ``voq_slice``, instances ``u_slice_0`` to ``u_slice_7``
+   * - Late revision of the top
+     - variant ``rev_b`` of the ``voq_top`` configuration
+   * - Clocks, at both levels
+     - ``clk`` (core), ``ring_clk`` (register ring)
+   * - Modes
+     - ``func``, ``shift``
+   * - Resets, active low
+     - ``rst_n`` (core domain), ``ring_rst_n`` (ring domain)
+   * - Top port prefixes
+     - ``ing0_`` ``ing1_`` ingress, ``egr0_`` ``egr1_`` egress and credits,
+       ``ring_in_`` ``ring_out_`` ring, ``scan_`` and ``test_mode`` test
+
+``INFLIGHT``, the number of packets in flight per slice, is the only parameter
+of ``voq_slice``. Its default is 16 and its allowed range 8 to 24. The top
+instantiates the slices without a parameter override, because the slice is
+hardened once. INFLIGHT is set after the first placement so that the placed
+slice comes nearest 24,000 cells, provided the sustained workload still
+reaches 512 Gb/s each way.
+
+Queues, packets and pages
+-------------------------
+
+- A queue ID is 11 bits. Bits 2:0 select the slice and bits 10:3 the slice's
+  local queue, 256 per slice. Bit 10 (local bit 7) selects the egress port, so
+  local queues 0 to 127 leave on egress 0 and 128 to 255 on egress 1.
+- A packet is 64 to 9,216 bytes. It has ceil(bytes/32) beats (2 to 288) and
+  ceil(bytes/128) pages (1 to 72). ``ingN_bytes`` carries the length on the
+  start beat.
+- A page is 128 bytes, four beats. A packet starts on a new page, so its last
+  page can be partly used.
+- A slice has four banks of 64 pages each. A page pointer is
+  {bank[1:0], slot[5:0]} and a bank row is {slot[5:0], beat[1:0]}. A row holds
+  one beat.
+- Packets of one queue leave in the order in which ``voq_admit`` launched their
+  start beats. Across queues the order is free. A dropped packet never leaves.
+
+Top level
+---------
+
+The top holds about 14,000 cells in the spine between the two slice rows.
+
+- ``voq_ingress``, one per stream, registers the west pins, holds a skid FIFO
+  whose registered ``ingN_ready`` covers the ready round trip at the pins, and
+  decodes the slice from the queue ID.
+- ``voq_admit``, beside both FIFOs, makes every admission decision, so nothing
+  behind it stalls. It keeps for each slice the free in-flight slots, the free
+  unreserved pages and the stream lock. All three start at zero after a core
+  reset and grow as the slice returns slots and pages. A start beat leaves its
+  FIFO only when its slice is ready, not locked to the other stream and not
+  still receiving a packet, has a free slot, and has at least ceil(bytes/128)
+  free pages. One slot and those pages are charged at launch, and the lock is
+  held until the packet's end beat has launched. When both streams want one
+  slice in the same cycle, the stream that lost the previous collision wins.
+- The slices return slots and pages over registered paths (``ret_slot``,
+  ``ret_pages``). A slice takes every beat it is sent and has no ready.
+- The ingress bus runs east along the spine and is registered every two
+  columns. ``voq_steer``, one 2:1 select per slice, follows the lock set by
+  ``voq_admit`` and drives the slice's ``in_*`` pins.
+- ``voq_port_arb`` keeps for each egress port a credit counter and a beat
+  scheduler. Each slice requests with the packet's port and length
+  (``req_valid``, ``req_port``, ``req_beats``) into a two-entry FIFO per slice,
+  which is granted in order. The arbiter plans beats in egress time. In the
+  cycle in which it takes a credit, it fixes the cycle in which that beat will
+  be at the pins, and sends the slice in column c its ``send`` strobe early by
+  that column's distance, so every column has the same issue-to-pin latency.
+  Several packets of one port can be in flight, and the first beat of the next
+  packet follows the last beat of the one before without an idle cycle. A
+  slice serves one port at a time, because the two ports' schedulers mask the
+  slices held by the other.
+- ``voq_gather`` has one stage per column. Each stage merges the beats of its
+  two slices into the bus of the port that the strobe was for, ORs it with the
+  bus from the column to the west, and registers it. At most one slice drives
+  a port in any cycle, because beats are planned in egress time, so the merge
+  is an AND-OR. The last stage drives the egress registers beside the east
+  pins.
+- The top ring node, the reset synchronizers and the clock root sit at the
+  spine's centre.
+
+Slice
+-----
+
+A slice holds about 24,000 cells at INFLIGHT = 16 and twelve macros. Every
+input is registered at the slice edge and every output is a flop.
+
+Start beat and drops
+~~~~~~~~~~~~~~~~~~~~
+
+A packet's pages (n = ceil(bytes/128)) are charged to its queue when its start
+beat reaches the slice, so a queue's page count includes packets still
+landing. The slice also keeps the total of charged pages. The start beat is
+dropped when either of these holds:
+
+- The queue's count plus n exceeds the queue page limit.
+- The queue's count is not zero and 256 minus the charged total minus n is
+  below the free-page reserve.
+
+A dropped packet's beats are accepted and discarded. Its slot and its n pages
+are returned to ``voq_admit`` at once, no page is written, and the dropped
+counter counts it. Otherwise the packet takes a free tracker slot and is
+charged. Slot returns are counted and sent one per cycle on ``ret_slot``, and
+page returns in one cycle are summed on ``ret_pages``.
+
+Page writer
+~~~~~~~~~~~
+
+The writer assembles beats into pages. It owns one free-page list per bank and
+allocates a page on the first beat of every page. It takes the bank with the
+most free slots among the banks that the reader is neither reading nor has
+prefetched, and one other than the bank of the packet's previous page where it
+can, so a packet's pages spread over the banks. A later page of a packet can
+land before an earlier one.
+
+Beats wait in a staging buffer and are written as rows. Each cycle the writer
+can write two rows into two different banks. A bank does one access a cycle,
+and the reader's row always goes first, so a read never slips and the output
+buffer never runs dry behind a granted packet.
+
+- In normal operation a staged row waits only when the reader enters its bank
+  after the page was allocated there. At most one page (four rows) waits, plus
+  the row arriving and the row in the write stage.
+- When the staging buffer reaches its high mark, the slice raises
+  ``in_hold`` from a register. While ``voq_admit`` sees it, no further beat is
+  launched to that slice. The packet pauses, its stream's FIFO fills and
+  ``ingN_ready`` falls. At most eight beats reach the slice after the first
+  cycle in which ``in_hold`` is high at its pin (the hold path back to the
+  west end plus the launch path out to the slice), so the staging buffer holds
+  the high mark plus eight rows.
+- The hold covers the case in which every free page of a slice lies in the
+  bank being read. That bank can carry only one access a cycle, so the
+  incoming packet waits for the reader instead of the reader waiting for the
+  incoming packet. Letting writes win there instead would make the read slip
+  for as long as the incoming packet lasts, which no output buffer of
+  reasonable size absorbs.
+
+When a page's pointer is known, the writer writes the link word of the
+packet's previous page. When the packet's last page is allocated, its
+descriptor is written to the descriptor SRAM.
+
+Deferred-enqueue tracker
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tracker has INFLIGHT slots, one per packet from its start beat to its
+enqueue. Each slot keeps in flops its local queue, length, first and last page
+and the count of pages still to land. A packet is enqueued once all its pages
+have landed and every older packet of the same queue has been enqueued. The
+enqueue select takes one packet a cycle, oldest first, and never a packet of
+the queue selected in the cycle before, so two enqueues to one queue are at
+least two cycles apart.
+
+Eligibility pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+A packet whose last row is written in cycle 0 can be selected for dequeue in
+cycle 5 at the latest when there is no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 1
+     - the tracker sees the slot complete
+   * - 2
+     - the enqueue is selected and the tail table is read at the slot's queue,
+       which is in flops
+   * - 3
+     - tail forward, new packet and page counts
+   * - 4
+     - tail table, head table (queue was empty), link word of the old tail
+       (queue was not empty) and non-empty bit are written
+   * - 5
+     - the dequeue scheduler can select the queue
+
+An assertion in the slice checks the bound on every enqueue.
+
+The link write of cycle 4 takes the next link write slot, cycle 4 or 5. It is
+not on the eligibility path, because the pointer manager forwards an enqueue
+in flight to a dequeue of the same queue (below).
+
+Tail forward
+~~~~~~~~~~~~
+
+Two enqueues to one queue can be two cycles apart, so the second reads the tail
+table in cycle 2 while the first writes it in its cycle 4. The register file
+returns the old word for a read and a write of one address in one cycle. The
+queue IDs of the two stages are compared a cycle ahead, from flops, and the
+match is registered. In cycle 3 only a 2:1 select, between the register
+file's read data and the first enqueue's registered write data, follows the
+read. The read takes 218 ps (240 ps with the 10% derate of a typical-only
+view), so the select and the count update fit in the rest of the period. The
+forward logic lies in the pointer channel, within 20 um of both tables' pins.
+
+Pointer manager
+~~~~~~~~~~~~~~~
+
+The pointer manager keeps the head and tail tables, the per-queue page and
+packet counts, and a 256-bit non-empty vector for the scheduler. It is the
+one place that decides whether a queue is empty. A queue's packet count
+changes in cycle 3 of an enqueue and in the cycle in which the scheduler
+selects a packet for dequeue. When both fall in one cycle for one queue, the
+dequeue is counted first.
+
+- A dequeue that leaves the queue empty writes no head. An enqueue that then
+  finds the count at zero writes the head.
+- A dequeue advances the head to the next packet with the first page and length
+  from the link word of its packet's last page. When that dequeue took the
+  queue's last packet and an enqueue for the queue has been counted since, the
+  link word may not have been written yet. The pointer manager then forwards
+  that enqueue's first page and length in place of the link word.
+- The head table has two writers, the head advance of a dequeue and an enqueue
+  into an empty queue. When both write in one cycle (always for two different
+  queues, by the rules above), the enqueue writes and the dequeue's word waits
+  one cycle in a holding register. A head read of that queue in the meantime
+  takes the holding register. Each writer writes at most every other cycle,
+  so the holding register is always free again in time.
+
+Dequeue scheduler and reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each port, the scheduler chooses round-robin among the non-empty queues of
+that port and sends a request with the packet's length to the top. At most
+two requests of a slice are outstanding. The slice raises a request only when
+the output buffer will hold each beat before its strobe arrives. On ``send``
+strobes, the reader reads the packet's rows in order, prefetches each page's
+link word while reading the page, runs the output buffer a few beats ahead of
+the strobes, and frees each page after its last row is read. A strobe in cycle
+t puts its beat on ``out_*`` in cycle t+2. An assertion checks that a strobe
+never finds the output buffer empty.
+
+Ring node
+~~~~~~~~~
+
+Each slice has a ring node with its two thresholds (ring domain) and four
+counters (core domain). Thresholds cross to the core domain, and counter
+snapshots to the ring domain, as qualified data with a two-flop synchronized
+handshake.
+
+Memories
+--------
+
+Every macro sits behind a wrapper module, which is the only place that names
+the macro. Every macro also has a behavioural model of our own, because the
+kit's models for ``fakeregfile_128x64`` and ``fakeram7_64x256`` are missing or
+have the wrong ports. The models register read data on the clock edge, replace
+the whole word on a write, hold the last read data while the macro is not
+enabled, and return the old word when the register file reads and writes one
+address in one cycle. Figures that depend on macro timing rest on these models
+and the kit's abstract views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro (wrapper)
+     - Per slice
+     - Organisation
+     - Access schedule
+   * - Page banks
+     - ``fakeram_256x128`` (``voq_bank_ram``)
+     - 8
+     - four banks of two macros side by side, 256 rows of 256 bits
+     - one access a bank a cycle, reader always first, up to two writes a
+       cycle in two banks
+   * - Page links
+     - ``fakeram7_256x32`` (``voq_link_ram``)
+     - 1
+     - one word per page: next page, end flag, length of the next packet
+     - writes and reads alternate on a fixed schedule from reset, enqueue
+       writes before the writer's link writes, reader prefetch in the read
+       cycles
+   * - Queue pointers
+     - ``fakeregfile_128x64`` (``voq_pointer_ram``)
+     - 2
+     - tail table and head table, two queues a word, written through the bit
+       mask
+     - one read and one write a cycle each, enqueue writes before dequeue
+       writes on the head table
+   * - Packet descriptors
+     - ``fakeram7_64x256`` (``voq_descriptor_ram``)
+     - 1
+     - one word per slot for packets still landing
+     - written once and read once a packet, the enqueue's read first and the
+       write one cycle later on a collision
+
+A slice has 1,698 macro data, address and control inputs, each with a 50 ps
+hold check.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk``
+     - 1.000 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 4.000 ns, asynchronous to ``clk``
+     - 10 ns
+
+Timing is checked at SS 0.63 V 100 C and at FF, with 5% OCV and an
+uncertainty of 30 ps for setup and 8 ps for hold on every clock. Crossings
+between ``clk`` and ``ring_clk`` use two-flop synchronizers (``voq_sync``) for
+handshakes and qualified data for thresholds and counter snapshots. Each is
+bounded by a maximum delay of one core period.
+
+Resets:
+
+- ``rst_n`` and ``ring_rst_n`` are synchronized in the top beside their pins
+  (``voq_reset_sync``) and reach the slices as synchronous resets through
+  pipeline flops. Every other flop has a synchronous reset or none, because
+  the kit's scan flops have no asynchronous reset. In test (``test_mode``
+  high) the reset synchronizers pass the pin straight through, so resets are
+  controllable.
+- A core reset alone empties every queue, frees every page and drops every
+  packet in flight. The credit counters and the ring registers keep their
+  values.
+- A ring reset alone returns the ring nodes and thresholds to their defaults,
+  and traffic goes on.
+- The egress credit counters are outside the core reset. They are cleared only
+  at power-on, when both resets are asserted together.
+
+The interface specification (Esztergom-VOQ interface, section Resets) gives
+what is seen at the ports during and after each reset.
+
+Clock gates (``voq_clock_gate`` around ``ICGx1``) sit at the roots of the large
+register groups: the ingress FIFOs, the spine and gather stages, the slice
+input registers, each bank's write and read registers, page staging, the
+tracker table and the output buffer. Each slice also has a gate at its clock
+root, so that when the slice is idle only the ring node and the enable flops
+run. Every enable comes from a flop one cycle ahead. The gates' test enable is
+``scan_en``, so every gated clock pulses during shift.
+
+Scan uses mux-D flops, with separate chains for each clock. The top has nine
+chains. Chain k (``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7) holds a share
+of the top's ``clk`` flops and then the ``clk`` chain of ``u_slice_k``. Chain 8
+holds the top's ``ring_clk`` flops and then the ``ring_clk`` chains of
+``u_slice_0`` to ``u_slice_7`` in order. Each slice has two chains
+(``scan_in[0]`` for ``clk``, ``scan_in[1]`` for ``ring_clk``). Chains are
+stitched after synthesis, and a lockup latch is placed where a chain leaves one
+branch of a clock tree for another, which is at every crossing between the
+top's tree and a slice's tree.
+
+Floorplan
+---------
+
+All coordinates are in um, measured from the lower-left corner of the die of the
+level concerned. A macro or slice position is the lower-left corner of its
+placed outline. Slice and macro origins are chosen on the placement grid
+(0.054 um sites, 0.270 um rows), so snapping moves nothing by more than one
+site.
+
+Macro sizes
+~~~~~~~~~~~
+
+The sizes come from the kit's LEF files. Every signal pin of every macro is on
+the macro's left edge (x = 0 in its own frame) on M4, and the clock and enable
+pins are at the top of that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (w x h)
+     - Area
+     - Per slice
+     - Area per slice
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1,404.48
+     - 8
+     - 11,235.84
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - 1,556.10
+     - 1
+     - 1,556.10
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 351.12
+     - 1
+     - 351.12
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 280.90
+     - 2
+     - 561.79
+   * - Total
+     -
+     -
+     - 12
+     - 13,704.85
+
+Slice outline
+~~~~~~~~~~~~~
+
+Standard-cell area is an estimate until synthesis measures it. We take
+24,000 placed cells at an average of 0.15 um² a cell. This assumes that a
+quarter of the cells are mux-D scan flops (``SDFHx1``, 1.35 x 0.27 um, 0.36 um²)
+and that the rest average 0.30 um wide (0.08 um²). Tap and end cells add about
+250 um², also an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um²)
+   * - Macros
+     - 13,704.85
+   * - Standard cells, 24,000 x 0.15 (estimate)
+     - 3,600
+   * - Taps and end cells (estimate)
+     - 250
+   * - Sum
+     - 17,555
+   * - Core, 199.80 x 162.00
+     - 32,367.6
+   * - Utilization
+     - 54.2%
+
+The slice die is 201.96 x 164.16 um and the core is inset by 1.08 um on every
+side (core 199.80 x 162.00 um, 600 rows). Each 0.01 um² a cell moves
+utilization by 0.7 points. When synthesis and the first placement measure the
+cell area, we keep the width and every macro x position, and change the height
+in steps of 2.16 um (eight rows, 0.7 points each). The macro y positions of
+the middle band and the pin edge move with the height. The top then changes its
+row origins by the same amount.
+
+Slice placement
+~~~~~~~~~~~~~~~
+
+The slice is drawn in its own frame (orientation R0). Every signal pin is on
+the north edge, which faces the spine. The page banks stand along the south
+edge, the descriptor, link and pointer macros in a middle band, and the logic
+fills the band under the pin edge. No macro is rotated by 90 degrees, so every
+macro pin stays on a vertical edge on M4, and each macro is mirrored (MY) where
+its pins must face east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Master
+     - x
+     - y
+     - Orientation
+     - Pin edge faces
+   * - bank 0, bits 127:0 (``u_ram_low``)
+     - ``fakeram_256x128``
+     - 3.240
+     - 1.08
+     - MY
+     - east, channel of bank 0
+   * - bank 0, bits 255:128 (``u_ram_high``)
+     - ``fakeram_256x128``
+     - 31.968
+     - 1.08
+     - R0
+     - west, channel of bank 0
+   * - bank 1, low
+     - ``fakeram_256x128``
+     - 52.920
+     - 1.08
+     - MY
+     - east, channel of bank 1
+   * - bank 1, high
+     - ``fakeram_256x128``
+     - 81.648
+     - 1.08
+     - R0
+     - west, channel of bank 1
+   * - bank 2, low
+     - ``fakeram_256x128``
+     - 102.600
+     - 1.08
+     - MY
+     - east, channel of bank 2
+   * - bank 2, high
+     - ``fakeram_256x128``
+     - 131.328
+     - 1.08
+     - R0
+     - west, channel of bank 2
+   * - bank 3, low
+     - ``fakeram_256x128``
+     - 152.280
+     - 1.08
+     - MY
+     - east, channel of bank 3
+   * - bank 3, high
+     - ``fakeram_256x128``
+     - 181.008
+     - 1.08
+     - R0
+     - west, channel of bank 3
+   * - packet descriptors
+     - ``fakeram7_64x256``
+     - 3.240
+     - 91.26
+     - MY
+     - east, deferred-enqueue tracker
+   * - tail table
+     - ``fakeregfile_128x64``
+     - 80.460
+     - 104.22
+     - MY
+     - east, pointer channel
+   * - head table
+     - ``fakeregfile_128x64``
+     - 104.814
+     - 104.22
+     - R0
+     - west, pointer channel
+   * - page links
+     - ``fakeram7_256x32``
+     - 150.120
+     - 95.85
+     - R0
+     - west, page reader
+
+The bands are as follows:
+
+- Bank band, y 1.08 to 85.08. The two macros of a bank face each other across a
+  12.0 um channel (x 19.96 to 31.97 for bank 0, and 49.68 um further east for
+  each next bank). The channel holds that bank's write and read registers and
+  its clock gate. The bank's clock pins sit at the north end of the channel,
+  nearest the clock root. The 4.23 um strips between pairs and the strips at
+  the core's west and east edges are placement blockages, so no cell is
+  stranded there.
+- Passage, y 85.08 to 91.26. A placement and routing band that joins the four
+  bank channels to the middle band.
+- Middle band, y 91.26 to 138.06. From west to east: the descriptor macro with
+  the deferred-enqueue tracker to its east (x 36.49 to 80.46), the tail table,
+  a 16.0 um pointer channel (x 88.82 to 104.81) that holds the tail forward and
+  the table write stage, the head table, the dequeue scheduler and page reader
+  (x 113.17 to 150.12), the link macro, and logic east of it. The pointer
+  macros and the link macro are aligned to the top of the descriptor, so their
+  clock and enable pins face the logic band. The tail-forward cells are kept in
+  the pointer channel by a placement region, so they lie within 20 um of the
+  pins of both tables.
+- Logic band, y 138.06 to 163.08, under the pin edge. Input registers sit under
+  the ``in_*`` pins, the page writer's staging in the west half, the ring node,
+  the clock root and the slice's root clock gate at the centre, and the output
+  buffer and output registers under the ``out_*`` pins.
+
+Every macro has a placement halo of 1.08 um. Signals cross the macros on M5 and
+M6. The cell placement density inside the slice is low (about 19% of the area
+left by the macros), so the utilization figure is set by the macros, and
+routing rather than placement decides whether the slice closes.
+
+Slice pins
+~~~~~~~~~~
+
+All 678 signal pins of the slice are on its north edge (y = 164.16) on M5, one
+pin every fourth track (0.192 um). Groups run west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - x from
+     - x to
+   * - ``in_*``
+     - 281
+     - 10.080
+     - 63.840
+   * - ``clk``, ``ring_clk``, resets, ``scan_*``, ``ret_*``, ``ready``,
+       ``req_*``, ``send``, ``ring_*``
+     - 116
+     - 89.952
+     - 112.032
+   * - ``out_*``
+     - 281
+     - 138.240
+     - 192.000
+
+``clk`` is the middle pin of the centre group. The pins use 130 um of the
+202 um edge. The supply pins are the slice's M6 straps.
+
+Top outline
+~~~~~~~~~~~
+
+The top die is 847.80 x 423.36 um, with the core inset by 1.08 um. Slices stand
+in two rows of four. Slice ``u_slice_s`` is in column ``s % 4`` and in the south
+row for s = 0 to 3, the north row for s = 4 to 7. The south row is placed R0
+and the north row MX, so every slice's pin edge faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x
+     - y
+     - Size or note
+   * - Column 0, 1, 2, 3 slices
+     - 2.16, 216.00, 429.84, 643.68
+     -
+     - 201.96 x 164.16 each, pitch 213.84
+   * - South row (``u_slice_0`` to ``u_slice_3``), R0
+     -
+     - 2.16
+     - pin edge at y 166.32
+   * - Spine
+     - 1.08 to 846.72
+     - 166.32 to 222.48
+     - 56.16 um tall, a placement region for all top logic
+   * - North row (``u_slice_4`` to ``u_slice_7``), MX
+     -
+     - 222.48
+     - pin edge at y 222.48, top at 386.64
+   * - Channels between slices in a row
+     - 204.12, 417.96, 631.80 (west side)
+     -
+     - 11.88 um wide, routing and repeaters only
+   * - Reserved strip for revision B
+     - full width
+     - 388.80 to 423.36
+     - 34.56 um, 8.2% of the height
+   * - Revision B die
+     -
+     -
+     - 847.80 x 388.80
+
+The width is four slices, three channels and two margins of 2.16 um
+(4 x 201.96 + 3 x 11.88 + 2 x 2.16 = 847.80). The channel is 11.88 um rather
+than 12 so that every slice origin stays on a common 0.432 um grid of sites and
+M5 tracks, and no channel can exceed the 12 um limit after snapping. The
+height is the south margin, two slices, the spine, a 2.16 um margin and the
+strip (2.16 + 2 x 164.16 + 56.16 + 2.16 + 34.56 = 423.36). Revision B needs
+8% of the height, 33.87 um, and the strip gives 34.56 um.
+
+The spine holds, from west to east: the two ``voq_ingress`` units with their
+input registers within 40 um of the west pins, ``voq_admit`` beside both skid
+FIFOs, the ingress broadcast registers at the west end and at x 423.90 (every
+two columns), one ``voq_steer`` under each slice, one ``voq_gather`` stage under
+each column, and ``voq_port_arb`` with the egress registers beside the east
+pins. The reset synchronizers, the top ring node and the clock root sit at the
+spine's centre above the channel between columns 1 and 2. The south half of
+the spine serves the south row and the north half the north row.
+
+The channel between columns 1 and 2 of the south row (x 417.96 to 429.84)
+carries the clocks, resets, ring and test nets from the south pins to the
+spine. The other channels carry only repeaters and supply straps.
+
+The strip holds no slice, pin or standard cell in the base, and is a placement
+blockage. Only the top's M8 and M9 mesh crosses it.
+
+Top pins
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Spacing
+     - Span
+     - Position
+   * - West
+     - ``ing0_*``
+     - M4
+     - 285
+     - 0.144 (3 tracks)
+     - 40.90
+     - y 173.952 to 214.848
+   * - West
+     - ``ing1_*``
+     - M6
+     - 285
+     - 0.128 (2 tracks)
+     - 36.35
+     - y 176.224 to 212.576
+   * - East
+     - ``egr0_*``
+     - M4
+     - 285
+     - 0.144
+     - 40.90
+     - y 173.952 to 214.848
+   * - East
+     - ``egr1_*``
+     - M6
+     - 285
+     - 0.128
+     - 36.35
+     - y 176.224 to 212.576
+   * - South
+     - ``ring_in_*``, ``ring_out_*``
+     - M5
+     - 86
+     - 0.096 (2 tracks)
+     - 8.16
+     - x 419.820 to 427.980
+   * - South
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - M7
+     - 24
+     - 0.192 (3 tracks)
+     - 4.42
+     - x 421.692 to 426.108
+   * - North
+     - none
+     -
+     - 0
+     -
+     -
+     -
+
+Every group is centred, on the spine's centre line (y 194.40) on the west and
+east edges, and on the centre of the channel (x 423.90) on the south edge. The
+spine is 56.16 um tall and holds 1,170 M4 and 877 M6 tracks, so the densest
+group uses a third of the tracks of its layer. Pin centres snap to the nearest
+track of their layer. The south groups fit inside the 11.88 um
+channel, which has 247 M5 and 185 M7 tracks. Within a west or east group the
+order from south to north is valid, ready or credit, sop, eop, queue, bytes,
+then data bit 0 to 255. ``clk`` and ``ring_clk`` take the middle of the M7
+group. The base places every pin outside the strip, so revision B keeps all
+of them in place.
+
+The spine carries about 1,230 horizontal wires at its busiest point (two
+ingress broadcasts of about 283 bits, two gather buses of about 282 bits, and
+control), which is 60% of its M4 and M6 tracks. Vertical connections to the
+slice pins use M5 and M7.
+
+Port budgets
+------------
+
+Every slice port is registered at the slice edge, and the register sits within
+20 um of its pin. The slice's side of a port path is therefore one wire and at
+most one buffer before a flop's setup, or a flop's clock-to-output and one wire
+to the pin, about 100 to 150 ps at SS. The top's side holds a 2:1 steer select
+or a gather merge and up to about 110 um of wire from a spine register to the
+pin (the spine is 56 um tall, and a slice's pin group spans 54 um). We give
+the slice 30% of the period on every port and the top 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice ports
+     - Clock
+     - Slice share
+     - Input or output delay in the slice's constraints
+   * - ``in_*``, ``send``, ``rst_n``
+     - ``clk``
+     - 300 ps
+     - input 700 ps
+   * - ``out_*``, ``ret_*``, ``ready``, ``req_*``
+     - ``clk``
+     - 300 ps
+     - output 700 ps
+   * - ``ring_in_*``, ``ring_rst_n``
+     - ``ring_clk``
+     - 1.2 ns
+     - input 2.8 ns
+   * - ``ring_out_*``
+     - ``ring_clk``
+     - 1.2 ns
+     - output 2.8 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en`` (shift)
+     - both
+     - 3 ns
+     - 7 ns
+
+Minimum delays are zero on every slice port, and hold across the boundary is
+checked on the flat design. The 30 ps setup uncertainty applies inside each
+share.
+
+In the top, every path is flop to flop within one column (213.84 um) or one
+two-column hop of the spine. The input and output registers of the top sit
+within 40 um of their pins, which leaves 470 ps of the ingress budget
+(500 ps input delay and 30 ps uncertainty) and 570 ps of the egress and credit
+budgets for the pin-to-register wire.
+
+Clock tree
+----------
+
+The ``clk`` root is at the spine's centre. The top's tree drives the eight
+slices' ``clk`` pins and the spine registers. Each slice has its own tree from
+its ``clk`` pin at the centre of its pin edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target, SS corner
+     - ``clk``
+     - ``ring_clk``
+   * - Insertion inside a slice, pin to register
+     - 200 ps at most
+     - 400 ps at most
+   * - Skew inside a slice
+     - 30 ps
+     - 100 ps
+   * - Insertion from the top pin to any register
+     - 450 ps at most
+     - 800 ps at most
+   * - Skew between the two registers of a port path across a slice edge
+     - 40 ps
+     - 100 ps
+
+The top balances each slice's pin latency against the slice's own insertion,
+taken from the slice's timing model. The shift mode uses the same trees.
+
+The macros' clock pins are not balanced with the registers. They are taken off
+the register tree one level above the leaves so that they arrive about 50 ps
+before the registers that drive the macro inputs. The 50 ps hold check on each
+macro input is then met by that offset and the flop's clock-to-output, without
+rows of hold buffers (1,698 macro inputs a slice would otherwise take 5,000 to
+8,500 buffers). Setup into the macros loses 50 ps, and the paths from the
+channel registers to the macro pins are short. The read path gains the same
+50 ps.
+
+Clock gates sit near the root of their groups. Their clock arrives early by
+the insertion below them, up to about 150 ps, so their enables must settle
+early. Each enable comes straight from a flop placed within 30 um of its gate,
+which leaves about 750 ps for clock-to-output, wire and the gate's setup.
+
+Power grid
+----------
+
+The static drop is at most 2% per rail for the block, shared out because the
+drops of the two levels add. Each slice may drop 0.8% from its M6 supply pins
+to its cells and macros, and the top 1.2% from the bumps to the slices' M6 pins
+and the top's cells. The top's share is the larger one because its mesh
+carries the current of all eight slices and the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Use
+   * - Slice
+     - M1, M2
+     - rails along the cell rows
+   * - Slice
+     - M5
+     - vertical straps, 0.12 um wide, a VDD and VSS pair every 5.4 um,
+       also strapping the macros' M4 supply pins
+   * - Slice
+     - M6
+     - horizontal straps, 0.288 um wide, a pair every 5.4 um, which are the
+       slice's supply pins
+   * - Top
+     - M5, M6
+     - straps as in the slice, in the spine and the channels
+   * - Top
+     - M7
+     - via stacks from M8 down to the slices' M6 pins and the top's M6 straps,
+       and no straps
+   * - Top
+     - M8, M9
+     - mesh over the whole die, M9 vertical under the bumps
+
+The supply is fed on M9 at the bumps. Each rail's bumps lie on a 50 um grid:
+rows at y = 25, 75, ..., 375, with VDD at x = 25, 75, ..., 825 and VSS at
+x = 50, 100, ..., 800. No bump lies in the revision B strip, so the bump
+pattern is the same for both revisions.
+
+The macro power used in the static analysis is 3 mW for each page-bank macro
+and 1.5 mW for every other macro, 30 mW a slice and 240 mW for the block. The
+standard-cell power comes from the sustained workload's activity.
+
+Egress receiver buffer
+----------------------
+
+The receiver returns its whole buffer as credit pulses after power-on, so it
+never overflows whatever its size. Its size sets the egress rate instead. A
+credit taken by the arbiter in cycle t is for a beat that is at the pins in
+cycle t + L_issue. A receiver that passes the beat on at once pulses
+``egrN_credit`` T_rx cycles later, and the arbiter can take that credit again
+L_credit cycles after the pulse. A credit therefore returns after
+L_issue + T_rx + L_credit cycles. To send a beat every cycle, that many
+credits must be in the loop:
+
+    B_min = L_issue + L_credit + T_rx
+
+where B_min is in beats and T_rx is the receiver's own credit return time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+     - Value (cycles)
+   * - L_issue
+     - credit taken to beat valid on ``egrN_*``
+     - measured at integration
+   * - L_credit
+     - ``egrN_credit`` high at the pin to the first cycle in which that
+       credit can be taken
+     - measured at integration
+
+Revision B
+----------
+
+The egress traffic manager takes the north 8% of the height in the next
+stepping, and both revisions ship. Revision B is a script on the routed base.
+It moves the die's north edge down to y = 388.80, removes the rows, straps and
+fill in the strip, moves any top cell out of it and reroutes the affected nets.
+The slices, their placement and every pin on the west, east and south edges
+stay exactly where they are. The top netlist changes only by buffering and
+sizing. Revision B is signed off against the same limits, with a frozen table
+for what it must not change. Both revisions hand over GDS, LEF, Liberty,
+netlist, SPEF, SDC and pin placements.
