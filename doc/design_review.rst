@@ -6,7 +6,10 @@ working concrete cases through it. Each fault below came with a failing case,
 and the plan was changed for every one of them. The outline arithmetic, the
 macros' fit in the slice, the pin counts and layers on every edge, the routing
 room in the spine and channels, and the names, clocks, modes and port prefixes
-were checked and held.
+were checked and held. The review of the later changes (rows R12 onward)
+also found holding the ``in_hold`` round trip within the eight beats that
+staging allows, freedom from deadlock, fairness at collisions, the gather's
+merge in egress time and the receiver's minimum buffer.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +85,8 @@ were checked and held.
        ran free, about 3.5 mW a slice idle against about 6 mW under the
        workload.
      - high
-     - Clock gates on each bank's registers, the slice input registers and
-       the output buffer, and one at each slice's clock root, with enables
-       from flops a cycle ahead.
+     - Clock gates on each bank's registers and the slice input registers,
+       and one at each slice's clock root, with enables from flops (R18).
      - idle-power figure from the bench runs idle and workload
    * - R7
      - The one-port descriptor and link macros saturated with 64-byte
@@ -107,9 +109,9 @@ were checked and held.
        first, and from the staging high mark the slice holds further beats
        at admission (``in_hold``). The staging depth covers the high mark and
        the eight beats that can arrive after the hold rises.
-     - bench run full_buffer with clustered free slots, asserting that
-       staging never overflows and that no strobe finds the output buffer
-       empty
+     - bench run full_buffer with clustered free slots, with the slice's
+       assertion that staging never overflows and the gather's check that
+       every strobe's beat arrives in its cycle
    * - R9
      - The queue page limit missed packets still landing. With a limit of 100
        pages and an empty queue, two 9,216-byte packets back to back both
@@ -137,8 +139,116 @@ were checked and held.
      - high
      - Reads always go first. From the staging high mark the slice raises
        ``in_hold``, and ``voq_admit`` launches no further beat to it until the
-       hold falls. The change was reviewed against the requirements and the
-       plan in the same way as the other findings.
+       hold falls. The change and its follow-ups were then reviewed against
+       the requirements and the plan by a review that took no part in the
+       design, which found rows R12 onward.
      - bench run full_buffer with clustered free pages, with the slice's
-       assertions that staging never overflows and that no strobe finds the
-       output buffer empty
+       assertion that staging never overflows and the gather's check that
+       every strobe's beat arrives in its cycle
+   * - R12
+     - Enqueues to different queues can be selected in consecutive cycles.
+       Into empty queues, each one writes the head table, so a dequeue's head
+       write held back for one cycle meets the next enqueue's write and is
+       lost. Into non-empty queues, each one writes a link word, but the link
+       macro takes a write only every other cycle, so link writes miss their
+       slots.
+     - high
+     - Link writes wait in a four-entry queue that drains in the write
+       cycles, a read of a page whose write still waits returns the waiting
+       word, and an enqueue is selected only while at most two link writes
+       wait. A dequeue's head write waits in a two-entry queue behind the
+       enqueues' head writes, its queue is not selectable until the word is
+       written, and no dequeue starts while that queue could overflow.
+     - pointer pipeline model (enqueue head write first), and bench runs
+       random and same_queue with the slice's assertions that neither queue
+       overflows
+   * - R13
+     - One request FIFO per slice served both ports. Its head request is for
+       port 1, which has no credits, and a port-0 request behind it waits,
+       so port 0 stops although it holds credits.
+     - high
+     - The top keeps a request FIFO of four entries for each slice and port,
+       and the two ports serve their FIFOs independently. The slice has no
+       output buffer to share between the ports. A strobe reads its row from
+       the bank on demand, the beat is on the slice pins 3 cycles later, and
+       a slice changes ports only at packet boundaries.
+     - bench runs credit_starve, with one port starved while the other runs,
+       and egress_alternate
+   * - R14
+     - With two requests outstanding, the loop from a request's first strobe
+       to the next request reaching the arbiter is longer than two 64-byte
+       packets take to leave, so a slice that sends only 64-byte packets fills
+       half of a port.
+     - medium
+     - Up to four requests of each port are outstanding at a slice, and the
+       first strobe of a request can reach the slice 3 cycles after the
+       request.
+     - bench runs egress_alternate with 64-byte packets, and workload on the
+       figure egress_gbps
+   * - R15
+     - The credit counters were cleared whenever both resets were asserted
+       together, and nothing kept a core reset and a ring reset apart. A ring
+       reset during a core reset clears the credits while the receiver, which
+       is not reset, holds none back, so egress stops for good.
+     - high
+     - Power-on is defined as both resets low together in one ``clk`` cycle
+       after synchronization, and the specification forbids any other
+       overlap, stating that it clears the credits. The receiver starts
+       returning credits no earlier than 8 cycles after both resets have
+       risen.
+     - power-on at the start of every bench run, and the runs core_reset and
+       ring_reset, each with one reset alone and the credits checked after it
+   * - R16
+     - A core reset kept the credit counters, but the credits of the beats
+       that it discards between the slice and the pins were never given back,
+       so each core reset in mid-traffic lowered a port's credits for good.
+     - medium
+     - ``credit_count``, outside the core reset, adds credit pulses and
+       subtracts beats that leave the pins. ``in_flight``, inside the core
+       reset, counts beats issued and not yet at the pins. The credits
+       available are ``credit_count`` minus ``in_flight``, so the reset gives
+       back the credits of the discarded beats.
+     - bench run core_reset, with the credits available read back as the
+       receiver's buffer size after it drains, and the arbiter's assertions on
+       the credits
+   * - R17
+     - A 9,216-byte packet on one stream needs 72 free pages in its slice,
+       while 64-byte packets of the other stream to the same slice take each
+       page as it is returned. The free pages never reach 72, and the large
+       packet waits indefinitely.
+     - medium
+     - A stream whose start beat waits only for its slice's slots or pages
+       claims the slice, and the other stream launches no start beat to it
+       until the claiming packet has launched.
+     - bench run full_buffer, with a jumbo packet on one stream against
+       64-byte packets of the other stream to the same slice
+   * - R18
+     - The gates of the slice input registers and of the slice's clock root
+       needed their enables a cycle before a beat arrived, but nothing at the
+       slice pins announces a beat. Either the first beat after an idle period
+       is lost, or the gates stay open and idle power rises.
+     - medium
+     - The input registers' gate is enabled by the ``in_valid`` pin itself,
+       which the top drives from the register beside the column's steer
+       (R20). The root gate opens from the registered ``in_valid`` and
+       ``send`` and the slice's busy flag, a cycle before the logic behind it
+       takes the beat.
+     - bench runs idle and workload, with every beat after an idle period
+       checked by the scoreboard, and the idle-power figure
+   * - R19
+     - The slice pin plan had no pin for ``in_hold``.
+     - low
+     - The centre group holds 118 pins with ``in_hold`` and the two-bit
+       ``send``, 680 signal pins in all.
+     - the pin placement step, which fails when a port has no place, and the
+       floorplan check in CI
+   * - R20
+     - The ``in_*`` budget allowed about 110 um of wire from a spine register
+       to the slice pins, but the broadcast registers stand only at the west
+       end and at x 423.90, so column 3's pins are 230 to 284 um from the
+       nearest of them.
+     - low
+     - A register beside each column's steer drives the slice's ``in_*``
+       pins.
+     - setup on the ``in_*`` paths in the top's timing at SS, and the port
+       budgets at sign-off

@@ -170,14 +170,20 @@ The sender must keep these rules on each stream:
   partly used. The block keeps whole beats, so bytes past the length in the
   last beat leave as they arrived.
 
-The block does not check these rules. A packet that breaks them can corrupt its
-queue.
+The block takes the queue ID and the length from the start beat only. A beat
+that is not a start beat and arrives outside a packet is taken and dropped.
+The block does not check the other rules. A packet that breaks them can
+corrupt its queue.
 
-``ingN_ready`` falls when a start beat cannot be admitted and the stream's FIFO
-fills behind it. A start beat is admitted when its slice has a free in-flight
-slot, has free pages for the whole packet, and is not receiving a packet from
-the other stream. An admitted packet is never stalled again on its way to the
-slice, so a stream stalls only at start beats and while its FIFO is full.
+``ingN_ready`` falls when the stream's FIFO fills. A start beat is admitted
+when its slice has a free in-flight slot and free pages for the whole packet,
+and is neither receiving a packet from the other stream nor claimed by it. A
+stream whose start beat waits only for its slice's slots or pages claims that
+slice, and the other stream launches no start beat to the slice until the
+claiming packet has launched. Once admitted, a packet pauses only while its
+slice holds further beats because its staging buffer is at the high mark
+(``in_hold``, section Slice ports). A stream therefore stalls at start beats,
+during such a pause, and while its FIFO is full.
 
 A packet is dropped, after it has been accepted at the pins, when its queue's
 pages (counting packets still landing) plus its own would exceed the queue
@@ -194,18 +200,26 @@ interleaving, and a packet's beats leave in order. ``egrN_sop`` marks the first
 beat and ``egrN_eop`` the last, and ``egrN_queue`` and ``egrN_bytes`` are valid
 on every beat. Idle cycles can appear between two beats of one packet when
 credits run short. Packets of one queue leave in the order in which their
-start beats were admitted. Packets of different queues leave in any order.
+start beats left the ingress FIFOs. When two streams send to one queue, the
+admission's alternation between the streams sets that order. Packets of
+different queues leave in any order.
 
 Credits:
 
-- The block holds one credit counter per port. It starts at zero at power-on.
-  Each cycle with ``egrN_credit`` high adds one credit, and the block spends
-  one credit for each beat it sends on that port. A beat is never sent without
-  a credit, so the receiver's buffer never overflows.
+- For each port the block keeps ``credit_count``, the credits that it holds,
+  and ``in_flight``, the beats whose credit it has spent and which have not
+  reached the pins yet. ``credit_count`` starts at zero at power-on, adds one
+  in each cycle with ``egrN_credit`` high and subtracts one for each beat that
+  leaves on the port. It is outside the core reset, and ``in_flight`` is
+  inside it.
+- The credits available are ``credit_count`` minus ``in_flight``. A beat is
+  issued only while a credit is available, so the receiver's buffer never
+  overflows.
 - After power-on, the receiver returns its whole buffer (B beats) as B credit
-  pulses, once both resets have ended. No credit limit is configured.
-- The receiver must never have more than B credits outstanding, and B must not
-  exceed the counter range in the table of latencies below.
+  pulses, the first no earlier than 8 ``clk`` cycles after both resets have
+  risen. No credit limit is configured.
+- The receiver must never have more than B credits outstanding, and B must be
+  at most 4,095, the range of the 12-bit counts.
 - A credit pulse and a credit spend in one cycle are both applied.
 
 The receiver's buffer must be at least
@@ -246,7 +260,8 @@ A ring word is 42 bits on ``ring_clk``.
 
 Nodes are in this order: the top node (hop 0), ``u_slice_0`` (hop 1) to
 ``u_slice_7`` (hop 8), then ``ring_out``. Every node registers the word for one
-ring cycle. At a node:
+ring cycle, and one more register after ``u_slice_7`` drives ``ring_out``. At
+a node:
 
 - A word with done = 1 passes unchanged.
 - A word with done = 0 and hop = 0 is served: a write updates the register, a
@@ -336,17 +351,17 @@ Top node registers (hop 0):
      - Reset value
      - Meaning
    * - 0
-     - egress 0 credits
+     - egress 0 credits available
      - RO
-     - counter range
+     - 12
      - 0 at power-on
-     - credits held for port 0
+     - ``credit_count`` minus ``in_flight`` for port 0
    * - 1
-     - egress 1 credits
+     - egress 1 credits available
      - RO
-     - counter range
+     - 12
      - 0 at power-on
-     - credits held for port 1
+     - ``credit_count`` minus ``in_flight`` for port 1
    * - 2
      - slices ready
      - RO
@@ -378,13 +393,22 @@ Where requests meet
    * - one slice
      - a start beat while the slice receives a packet
      - the start beat waits until the packet's end beat has been launched
+   * - one slice
+     - a start beat that waits for slots or pages, and start beats of the
+       other stream
+     - the waiting stream claims the slice, and the other stream's start beats
+       to it wait until the claiming packet has launched
+   * - one slice
+     - beats of an admitted packet while ``in_hold`` is high
+     - they wait at the head of their FIFO until the hold falls
    * - one stream
      - a start beat that cannot be admitted
      - every later beat of that stream waits behind it, and the other stream
        goes on
    * - one queue
      - packets from the two streams
-     - they leave in admission order
+     - they leave in the order in which their start beats left the ingress
+       FIFOs, which the admission's alternation sets
    * - one queue
      - an enqueue and a dequeue in one cycle
      - no packet is lost or repeated and the queue's order holds, with the
@@ -405,8 +429,8 @@ Where requests meet
      - a page freed by the reader can be allocated from the next cycle on
    * - one bank
      - a read and a write
-     - the read goes first; the write waits in the staging buffer, and from
-       the staging high mark the slice raises ``in_hold``
+     - the read always goes first and the write waits in the staging buffer.
+       From the staging high mark the slice raises ``in_hold``
    * - one bank
      - two writes
      - never in one cycle, the second waits
@@ -415,9 +439,11 @@ Where requests meet
      - a slot is returned to admission one cycle at a time after its enqueue
        or drop, and admission reuses it only after the return
    * - link macro port
-     - enqueue link write, writer link write, reader prefetch
-     - writes and reads alternate on a fixed schedule, and the enqueue's write
-       goes before the writer's
+     - enqueue link write, writer link write, head fill read, reader prefetch
+     - write and read cycles alternate on a fixed schedule. Writes wait in a
+       four-entry queue and are made in order of issue, and a read of a page
+       whose write still waits returns the waiting word. The head fill read
+       goes before the prefetch
    * - descriptor macro port
      - a write and the enqueue's read
      - the read goes first and the write follows one cycle later
@@ -426,15 +452,18 @@ Where requests meet
      - the read returns the old word and the new tail is forwarded
    * - head table
      - a dequeue's head advance and an enqueue into an empty queue
-     - the enqueue writes first, and the dequeue's word waits one cycle and is
-       forwarded to reads of its queue
+     - the enqueue writes the head and the non-empty bit first. The dequeue's
+       word waits in a two-entry queue, and its queue is not selectable until
+       the word has been written
    * - one egress port
      - packets of several slices
      - the slices are served round-robin, and across queues the order is free
    * - one slice
      - packets for both egress ports
-     - the slice serves one port at a time, in the order of its requests
-   * - one credit counter
+     - each port serves the slice's requests for it in order, independently of
+       the other port. The slice is strobed for one port at a time and changes
+       ports only at packet boundaries
+   * - credits of one port
      - a credit pulse and a spend in one cycle
      - both are applied
    * - one ring register
@@ -454,38 +483,46 @@ Where requests meet
 Resets
 ------
 
-Each reset pin must be held asserted for at least eight cycles of its own
-clock. Power-on is both resets asserted together for at least eight ring
-cycles. No port takes a transfer while the logic behind it is in reset:
-``ingN_ready`` is low, egress credits are counted by logic outside the core
-reset, and ring words are dropped while the ring is in reset.
+``rst_n`` must be held low for at least two ``clk`` cycles, and ``ring_rst_n``
+for at least eight ``ring_clk`` cycles. No port takes a transfer while the
+logic behind it is in reset: ``ingN_ready`` is low, egress credits are counted
+by logic outside the core reset, and ring words are dropped while the ring is
+in reset.
 
-Power-on, both resets together:
+Power-on is a ``clk`` cycle in which both resets, each after its synchronizer,
+are low together. To power on, both pins are held low together for at least
+eight ``ring_clk`` cycles. At any other time the two resets must not overlap.
+An overlap is taken as power-on and clears the credits, while the receiver,
+which is not reset, holds none back, so the egress ports stop.
+
+Power-on:
 
 - Everything returns to its reset value: queues empty, every page free,
-  thresholds at their defaults, counters and credit counters at zero.
-- Credit pulses during power-on are lost, so the receiver returns its credits
-  after both resets have ended.
+  thresholds at their defaults, counters and ``credit_count`` at zero.
+- Credit pulses that come earlier than the receiver may start returning
+  credits (section Egress and credits) can be lost.
 - In the first cycle after both resets end, ``ingN_ready`` and ``egrN_valid``
-  are low, both credit counters read 0, and the ring behaves as after a ring
-  reset alone.
+  are low, both credits-available registers read 0, and the ring behaves as
+  after a ring reset alone.
 
 Core reset alone (``rst_n``):
 
+- Inside the block the core reset lasts until 16 cycles after the synchronized
+  rise of ``rst_n``, which is part of L_init.
 - Every queue is emptied, every page freed and every packet in flight dropped.
   Packets discarded by the reset are not counted.
-- ``ingN_ready`` falls within the reset latency in the table below and stays
-  low until every slice has finished initialising. A beat offered meanwhile is
-  not taken.
-- After ``ingN_ready`` rises, each stream discards beats up to the next start
-  beat. These beats are taken at the pins and dropped, so a packet cut by the
-  reset is lost whole.
-- ``egrN_valid`` is low from the same point until initialisation ends. A
-  packet cut off by the reset is left without its end beat. The receiver drops
-  a packet that is followed by a start beat.
-- The credit counters keep counting pulses in every cycle. A credit spent for
-  a beat that never reaches the pins is returned to its counter. When the
-  receiver has drained after a core reset, each counter again equals B.
+- ``ingN_ready`` falls within L_reset and stays low until every slice has
+  finished initialising. A beat offered meanwhile is not taken.
+- After ``ingN_ready`` rises, a beat that is not a start beat and arrives
+  outside a packet is taken and dropped, so a packet cut by the reset is lost
+  whole.
+- ``egrN_valid``, ``egrN_sop`` and ``egrN_eop`` are low from the same point
+  until initialisation ends. A packet cut off by the reset is left without its
+  end beat. The receiver drops a packet that is followed by a start beat.
+- ``credit_count`` keeps counting pulses and beats in every cycle. The reset
+  clears ``in_flight``, so the credits of the beats that it discards are
+  available again. When the receiver has drained, the credits available equal
+  B.
 - Ring registers keep their values, and the ring serves words throughout. The
   slices-ready register reads 0 for a slice during its reset and
   initialisation.
@@ -498,12 +535,10 @@ Ring reset alone (``ring_rst_n``):
 - The ring nodes and thresholds return to their defaults. Counters and traffic
   are not affected. Start beats that reach a slice before the default
   thresholds have crossed to the core domain use the old values.
-- ``ring_out_valid`` is low and every ring word offered is dropped, including
-  words inside the ring when the reset is asserted, until the ring reset
-  latency in the table below has passed after ``ring_rst_n`` rises.
-- The first word offered after that latency is served. A word offered in the
-  first ring cycle after ``ring_rst_n`` rises is dropped unless L_ring_reset is
-  zero.
+- A word offered on ``ring_in`` is served only from the fifth ``ring_clk``
+  edge after ``ring_rst_n`` rises at the pin. Words offered earlier, including
+  words inside the ring when the reset is asserted, are dropped, and
+  ``ring_out_valid`` stays low for them.
 
 Slice ports
 -----------
@@ -588,13 +623,13 @@ slice is instantiated without a parameter override.
      - out
      - 1
      - ``clk``
-     - the staging buffer is at its high mark: launch no further beat to this
-       slice; at most eight more beats may arrive after it rises
+     - the staging buffer is at its high mark, and the top launches no
+       further beat to this slice
    * - ``req_valid``
      - out
      - 1
      - ``clk``
-     - one-cycle pulse, a new packet request
+     - one-cycle pulse, a new packet request for port ``req_port``
    * - ``req_port``
      - out
      - 1
@@ -607,9 +642,10 @@ slice is instantiated without a parameter override.
      - the request's length in beats, 2 to 288
    * - ``send``
      - in
-     - 1
+     - 2
      - ``clk``
-     - strobe for one beat
+     - strobe for one beat, bit p for egress port p, never both bits in one
+       cycle
    * - ``out_valid``
      - out
      - 1
@@ -652,6 +688,11 @@ Rules at the slice edge:
   at a time, in order, possibly with idle cycles between them. A start beat
   never arrives before the previous packet's end beat. The slice takes every
   beat.
+- Hold. Reads always win the banks. When the staging buffer reaches its high
+  mark, the slice raises ``in_hold`` from a flop, and while the top sees it,
+  the top launches no beat to the slice. At most N_hold beats reach the
+  ``in_*`` pins after the first cycle in which ``in_hold`` is high at the
+  slice's pin, and the staging buffer is sized for them.
 - Admission. After reset the slice returns INFLIGHT slots (``ret_slot``
   pulses) and 256 pages (``ret_pages``, over several cycles), then raises
   ``ready``. The top's counters for the slice start at zero. The top launches
@@ -659,14 +700,20 @@ Rules at the slice edge:
   free pages, and charges them at launch. The slice returns a slot when the
   packet is enqueued or dropped, and pages one by one as the reader frees them,
   or all of a dropped packet's pages at once.
-- Requests. ``req_valid`` is a one-cycle pulse that carries the port and
-  length of the packet that the slice will send after the ones already
-  requested. At most two requests are outstanding (requested, and the first
-  ``send`` not yet received). The top keeps a two-entry FIFO per slice and
-  grants a slice's requests in order.
-- Strobes. ``send`` high in cycle t puts the next beat on ``out_*`` in cycle
-  t+2 exactly. A packet's strobes come in order and can have gaps.
-  ``out_valid`` is low in every cycle without a beat.
+- Requests. ``req_valid`` is a one-cycle pulse that carries ``req_port`` and
+  ``req_beats`` of a packet that the slice has dequeued. Requests of one port
+  are served in the order in which they were made, and the two ports are
+  independent. At most N_request requests of each port are outstanding
+  (requested, and the first strobe not yet at the slice). The top keeps a
+  FIFO of N_request entries for each slice and port.
+- Strobes. The slice has no output buffer, and a strobe reads its beat's row
+  from the bank on demand. ``send[p]`` high in cycle t puts the next beat of
+  port p's current packet on ``out_*`` in cycle t + L_strobe exactly. The first
+  strobe of a request reaches the slice no earlier than L_request cycles after
+  the ``req_valid`` pulse. The top never strobes a slice for both ports in one
+  cycle, and switches a slice between ports only at packet boundaries. A
+  packet's strobes come in order and can have gaps. ``out_valid`` is low in
+  every cycle without a beat.
 - Reset. While ``rst_n`` is low and until ``ready`` rises, the top sends no
   beat and no strobe to the slice.
 - Eligibility. A packet whose last row is written in cycle t can be selected
@@ -675,7 +722,9 @@ Rules at the slice edge:
 Latencies
 ---------
 
-These values are fixed by the RTL and measured on the integrated design.
+The values at the slice edge are fixed. The others are set by the RTL and
+measured on the integrated design. Cycles are ``clk`` cycles unless ring
+cycles are named.
 
 .. list-table::
    :header-rows: 1
@@ -684,14 +733,39 @@ These values are fixed by the RTL and measured on the integrated design.
      - From
      - To
      - Value
+   * - L_in0, L_in1, L_in2, L_in3
+     - beat taken at the ``ingN_*`` pins
+     - same beat on the ``in_*`` pins of a slice in column 0, 1, 2, 3
+     - measured at integration, for each column
    * - L_issue
-     - credit spent
+     - strobe issued, credit spent
      - beat valid on ``egrN_*``
      - measured at integration
    * - L_credit
      - ``egrN_credit`` high at the pin
      - first cycle in which that credit can be spent
      - measured at integration
+   * - B_min at T_rx = 1
+     - a receiver that pulses ``egrN_credit`` in the cycle after it takes a
+       beat
+     - smallest buffer, in beats, for a beat every cycle
+     - measured at integration
+   * - L_strobe
+     - ``send[p]`` high at the slice pin
+     - beat on ``out_*``
+     - 3
+   * - L_request
+     - ``req_valid`` pulse at the slice pin
+     - earliest first strobe of that request at the slice pin
+     - 3
+   * - N_request
+     - requests of one port outstanding at a slice
+     - at most
+     - 4
+   * - N_hold
+     - first cycle with ``in_hold`` high at the slice pin
+     - beats that can still reach the ``in_*`` pins
+     - 8
    * - L_reset
      - ``rst_n`` low at the pin
      - ``ingN_ready`` and ``egrN_valid`` low
@@ -704,16 +778,7 @@ These values are fixed by the RTL and measured on the integrated design.
      - word on ``ring_in``
      - same word on ``ring_out`` (ring cycles)
      - measured at integration
-   * - L_ring_reset
-     - ``ring_rst_n`` high at the pin
-     - last ring cycle in which a word offered is dropped (ring cycles, 0 when
-       the first cycle after the rise serves)
-     - measured at integration
    * - L_threshold
      - threshold write served
      - first start beat that uses the new value
-     - measured at integration
-   * - counter range
-     - credit counter
-     - largest number of credits held
      - measured at integration

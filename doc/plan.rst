@@ -54,8 +54,10 @@ Queues, packets and pages
 - A slice has four banks of 64 pages each. A page pointer is
   {bank[1:0], slot[5:0]} and a bank row is {slot[5:0], beat[1:0]}. A row holds
   one beat.
-- Packets of one queue leave in the order in which ``voq_admit`` launched their
-  start beats. Across queues the order is free. A dropped packet never leaves.
+- Packets of one queue leave in the order in which their start beats left the
+  ingress FIFOs. Two streams that send to one queue meet at one slice, so the
+  admission's alternation between the streams sets their order. Across queues
+  the order is free. A dropped packet never leaves.
 
 Top level
 ---------
@@ -64,7 +66,9 @@ The top holds about 14,000 cells in the spine between the two slice rows.
 
 - ``voq_ingress``, one per stream, registers the west pins, holds a skid FIFO
   whose registered ``ingN_ready`` covers the ready round trip at the pins, and
-  decodes the slice from the queue ID.
+  decodes the slice from the queue ID. It takes the queue ID and the length
+  from the start beat only, and drops a beat that is not a start beat and
+  arrives outside a packet.
 - ``voq_admit``, beside both FIFOs, makes every admission decision, so nothing
   behind it stalls. It keeps for each slice the free in-flight slots, the free
   unreserved pages and the stream lock. All three start at zero after a core
@@ -74,22 +78,40 @@ The top holds about 14,000 cells in the spine between the two slice rows.
   free pages. One slot and those pages are charged at launch, and the lock is
   held until the packet's end beat has launched. When both streams want one
   slice in the same cycle, the stream that lost the previous collision wins.
+- A stream whose head start beat waits only for its slice's slots or pages
+  claims that slice. The other stream then launches no start beat to the slice
+  until the claiming packet has launched. Without the claim, small packets of
+  one stream could take every slot and page as the slice returns it, and a
+  large packet on the other stream would wait indefinitely.
+- While a slice's ``in_hold`` is high, ``voq_admit`` launches no beat of any
+  kind to that slice. The packet pauses and its stream's FIFO fills.
 - The slices return slots and pages over registered paths (``ret_slot``,
   ``ret_pages``). A slice takes every beat it is sent and has no ready.
 - The ingress bus runs east along the spine and is registered every two
   columns. ``voq_steer``, one 2:1 select per slice, follows the lock set by
-  ``voq_admit`` and drives the slice's ``in_*`` pins.
-- ``voq_port_arb`` keeps for each egress port a credit counter and a beat
-  scheduler. Each slice requests with the packet's port and length
-  (``req_valid``, ``req_port``, ``req_beats``) into a two-entry FIFO per slice,
-  which is granted in order. The arbiter plans beats in egress time. In the
-  cycle in which it takes a credit, it fixes the cycle in which that beat will
-  be at the pins, and sends the slice in column c its ``send`` strobe early by
-  that column's distance, so every column has the same issue-to-pin latency.
-  Several packets of one port can be in flight, and the first beat of the next
-  packet follows the last beat of the one before without an idle cycle. A
-  slice serves one port at a time, because the two ports' schedulers mask the
-  slices held by the other.
+  ``voq_admit``. Its output is registered beside the column, and that register
+  drives the slice's ``in_*`` pins.
+- ``voq_port_arb`` keeps the credits and a beat scheduler for each egress
+  port, and a request FIFO of four entries for each slice and port. A slice
+  requests with the packet's port and length (``req_valid``, ``req_port``,
+  ``req_beats``), and the request joins that slice's FIFO for the port. Each
+  port serves its own FIFOs, each in order, and the two ports are independent,
+  so a port that has no credits never holds up the other. The arbiter plans
+  beats in egress time. In the cycle in which it spends a credit, it fixes the
+  cycle in which that beat will be at the pins, and sends the slice in column c
+  its strobe (``send[p]`` for port p) early by that column's distance, so every
+  column has the same issue-to-pin latency. Several packets of one port can be
+  in flight, and the first beat of the next packet follows the last beat of
+  the one before without an idle cycle. A slice is strobed for one port at a
+  time and changes ports only at packet boundaries, because each port's
+  scheduler masks the slices held by the other.
+- The credits of a port are two counts. ``credit_count`` is outside the core
+  reset. It adds each credit pulse and subtracts each beat that leaves the
+  pins. ``in_flight`` is inside the core reset and counts the beats whose
+  credit has been spent and which have not reached the pins yet. The credits
+  available are ``credit_count`` minus ``in_flight``, and a beat is issued only
+  while one is available. A core reset clears ``in_flight``, which gives back
+  the credits of the beats that it discards.
 - ``voq_gather`` has one stage per column. Each stage merges the beats of its
   two slices into the bus of the port that the strobe was for, ORs it with the
   bus from the column to the west, and registers it. At most one slice drives
@@ -97,13 +119,18 @@ The top holds about 14,000 cells in the spine between the two slice rows.
   is an AND-OR. The last stage drives the egress registers beside the east
   pins.
 - The top ring node, the reset synchronizers and the clock root sit at the
-  spine's centre.
+  spine's centre. The ring returns from ``u_slice_7`` through one more
+  register, which drives ``ring_out_*``. The top node's registers give each
+  port's credits available and a bitmap of the slices that are ready
+  (Esztergom-VOQ interface, section Register ring).
 
 Slice
 -----
 
 A slice holds about 24,000 cells at INFLIGHT = 16 and twelve macros. Every
 input is registered at the slice edge and every output is a flop.
+``in_valid`` also enables the clock gate of the input registers (section
+Clocks, resets and test).
 
 Start beat and drops
 ~~~~~~~~~~~~~~~~~~~~
@@ -135,8 +162,8 @@ land before an earlier one.
 
 Beats wait in a staging buffer and are written as rows. Each cycle the writer
 can write two rows into two different banks. A bank does one access a cycle,
-and the reader's row always goes first, so a read never slips and the output
-buffer never runs dry behind a granted packet.
+and the reader's row always goes first, so a read never slips and every
+strobe finds its beat in time.
 
 - In normal operation a staged row waits only when the reader enters its bank
   after the page was allocated there. At most one page (four rows) waits, plus
@@ -152,23 +179,28 @@ buffer never runs dry behind a granted packet.
   bank being read. That bank can carry only one access a cycle, so the
   incoming packet waits for the reader instead of the reader waiting for the
   incoming packet. Letting writes win there instead would make the read slip
-  for as long as the incoming packet lasts, which no output buffer of
-  reasonable size absorbs.
+  for as long as the incoming packet lasts, and the beats of strobes already
+  issued would miss their cycle at the pins.
 
-When a page's pointer is known, the writer writes the link word of the
-packet's previous page. When the packet's last page is allocated, its
-descriptor is written to the descriptor SRAM.
+When a page's pointer is known, the writer issues the link word of the
+packet's previous page to the link write queue (section Link and head writes).
+When the packet's last page is allocated, its descriptor is written to the
+descriptor SRAM.
 
 Deferred-enqueue tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tracker has INFLIGHT slots, one per packet from its start beat to its
 enqueue. Each slot keeps in flops its local queue, length, first and last page
-and the count of pages still to land. A packet is enqueued once all its pages
-have landed and every older packet of the same queue has been enqueued. The
-enqueue select takes one packet a cycle, oldest first, and never a packet of
-the queue selected in the cycle before, so two enqueues to one queue are at
-least two cycles apart.
+and the count of pages still to land. A packet is complete when all its pages
+have landed and every link word between its pages has been written. A complete
+packet is enqueued only when no older packet of its queue (by start beat order
+at the slice) is still in the tracker. The enqueue select takes at most one
+packet a cycle, oldest first, and never a packet of the queue whose enqueue it
+selected in the cycle before, so two enqueues to one queue are at least two
+cycles apart. It also waits while the link writes that wait in the link write
+queue, together with those of the enqueues already in the pipeline, number
+more than two.
 
 Eligibility pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -189,66 +221,99 @@ cycle 5 at the latest when there is no contention.
    * - 3
      - tail forward, new packet and page counts
    * - 4
-     - tail table, head table (queue was empty), link word of the old tail
-       (queue was not empty) and non-empty bit are written
+     - tail table, head table (queue was empty) and non-empty bit are
+       written, and the link word of the old tail (queue was not empty) joins
+       the link write queue
    * - 5
      - the dequeue scheduler can select the queue
 
 An assertion in the slice checks the bound on every enqueue.
 
-The link write of cycle 4 takes the next link write slot, cycle 4 or 5. It is
-not on the eligibility path, because the pointer manager forwards an enqueue
-in flight to a dequeue of the same queue (below).
+The link write of cycle 4 joins the link write queue and is made in a later
+write cycle. It is not on the eligibility path, because the pointer manager
+forwards an enqueue in flight to a dequeue of the same queue (below).
 
 Tail forward
 ~~~~~~~~~~~~
 
 Two enqueues to one queue can be two cycles apart, so the second reads the tail
 table in cycle 2 while the first writes it in its cycle 4. The register file
-returns the old word for a read and a write of one address in one cycle. The
-queue IDs of the two stages are compared a cycle ahead, from flops, and the
-match is registered. In cycle 3 only a 2:1 select, between the register
-file's read data and the first enqueue's registered write data, follows the
-read. The read takes 218 ps (240 ps with the 10% derate of a typical-only
-view), so the select and the count update fit in the rest of the period. The
-forward logic lies in the pointer channel, within 20 um of both tables' pins.
+returns the old word for a read and a write of one address in one cycle, so
+the tail written in cycle 4 is forwarded to the enqueue of the same queue in
+its cycle 3. The queue IDs of the two stages are compared in cycle 2, from
+flops, and the match is registered. In cycle 3 only a 2:1 select, between the
+register file's read data and the first enqueue's registered write data,
+follows the read. The read takes 218 ps (240 ps with the 10% derate of a
+typical-only view), so the select and the count update fit in the rest of the
+period. The forward logic lies in the pointer channel, within 20 um of both
+tables' pins.
 
 Pointer manager
 ~~~~~~~~~~~~~~~
 
 The pointer manager keeps the head and tail tables, the per-queue page and
 packet counts, and a 256-bit non-empty vector for the scheduler. It is the
-one place that decides whether a queue is empty. A queue's packet count
-changes in cycle 3 of an enqueue and in the cycle in which the scheduler
-selects a packet for dequeue. When both fall in one cycle for one queue, the
+one place that decides whether a queue is empty. A dequeue selects a
+non-empty queue and reads the head table, and the head data arrive in the next
+cycle. A queue's packet count changes in cycle 3 of an enqueue and in the
+head data cycle of a dequeue. When both fall in one cycle for one queue, the
 dequeue is counted first.
 
 - A dequeue that leaves the queue empty writes no head. An enqueue that then
   finds the count at zero writes the head.
 - A dequeue advances the head to the next packet with the first page and length
-  from the link word of its packet's last page. When that dequeue took the
-  queue's last packet and an enqueue for the queue has been counted since, the
-  link word may not have been written yet. The pointer manager then forwards
-  that enqueue's first page and length in place of the link word.
+  from the link word of its packet's last page.
+- When the count is 1 in a dequeue's head data cycle and an enqueue of the
+  same queue is in its cycle 3, the link word may not have been written yet.
+  The enqueue's first page and length are then forwarded to the reader, the
+  queue stays non-empty, and the reader writes them to the head table. An
+  enqueue of the queue still in cycle 2 finds the count at zero and writes the
+  head itself.
 - The head table has two writers, the head advance of a dequeue and an enqueue
-  into an empty queue. When both write in one cycle (always for two different
-  queues, by the rules above), the enqueue writes and the dequeue's word waits
-  one cycle in a holding register. A head read of that queue in the meantime
-  takes the holding register. Each writer writes at most every other cycle,
-  so the holding register is always free again in time.
+  into an empty queue, always for two different queues in one cycle by the
+  rules above. The enqueue writes the head table and the non-empty bit first.
+  The dequeue's word waits, and its queue is not selectable until the word has
+  been written.
+
+Link and head writes
+~~~~~~~~~~~~~~~~~~~~
+
+Enqueues to different queues can be selected in consecutive cycles, so neither
+the link macro nor the head table's write port can take every write in the
+cycle in which it is made.
+
+- Link writes (the writer's link of a packet's previous page, and the
+  enqueue's link of the old tail) wait in a four-entry link write queue. The
+  queue drains one word in each write cycle of the link macro, in the order of
+  issue. A read of a page whose link write still waits returns the waiting
+  word. The enqueue select's limit on waiting link writes keeps the queue from
+  overflowing.
+- A dequeue's head write waits in a two-entry queue behind the enqueues' head
+  writes, which go first. The scheduler starts a dequeue only while the words
+  waiting in that queue and the dequeues in the pipeline number fewer than
+  two.
+
+Slice assertions check that neither queue overflows.
 
 Dequeue scheduler and reader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For each port, the scheduler chooses round-robin among the non-empty queues of
-that port and sends a request with the packet's length to the top. At most
-two requests of a slice are outstanding. The slice raises a request only when
-the output buffer will hold each beat before its strobe arrives. On ``send``
-strobes, the reader reads the packet's rows in order, prefetches each page's
-link word while reading the page, runs the output buffer a few beats ahead of
-the strobes, and frees each page after its last row is read. A strobe in cycle
-t puts its beat on ``out_*`` in cycle t+2. An assertion checks that a strobe
-never finds the output buffer empty.
+that port, dequeues a packet and sends a request with its port and length to
+the top. At most four requests of each port are outstanding (requested, and
+the first strobe not yet received), and the two ports are independent. The
+first strobe of a request reaches the slice no earlier than 3 cycles after its
+request pulse.
+
+The slice has no output buffer. A strobe ``send[p]`` makes the reader read the
+next row of port p's current packet from its bank, and a strobe in cycle t
+puts its beat on ``out_*`` in cycle t+3. Reads always win the bank, so a
+strobe always finds its beat. A packet's strobes can have gaps, and because a
+slice changes ports only at packet boundaries, the reader follows one packet
+at a time. The reader reads the first page's link word no earlier than the
+cycle after the head data arrive, prefetches each later page's link word while
+it reads the page, and frees a page only after both its last row and its link
+word have been read.
 
 Ring node
 ~~~~~~~~~
@@ -288,9 +353,9 @@ and the kit's abstract views, so they are estimates.
      - ``fakeram7_256x32`` (``voq_link_ram``)
      - 1
      - one word per page: next page, end flag, length of the next packet
-     - writes and reads alternate on a fixed schedule from reset, enqueue
-       writes before the writer's link writes, reader prefetch in the read
-       cycles
+     - write and read cycles alternate on a fixed schedule from reset, writes
+       from the link write queue in order of issue, the dequeue's link read
+       before the reader's prefetch in the read cycles
    * - Queue pointers
      - ``fakeregfile_128x64`` (``voq_pointer_ram``)
      - 2
@@ -334,28 +399,43 @@ Resets:
 
 - ``rst_n`` and ``ring_rst_n`` are synchronized in the top beside their pins
   (``voq_reset_sync``) and reach the slices as synchronous resets through
-  pipeline flops. Every other flop has a synchronous reset or none, because
-  the kit's scan flops have no asynchronous reset. In test (``test_mode``
-  high) the reset synchronizers pass the pin straight through, so resets are
-  controllable.
+  pipeline flops, one register per region and per slice so that every user
+  sees the reset in the same cycle. Every other flop has a synchronous reset
+  or none, because the kit's scan flops have no asynchronous reset. In test
+  (``test_mode`` high) the reset synchronizers pass the pin straight through,
+  so resets are controllable.
+- ``rst_n`` must be low for at least two ``clk`` cycles. Inside the block the
+  core reset is held for 16 more cycles after its synchronized rise, so that
+  slot and page returns and requests still on their way from the slices are
+  flushed before the top leaves reset.
 - A core reset alone empties every queue, frees every page and drops every
-  packet in flight. The credit counters and the ring registers keep their
-  values.
+  packet in flight. ``credit_count`` and the ring registers keep their values.
 - A ring reset alone returns the ring nodes and thresholds to their defaults,
   and traffic goes on.
-- The egress credit counters are outside the core reset. They are cleared only
-  at power-on, when both resets are asserted together.
+- Power-on is a ``clk`` cycle in which both resets, each after its
+  synchronizer, are low together. It is the only event that clears
+  ``credit_count``. At any other time the two resets must not overlap,
+  because an overlap is taken as power-on and clears the credits while the
+  receiver, which is not reset, holds none back.
+- After power-on the receiver starts returning credits no earlier than 8
+  ``clk`` cycles after both resets have risen.
 
 The interface specification (Esztergom-VOQ interface, section Resets) gives
 what is seen at the ports during and after each reset.
 
 Clock gates (``voq_clock_gate`` around ``ICGx1``) sit at the roots of the large
 register groups: the ingress FIFOs, the spine and gather stages, the slice
-input registers, each bank's write and read registers, page staging, the
-tracker table and the output buffer. Each slice also has a gate at its clock
-root, so that when the slice is idle only the ring node and the enable flops
-run. Every enable comes from a flop one cycle ahead. The gates' test enable is
-``scan_en``, so every gated clock pulses during shift.
+input registers, each bank's write and read registers, page staging and the
+tracker table. Each slice also has a gate at its clock root, so that when the
+slice is idle only the ring node, the input registers' gate and the enable
+flops run. Every enable comes from a flop. Nothing at the slice pins
+announces a beat a cycle ahead, so the gate of the slice input registers is
+enabled by the ``in_valid`` pin itself, which the top drives from the
+register beside the column's steer. The slice's root gate opens from the
+registered ``in_valid`` and ``send`` and the slice's own busy flag, a cycle
+before the logic behind it takes the beat or the strobe. The other enables
+come from flops one cycle ahead. The gates' test enable is ``scan_en``, so
+every gated clock pulses during shift.
 
 Scan uses mux-D flops, with separate chains for each clock. The top has nine
 chains. Chain k (``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7) holds a share
@@ -567,7 +647,7 @@ The bands are as follows:
 - Logic band, y 138.06 to 163.08, under the pin edge. Input registers sit under
   the ``in_*`` pins, the page writer's staging in the west half, the ring node,
   the clock root and the slice's root clock gate at the centre, and the output
-  buffer and output registers under the ``out_*`` pins.
+  registers under the ``out_*`` pins.
 
 Every macro has a placement halo of 1.08 um. Signals cross the macros on M5 and
 M6. The cell placement density inside the slice is low (about 19% of the area
@@ -577,7 +657,7 @@ routing rather than placement decides whether the slice closes.
 Slice pins
 ~~~~~~~~~~
 
-All 678 signal pins of the slice are on its north edge (y = 164.16) on M5, one
+All 680 signal pins of the slice are on its north edge (y = 164.16) on M5, one
 pin every fourth track (0.192 um). Groups run west to east:
 
 .. list-table::
@@ -592,17 +672,20 @@ pin every fourth track (0.192 um). Groups run west to east:
      - 10.080
      - 63.840
    * - ``clk``, ``ring_clk``, resets, ``scan_*``, ``ret_*``, ``ready``,
-       ``req_*``, ``send``, ``ring_*``
-     - 116
-     - 89.952
-     - 112.032
+       ``in_hold``, ``req_*``, ``send[1:0]``, ``ring_*``
+     - 118
+     - 89.760
+     - 112.224
    * - ``out_*``
      - 281
      - 138.240
      - 192.000
 
-``clk`` is the middle pin of the centre group. The pins use 130 um of the
-202 um edge. The supply pins are the slice's M6 straps.
+The centre group holds the clock, reset and scan pins (9), the ring (86), the
+admission returns and ``ready`` (9), ``in_hold`` (1), the requests (11) and
+``send`` (2). ``clk`` is at x 101.088, with 59 pins of the group to its west
+and 58 to its east, so the group stays centred on the edge. The pins use
+130 um of the 202 um edge. The supply pins are the slice's M6 straps.
 
 Top outline
 ~~~~~~~~~~~
@@ -659,11 +742,12 @@ strip (2.16 + 2 x 164.16 + 56.16 + 2.16 + 34.56 = 423.36). Revision B needs
 The spine holds, from west to east: the two ``voq_ingress`` units with their
 input registers within 40 um of the west pins, ``voq_admit`` beside both skid
 FIFOs, the ingress broadcast registers at the west end and at x 423.90 (every
-two columns), one ``voq_steer`` under each slice, one ``voq_gather`` stage under
-each column, and ``voq_port_arb`` with the egress registers beside the east
-pins. The reset synchronizers, the top ring node and the clock root sit at the
-spine's centre above the channel between columns 1 and 2. The south half of
-the spine serves the south row and the north half the north row.
+two columns), one ``voq_steer`` with its output register under each slice,
+one ``voq_gather`` stage under each column, and ``voq_port_arb`` with the
+egress registers beside the east pins. The reset synchronizers, the top ring
+node and the clock root sit at the spine's centre above the channel between
+columns 1 and 2. The south half of the spine serves the south row and the
+north half the north row.
 
 The channel between columns 1 and 2 of the south row (x 417.96 to 429.84)
 carries the clocks, resets, ring and test nets from the south pins to the
@@ -758,10 +842,17 @@ Port budgets
 Every slice port is registered at the slice edge, and the register sits within
 20 um of its pin. The slice's side of a port path is therefore one wire and at
 most one buffer before a flop's setup, or a flop's clock-to-output and one wire
-to the pin, about 100 to 150 ps at SS. The top's side holds a 2:1 steer select
-or a gather merge and up to about 110 um of wire from a spine register to the
-pin (the spine is 56 um tall, and a slice's pin group spans 54 um). We give
-the slice 30% of the period on every port and the top 70%.
+to the pin, about 100 to 150 ps at SS. The top's side holds a gather merge, or
+a register's clock-to-output, and up to about 110 um of wire between a top
+register and the pin (the spine is 56 um tall, and a slice's pin group spans
+54 um). We give the slice 30% of the period on every port and the top 70%.
+
+The ``in_*`` pins are driven from the register beside each column's steer.
+The spine's broadcast registers stand only at the west end and at x 423.90,
+so column 3's pins are 230 to 284 um from the nearest of them, well beyond
+the 110 um that the top's share assumes. ``in_valid`` also enables the gate of
+the slice input registers, whose clock arrives early by the insertion below
+it, so the gate is placed beside the ``in_valid`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -774,7 +865,7 @@ the slice 30% of the period on every port and the top 70%.
      - ``clk``
      - 300 ps
      - input 700 ps
-   * - ``out_*``, ``ret_*``, ``ready``, ``req_*``
+   * - ``out_*``, ``ret_*``, ``ready``, ``in_hold``, ``req_*``
      - ``clk``
      - 300 ps
      - output 700 ps
