@@ -1,0 +1,27 @@
+// Behavioural model of the fakeregfile_128x64 one-read one-write register file.
+module fakeregfile_128x64 (
+  input             rclk,
+  input             wclk,
+  input      [6:0]  raddr_in,
+  input      [6:0]  waddr_in,
+  input             ren_in,
+  input             wen_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:127];
+
+  // Same-address read and write in one cycle returns the old word
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule

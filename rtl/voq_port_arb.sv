@@ -1,0 +1,278 @@
+// Egress request FIFOs, credit counters and beat schedulers for both ports.
+module voq_port_arb (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 power_on,         // both resets asserted together
+
+  input  logic [7:0]           slice_ready,
+  input  logic [7:0]           req_valid,
+  input  logic [7:0]           req_port,
+  input  logic [7:0][8:0]      req_beats,
+
+  input  logic [1:0]           credit,           // registered credit pulses
+  input  logic [1:0]           beat_leaving,     // egress register holds a beat
+
+  output logic [7:0][1:0]      send,             // as seen at the slice pins
+  output logic [1:0][11:0]     credits_available
+);
+
+  // REQUEST FIFOS
+  // One FIFO of four requests per slice and port, which covers every request
+  // a slice may have outstanding on that port.
+  logic [7:0][1:0]      request_valid;
+  logic [7:0][1:0][8:0] request_beats;
+  logic [7:0][1:0]      request_pop;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slice_fifo
+    for (genvar p = 0; p < 2; p++) begin : g_port_fifo
+      logic [8:0] entry [4];
+      logic [1:0] write_ptr;
+      logic [1:0] read_ptr;
+      logic [2:0] count;
+      logic       push;
+
+      assign push = req_valid[s] & (req_port[s] == 1'(p));
+
+      always_ff @(posedge clk) begin
+        if (push) begin
+          entry[write_ptr] <= req_beats[s];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          write_ptr <= '0;
+          read_ptr  <= '0;
+          count     <= '0;
+        end else begin
+          write_ptr <= write_ptr + 2'(push);
+          read_ptr  <= read_ptr + 2'(request_pop[s][p]);
+          count     <= count + 3'(push) - 3'(request_pop[s][p]);
+        end
+      end
+
+      assign request_valid[s][p] = count != 3'd0;
+      assign request_beats[s][p] = entry[read_ptr];
+
+      always_ff @(posedge clk) begin
+        if (reset_n) begin
+          assert (!(push && count == 3'd4 && !request_pop[s][p]))
+            else $error("slice %0d port %0d request FIFO overflow", s, p);
+          assert (!request_pop[s][p] || count != 3'd0)
+            else $error("slice %0d port %0d request pop from an empty FIFO", s, p);
+          assert (!push || req_beats[s] >= 9'd2)
+            else $error("slice %0d request shorter than two beats", s);
+        end
+      end
+    end
+  end
+
+  // SCHEDULERS
+  logic [1:0]       current_valid;
+  logic [1:0]       current_started;       // a strobe of the current packet has gone out
+  logic [2:0]       current_slice [2];
+  logic [8:0]       current_left  [2];
+  logic [1:0]       next_valid;
+  logic [2:0]       next_slice    [2];
+  logic [8:0]       next_beats    [2];
+  logic [2:0]       last_choice   [2];
+  logic             start_priority;        // port 1 wins the next start on a shared slice
+  logic [11:0]      credit_count  [2];     // power-on reset only
+  logic [11:0]      credit_next   [2];
+  logic [11:0]      available     [2];
+
+  logic [1:0]       has_credit;
+  logic             same_current;
+  logic [1:0]       wants_start;
+  logic [1:0]       start_blocked;
+  logic [1:0]       issue;
+  logic [1:0]       finishing;
+  logic [1:0]       free;
+  logic [1:0]       promote;
+  logic [1:0]       direct;
+  logic [1:0]       load;
+  logic [7:0]       repel     [2];
+  logic [7:0]       candidate [2];
+  logic [2:0]       choice    [2];
+  logic [1:0]       found;
+
+  // SLICE SHARING
+  // A slice changes port only between packets. A port that has started a
+  // packet on a slice keeps it to the last strobe, and two ports that would
+  // start on one slice in the same cycle take turns. A port without credits
+  // does not keep the other port off the slices it has picked.
+  assign same_current = current_valid[0] & current_valid[1] & (current_slice[0] == current_slice[1]);
+
+  for (genvar p = 0; p < 2; p++) begin : g_share
+    assign has_credit[p]  = available[p] != 12'd0;
+    assign wants_start[p] = current_valid[p] & ~current_started[p] & has_credit[p];
+  end
+
+  assign start_blocked[0] = same_current & (current_started[1] | (wants_start[1] & start_priority));
+  assign start_blocked[1] = same_current & (current_started[0] | (wants_start[0] & ~start_priority));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      start_priority <= 1'b0;
+    end else if (same_current & wants_start[0] & wants_start[1]) begin
+      start_priority <= ~start_priority;
+    end
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    for (genvar s = 0; s < 8; s++) begin : g_repel
+      assign repel[p][s] = (current_valid[p] & (current_slice[p] == 3'(s)) & (current_started[p] | has_credit[p]))
+                         | (next_valid[p] & (next_slice[p] == 3'(s)) & has_credit[p]);
+      assign candidate[p][s] = request_valid[s][p] & slice_ready[s] & ~repel[1-p][s];
+    end
+
+    // round robin after the last choice
+    always_comb begin
+      choice[p] = last_choice[p];
+      found[p]  = 1'b0;
+      for (int k = 1; k <= 8; k++) begin
+        if (!found[p] && candidate[p][3'(last_choice[p] + 3'(k))]) begin
+          choice[p] = 3'(last_choice[p] + 3'(k));
+          found[p]  = 1'b1;
+        end
+      end
+    end
+
+    // A choice goes straight to the current packet when the port would
+    // otherwise idle, and to the next packet while the current one is busy.
+    assign issue[p]     = current_valid[p] & has_credit[p] & (current_started[p] | ~start_blocked[p]);
+    assign finishing[p] = issue[p] & (current_left[p] == 9'd1);
+    assign free[p]      = ~current_valid[p] | finishing[p];
+    assign promote[p]   = next_valid[p] & free[p];
+    assign direct[p]    = found[p] & ~next_valid[p] & free[p];
+    assign load[p]      = found[p] & (next_valid[p] ? promote[p] : ~free[p]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        current_valid[p]   <= 1'b0;
+        current_started[p] <= 1'b0;
+        next_valid[p]      <= 1'b0;
+        last_choice[p]     <= 3'd7;
+      end else begin
+        if (promote[p]) begin
+          current_valid[p]   <= 1'b1;
+          current_started[p] <= 1'b0;
+          current_slice[p]   <= next_slice[p];
+          current_left[p]    <= next_beats[p];
+        end else if (direct[p]) begin
+          current_valid[p]   <= 1'b1;
+          current_started[p] <= 1'b0;
+          current_slice[p]   <= choice[p];
+          current_left[p]    <= request_beats[choice[p]][p];
+        end else if (finishing[p]) begin
+          current_valid[p]   <= 1'b0;
+        end else if (issue[p]) begin
+          current_started[p] <= 1'b1;
+          current_left[p]    <= current_left[p] - 9'd1;
+        end
+
+        if (load[p]) begin
+          next_valid[p] <= 1'b1;
+          next_slice[p] <= choice[p];
+          next_beats[p] <= request_beats[choice[p]][p];
+        end else if (promote[p]) begin
+          next_valid[p] <= 1'b0;
+        end
+
+        if (load[p] | direct[p]) begin
+          last_choice[p] <= choice[p];
+        end
+      end
+    end
+
+    for (genvar s = 0; s < 8; s++) begin : g_pop
+      assign request_pop[s][p] = (load[p] | direct[p]) & (choice[p] == 3'(s));
+    end
+
+    // CREDITS
+    // The count follows credit pulses and beats leaving the pins in every
+    // cycle and is cleared only at power-on. The core reset reloads the
+    // available credits from it, which gives back the credits of every beat
+    // that the reset discarded before it reached the pins.
+    assign credit_next[p] = credit_count[p] + 12'(credit[p]) - 12'(beat_leaving[p]);
+
+    always_ff @(posedge clk) begin
+      if (power_on) begin
+        credit_count[p] <= '0;
+      end else begin
+        credit_count[p] <= credit_next[p];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (power_on) begin
+        available[p] <= '0;
+      end else if (!reset_n) begin
+        available[p] <= credit_next[p];
+      end else begin
+        available[p] <= available[p] + 12'(credit[p]) - 12'(issue[p]);
+      end
+    end
+
+    assign credits_available[p] = available[p];
+
+    // ASSERTIONS
+    always_ff @(posedge clk) begin
+      if (reset_n && !power_on) begin
+        assert (available[p] <= credit_count[p])
+          else $error("port %0d: more credits available than held", p);
+        assert (!(beat_leaving[p] && credit_count[p] == 12'd0))
+          else $error("port %0d: beat sent without a credit", p);
+        assert (!(credit[p] && credit_count[p] == 12'hfff))
+          else $error("port %0d: credit count overflow", p);
+        assert (!issue[p] || slice_ready[current_slice[p]])
+          else $error("port %0d: strobe to a slice that is not ready", p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(issue[0] && issue[1] && current_slice[0] == current_slice[1]))
+        else $error("both ports strobe one slice");
+      assert (!(issue[0] && !current_started[0] && same_current && current_started[1]))
+        else $error("port 0 started on a slice in mid-packet on port 1");
+      assert (!(issue[1] && !current_started[1] && same_current && current_started[0]))
+        else $error("port 1 started on a slice in mid-packet on port 0");
+    end
+  end
+
+  // STROBE DELAY
+  // Column c gets 1 + c registers after the issue, so that a beat from any
+  // column reaches the egress pins eight cycles after its issue. The first
+  // register stands beside the schedulers in the middle of the spine.
+  logic [7:0][1:0] strobe;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      strobe <= '0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        strobe[s][0] <= issue[0] & (current_slice[0] == 3'(s));
+        strobe[s][1] <= issue[1] & (current_slice[1] == 3'(s));
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_strobe
+    if (s % 4 == 0) begin : g_near
+      assign send[s] = strobe[s];
+    end else begin : g_far
+      voq_pipe #(
+        .WIDTH  (2),
+        .STAGES (s % 4)
+      ) u_delay (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .d       (strobe[s]),
+        .q       (send[s])
+      );
+    end
+  end
+
+endmodule
