@@ -736,20 +736,20 @@ cycles are named.
    * - L_in0, L_in1, L_in2, L_in3
      - beat taken at the ``ingN_*`` pins
      - same beat on the ``in_*`` pins of a slice in column 0, 1, 2, 3
-     - measured at integration, for each column
+     - 2, 3, 4 and 5, without a wait at admission
    * - L_issue
      - strobe issued, credit spent
      - beat valid on ``egrN_*``
-     - measured at integration
+     - 8, for every column
    * - L_credit
      - ``egrN_credit`` high at the pin
      - first cycle in which that credit can be spent
-     - measured at integration
+     - 2
    * - B_min at T_rx = 1
      - a receiver that pulses ``egrN_credit`` in the cycle after it takes a
        beat
      - smallest buffer, in beats, for a beat every cycle
-     - measured at integration
+     - 11 (8 + 2 + 1)
    * - L_strobe
      - ``send[p]`` high at the slice pin
      - beat on ``out_*``
@@ -769,16 +769,16 @@ cycles are named.
    * - L_reset
      - ``rst_n`` low at the pin
      - ``ingN_ready`` and ``egrN_valid`` low
-     - measured at integration
+     - 6 at most (bench run core_reset)
    * - L_init
      - ``rst_n`` high at the pin
      - ``ingN_ready`` can first be high
-     - measured at integration
+     - 42 (bench run core_reset)
    * - L_ring
      - word on ``ring_in``
      - same word on ``ring_out`` (ring cycles)
-     - measured at integration
+     - 18 (bench run ring_access)
    * - L_threshold
      - threshold write served
      - first start beat that uses the new value
-     - measured at integration
+     - not measured; the bench allows 64 cycles

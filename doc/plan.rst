@@ -1005,11 +1005,11 @@ where B_min is in beats and T_rx is the receiver's own credit return time.
      - Value (cycles)
    * - L_issue
      - credit taken to beat valid on ``egrN_*``
-     - measured at integration
+     - 8
    * - L_credit
      - ``egrN_credit`` high at the pin to the first cycle in which that
        credit can be taken
-     - measured at integration
+     - 2
 
 Revision B
 ----------

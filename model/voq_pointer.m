@@ -99,7 +99,7 @@ var
   order_count: array[queue_t] of packet_count_t;
   order_length: array[tag_t] of length_t;
 
--- HELPERS
+-- FUNCTIONS
 function busy_slots(): 0..INFLIGHT;
 var n: 0..INFLIGHT;
 begin

@@ -117,7 +117,7 @@ var
   order: array[queue_t] of array[0..PAGES-1] of tag_t;
   order_count: array[queue_t] of packet_count_t;
 
--- HELPERS
+-- FUNCTIONS
 function busy_slots(): slot_count_t;
 var n: slot_count_t;
 begin

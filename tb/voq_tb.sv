@@ -1,0 +1,1345 @@
+module voq_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import voq_ref_pkg::*;
+  import voq_agent_pkg::*;
+
+  // The receiver buffer is the minimum that the interface notes state for the egress credit loop.
+  localparam int  RECEIVER_BEATS   = 11;     // minimum receiver buffer of the interface notes
+  localparam int  RESET_ENTRY      = 6;      // clk edges before a core reset must show at the ports
+  localparam int  RING_RESET_ENTRY = 8;      // ring_clk edges before a ring reset must show at ring_out
+  localparam int  READY_TIMEOUT    = 3000;
+  localparam int  RING_TIMEOUT     = 2000;
+  localparam int  WATCHDOG         = 20000;
+  localparam int  QUIET_CYCLES     = 64;     // counter snapshots and thresholds settle within this
+  localparam real RING_HALF_NS     = 2.0;
+
+  // PINS
+  logic         clk;
+  logic         ring_clk;
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic         test_mode;
+  logic         scan_en;
+  logic [8:0]   scan_in;
+  logic [8:0]   scan_out;
+  logic         ing0_valid;
+  logic         ing0_ready;
+  logic [255:0] ing0_data;
+  logic [10:0]  ing0_queue;
+  logic         ing0_sop;
+  logic         ing0_eop;
+  logic [13:0]  ing0_bytes;
+  logic         ing1_valid;
+  logic         ing1_ready;
+  logic [255:0] ing1_data;
+  logic [10:0]  ing1_queue;
+  logic         ing1_sop;
+  logic         ing1_eop;
+  logic [13:0]  ing1_bytes;
+  logic         egr0_valid;
+  logic [255:0] egr0_data;
+  logic [10:0]  egr0_queue;
+  logic         egr0_sop;
+  logic         egr0_eop;
+  logic [13:0]  egr0_bytes;
+  logic         egr0_credit;
+  logic         egr1_valid;
+  logic [255:0] egr1_data;
+  logic [10:0]  egr1_queue;
+  logic         egr1_sop;
+  logic         egr1_eop;
+  logic [13:0]  egr1_bytes;
+  logic         egr1_credit;
+  logic         ring_in_valid;
+  logic [41:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [41:0]  ring_out_data;
+
+  voq_top dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ing0_valid     (ing0_valid),
+    .ing0_ready     (ing0_ready),
+    .ing0_data      (ing0_data),
+    .ing0_queue     (ing0_queue),
+    .ing0_sop       (ing0_sop),
+    .ing0_eop       (ing0_eop),
+    .ing0_bytes     (ing0_bytes),
+    .ing1_valid     (ing1_valid),
+    .ing1_ready     (ing1_ready),
+    .ing1_data      (ing1_data),
+    .ing1_queue     (ing1_queue),
+    .ing1_sop       (ing1_sop),
+    .ing1_eop       (ing1_eop),
+    .ing1_bytes     (ing1_bytes),
+    .egr0_valid     (egr0_valid),
+    .egr0_data      (egr0_data),
+    .egr0_queue     (egr0_queue),
+    .egr0_sop       (egr0_sop),
+    .egr0_eop       (egr0_eop),
+    .egr0_bytes     (egr0_bytes),
+    .egr0_credit    (egr0_credit),
+    .egr1_valid     (egr1_valid),
+    .egr1_data      (egr1_data),
+    .egr1_queue     (egr1_queue),
+    .egr1_sop       (egr1_sop),
+    .egr1_eop       (egr1_eop),
+    .egr1_bytes     (egr1_bytes),
+    .egr1_credit    (egr1_credit),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // CLOCKS
+  real period_ns;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // ring_clk starts off the clk grid, as the two are unrelated
+  initial begin
+    ring_clk = 0;
+    #1.3;
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  // BENCH STATE
+  voq_ref_model model;
+  voq_random    random;
+  voq_source    source[2];
+  voq_receiver  receiver[2];
+  string        test_name;
+  int           seed;
+  int           max_errors;
+  bit           verdict_given;
+  bit           keep_going;
+
+  longint       cycle;
+  longint       first_error_cycle;
+  bit           checks_on;
+  int           reset_edges;
+  bit           awaiting_ready[2];
+  longint       ready_up_cycle[2];
+  longint       first_take_cycle[2];
+  int           stall_run[2];
+  int           stall_max;
+  longint       last_ingress;
+
+  // throughput window
+  longint       window_from;
+  longint       window_to;
+  longint       window_in;
+  longint       window_out;
+  real          window_from_ns;
+  real          window_to_ns;
+
+  // ring
+  longint       ring_cycle;
+  int           ring_reset_edges;
+  logic [41:0]  ring_send_word[$];
+  int           ring_send_seq[$];
+  logic [41:0]  ring_wait_word[$];
+  int           ring_wait_seq[$];
+  logic [41:0]  ring_reply[int];
+  longint       ring_wait_taken[$];
+  int           ring_next_seq;
+  int           ring_pin_seq;
+  bit           ring_pin_drop;
+  int           ring_dropped;
+  int           ring_latency;
+  int           reset_entry;
+
+  initial begin
+    rst_n         = 0;
+    ring_rst_n    = 0;
+    test_mode     = 0;
+    scan_en       = 0;
+    scan_in       = '0;
+    ing0_valid    = 0;
+    ing0_data     = '0;
+    ing0_queue    = '0;
+    ing0_sop      = 0;
+    ing0_eop      = 0;
+    ing0_bytes    = '0;
+    ing1_valid    = 0;
+    ing1_data     = '0;
+    ing1_queue    = '0;
+    ing1_sop      = 0;
+    ing1_eop      = 0;
+    ing1_bytes    = '0;
+    egr0_credit   = 0;
+    egr1_credit   = 0;
+    ring_in_valid = 0;
+    ring_in_data  = '0;
+  end
+
+  // FAILURE
+  // $finish lets the current time step run on, so the verdict is printed once only.
+  function automatic void verdict(bit pass, string text);
+    if (verdict_given)
+      return;
+    verdict_given = 1;
+    if (pass)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %s", test_name, text);
+    $finish;
+  endfunction
+
+  function automatic void fail_now(string text);
+    if (!verdict_given)
+      $display("ERROR cycle %0d: %s", cycle, text);
+    verdict(0, text);
+  endfunction
+
+  // A run stops soon after its first error unless +max_errors asks for more.
+  function automatic void error_limit();
+    if (model.errors == 0)
+      return;
+    if (first_error_cycle < 0)
+      first_error_cycle = cycle;
+    if (model.errors >= max_errors || (!keep_going && cycle > first_error_cycle + 200))
+      verdict(0, $sformatf("%0d errors", model.errors));
+  endfunction
+
+  // CLOCK EDGE
+  // Outputs are read as the edge found them; inputs for the next cycle are set with nonblocking writes.
+  always @(posedge clk) begin
+    bit ready[2];
+    bit take[2];
+
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > WATCHDOG)
+      fail_now($sformatf("watchdog: the run passed %0d cycles", WATCHDOG));
+    error_limit();
+
+    // core reset entry and exit
+    if (!rst_n) begin
+      if (reset_edges == 0 && checks_on)
+        model.core_reset_assert();
+      reset_edges++;
+      awaiting_ready[0] = 1;
+      awaiting_ready[1] = 1;
+    end
+    else begin
+      if (reset_edges > 0) begin
+        model.core_reset_release();
+        if (checks_on && (ing0_ready !== 1'b0 || ing1_ready !== 1'b0))
+          model.error("ingress ready is high in the first cycle after the core reset");
+      end
+      reset_edges = 0;
+    end
+    if (reset_edges > 0 && reset_entry < 0 && ing0_ready === 1'b0 && ing1_ready === 1'b0
+        && egr0_valid === 1'b0 && egr1_valid === 1'b0)
+      reset_entry = reset_edges;
+    if (reset_edges > RESET_ENTRY) begin
+      if (ing0_ready !== 1'b0 || ing1_ready !== 1'b0)
+        model.error("ingress ready is not low during the core reset");
+      if ({egr0_valid, egr0_sop, egr0_eop, egr1_valid, egr1_sop, egr1_eop} !== 6'b0)
+        model.error("egress valid, sop or eop is not low during the core reset");
+    end
+    if (checks_on && rst_n) begin
+      if ($isunknown({ing0_ready, ing1_ready, egr0_valid, egr1_valid}))
+        model.error("ready or valid is unknown");
+      if (egr0_valid === 1'b1 && $isunknown({egr0_sop, egr0_eop, egr0_queue, egr0_bytes}))
+        model.error("egress 0 control is unknown");
+      if (egr1_valid === 1'b1 && $isunknown({egr1_sop, egr1_eop, egr1_queue, egr1_bytes}))
+        model.error("egress 1 control is unknown");
+    end
+
+    // ingress
+    ready[0] = ing0_ready === 1'b1;
+    ready[1] = ing1_ready === 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      take[s] = source[s].valid && ready[s];
+      if (ready[s] && awaiting_ready[s] && rst_n) begin
+        awaiting_ready[s] = 0;
+        ready_up_cycle[s] = cycle;
+        first_take_cycle[s] = -1;
+      end
+      if (take[s] && first_take_cycle[s] < 0)
+        first_take_cycle[s] = cycle;
+      if (take[s])
+        last_ingress = cycle;
+      if (source[s].valid && !ready[s] && rst_n)
+        stall_run[s]++;
+      else
+        stall_run[s] = 0;
+      if (stall_run[s] > stall_max)
+        stall_max = stall_run[s];
+      source[s].clock(ready[s]);
+    end
+
+    // egress
+    if (egr0_valid === 1'b1) begin
+      receiver[0].clock(1);
+      model.egress_beat(0, egr0_data, int'(egr0_queue), egr0_sop, egr0_eop, int'(egr0_bytes));
+    end
+    if (egr1_valid === 1'b1) begin
+      receiver[1].clock(1);
+      model.egress_beat(1, egr1_data, int'(egr1_queue), egr1_sop, egr1_eop, int'(egr1_bytes));
+    end
+
+    // credits, which the block counts in every cycle
+    if (egr0_credit)
+      model.credit(0);
+    if (egr1_credit)
+      model.credit(1);
+
+    // throughput window
+    if (cycle == window_from)
+      window_from_ns = $realtime;
+    if (cycle == window_to)
+      window_to_ns = $realtime;
+    if (cycle >= window_from && cycle < window_to) begin
+      window_in  += longint'(take[0]) + longint'(take[1]);
+      window_out += longint'(egr0_valid === 1'b1) + longint'(egr1_valid === 1'b1);
+    end
+
+    // next cycle
+    for (int s = 0; s < 2; s++)
+      source[s].next();
+    receiver[0].next();
+    receiver[1].next();
+    ing0_valid  <= source[0].valid;
+    ing0_data   <= source[0].data;
+    ing0_queue  <= source[0].queue;
+    ing0_sop    <= source[0].sop;
+    ing0_eop    <= source[0].eop;
+    ing0_bytes  <= source[0].bytes;
+    ing1_valid  <= source[1].valid;
+    ing1_data   <= source[1].data;
+    ing1_queue  <= source[1].queue;
+    ing1_sop    <= source[1].sop;
+    ing1_eop    <= source[1].eop;
+    ing1_bytes  <= source[1].bytes;
+    egr0_credit <= receiver[0].credit;
+    egr1_credit <= receiver[1].credit;
+  end
+
+  // RING
+  function automatic logic [41:0] ring_word(bit write, int hop, int address, longint data);
+    return {write, 1'b0, 4'(hop), 4'(address), 32'(data)};
+  endfunction
+
+  function automatic void ring_response(logic [41:0] word);
+    logic [41:0] sent;
+    logic [41:0] expected;
+    int          hop;
+    int          seq;
+    int          latency;
+
+    if (ring_wait_word.size() == 0) begin
+      model.error($sformatf("ring_out word 0x%011h with no word outstanding", word));
+      return;
+    end
+    sent     = ring_wait_word.pop_front();
+    seq      = ring_wait_seq.pop_front();
+    latency  = int'(ring_cycle - ring_wait_taken.pop_front());
+    hop      = int'(sent[39:36]);
+    expected = sent;
+    if (ring_latency < 0)
+      ring_latency = latency;
+    else if (latency != ring_latency)
+      model.error($sformatf("ring: word 0x%011h took %0d ring cycles, earlier words %0d", sent, latency, ring_latency));
+    if (sent[40]) begin
+      if (word !== sent)
+        model.error($sformatf("ring: word 0x%011h sent as done left as 0x%011h", sent, word));
+      ring_reply[seq] = word;
+      return;
+    end
+    if (hop <= 8) begin
+      expected[40]    = 1'b1;
+      expected[39:36] = 4'd0;
+    end
+    else
+      expected[39:36] = 4'(hop - 9);
+    if (word[41:32] !== expected[41:32])
+      model.error($sformatf("ring: sent 0x%011h, got 0x%011h, expected header 0x%03h", sent, word, expected[41:32]));
+    else if ((sent[41] || hop > 8) && word[31:0] !== expected[31:0])
+      model.error($sformatf("ring: sent 0x%011h, got 0x%011h with other data", sent, word));
+    ring_reply[seq] = word;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (!ring_rst_n)
+      ring_reset_edges++;
+    else
+      ring_reset_edges = 0;
+
+    // word leaving the ring
+    if (ring_reset_edges > RING_RESET_ENTRY) begin
+      if (ring_out_valid !== 1'b0)
+        model.error("ring_out_valid is not low during the ring reset");
+    end
+    else if (ring_out_valid === 1'b1)
+      ring_response(ring_out_data);
+    else if (checks_on && ring_rst_n && $isunknown(ring_out_valid))
+      model.error("ring_out_valid is unknown");
+
+    // word taken at this edge; one that arrives during or just after the ring reset is dropped
+    if (ring_in_valid) begin
+      if (ring_rst_n && !ring_pin_drop) begin
+        ring_wait_word.push_back(ring_in_data);
+        ring_wait_seq.push_back(ring_pin_seq);
+        ring_wait_taken.push_back(ring_cycle);
+      end
+      else
+        ring_dropped++;
+    end
+    ring_pin_drop <= 1'b0;
+
+    // next word
+    if (ring_send_word.size() > 0 && ring_rst_n) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= ring_send_word.pop_front();
+      ring_pin_seq  <= ring_send_seq.pop_front();
+    end
+    else
+      ring_in_valid <= 1'b0;
+  end
+
+  function automatic int ring_send(logic [41:0] word);
+    int seq;
+    seq = ring_next_seq;
+    ring_next_seq++;
+    ring_send_word.push_back(word);
+    ring_send_seq.push_back(seq);
+    return seq;
+  endfunction
+
+  function automatic int ring_issue(bit write, int hop, int address, longint data);
+    return ring_send(ring_word(write, hop, address, data));
+  endfunction
+
+  // A word with no reply is reported and forgotten, so later replies still match.
+  task automatic ring_collect(int seq, output logic [41:0] word, output bit ok);
+    int waited;
+    waited = 0;
+    word   = '0;
+    ok     = 0;
+    while (!ring_reply.exists(seq)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > RING_TIMEOUT) begin
+        model.error($sformatf("ring: no reply to word %0d", seq));
+        foreach (ring_wait_seq[i])
+          if (ring_wait_seq[i] == seq) begin
+            ring_wait_seq.delete(i);
+            ring_wait_word.delete(i);
+            ring_wait_taken.delete(i);
+            break;
+          end
+        return;
+      end
+    end
+    word = ring_reply[seq];
+    ok   = 1;
+    ring_reply.delete(seq);
+  endtask
+
+  task automatic ring_read(int node, int address, output logic [31:0] value, output bit ok);
+    logic [41:0] word;
+    ring_collect(ring_issue(0, node, address, 0), word, ok);
+    value = word[31:0];
+  endtask
+
+  // Node 0 is the top, node s + 1 is slice s.
+  task automatic ring_write(int node, int address, longint value);
+    logic [41:0] word;
+    bit          ok;
+    if (node > 0 && address <= 1)
+      model.threshold_write(node - 1, address, int'(value));
+    ring_collect(ring_issue(1, node, address, value), word, ok);
+    if (node > 0 && address >= 2 && address <= 5)
+      model.clear_counters(node - 1);
+  endtask
+
+  task automatic ring_idle();
+    int waited;
+    waited = 0;
+    while (ring_send_word.size() > 0 || ring_wait_word.size() > 0 || ring_in_valid) begin
+      @(negedge clk);
+      waited++;
+      if (waited > RING_TIMEOUT)
+        fail_now("ring: words still outstanding");
+    end
+  endtask
+
+  task automatic settle_thresholds();
+    step(QUIET_CYCLES);
+    model.thresholds_settled();
+  endtask
+
+  // A word put straight on the pins at a ring_clk falling edge, for the cycles around a ring reset.
+  task automatic ring_force(logic [41:0] word, bit dropped, output int seq);
+    seq           = ring_next_seq;
+    ring_next_seq++;
+    ring_in_valid = 1'b1;
+    ring_in_data  = word;
+    ring_pin_seq  = seq;
+    ring_pin_drop = dropped;
+  endtask
+
+  // REGISTER CHECKS
+  task automatic check_slices(bit [7:0] slices);
+    int          seqs[$];
+    int          where[$];
+    logic [41:0] word;
+    bit          ok;
+    longint      low;
+    longint      high;
+
+    for (int s = 0; s < SLICES; s++)
+      if (slices[s])
+        for (int a = 0; a < 6; a++) begin
+          seqs.push_back(ring_issue(0, s + 1, a, 0));
+          where.push_back(s * 16 + a);
+        end
+    foreach (seqs[i]) begin
+      ring_collect(seqs[i], word, ok);
+      if (!ok)
+        continue;
+      model.slice_register(where[i] / 16, where[i] % 16, low, high);
+      if (longint'(word[31:0]) < low || longint'(word[31:0]) > high)
+        model.error($sformatf("ring: slice %0d register %0d reads %0d, expected %0d to %0d",
+                              where[i] / 16, where[i] % 16, word[31:0], low, high));
+    end
+  endtask
+
+  task automatic check_top();
+    logic [31:0] value;
+    bit          ok;
+    for (int p = 0; p < 2; p++) begin
+      ring_read(0, p, value, ok);
+      if (ok && longint'(value) != model.credits_held(p))
+        model.error($sformatf("ring: egress %0d credits read %0d, expected %0d", p, value, model.credits_held(p)));
+    end
+    ring_read(0, 2, value, ok);
+    if (ok && value !== 32'hff)
+      model.error($sformatf("ring: slices ready reads 0x%0h", value));
+  endtask
+
+  // TRAFFIC
+  task automatic step(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic int queue_id(int slice, int local_queue);
+    return local_queue * 8 + slice;
+  endfunction
+
+  function automatic voq_packet send(int stream, int queue, int bytes, int gap = 0, fate_t fate = FATE_AUTO);
+    voq_packet p;
+    p     = model.create(stream, queue, bytes, fate);
+    p.gap = gap;
+    source[stream].push(p);
+    return p;
+  endfunction
+
+  function automatic int random_bytes(int most, int jumbo_percent);
+    int pick;
+    pick = random.range(0, 99);
+    if (pick < jumbo_percent)
+      return random.range(4097, most);
+    if (pick < 45)
+      return random.range(64, 256 < most ? 256 : most);
+    if (pick < 80)
+      return random.range(64, 1600 < most ? 1600 : most);
+    return random.range(64, 4096 < most ? 4096 : most);
+  endfunction
+
+  // Keep both sources supplied for a number of cycles.
+  task automatic feed(int cycles, int most, int jumbo_percent, int gap_most, bit [7:0] slices, bit [1:0] ports);
+    longint deadline;
+    int     slice;
+    int     port;
+    deadline = cycle + cycles;
+    while (cycle < deadline) begin
+      for (int s = 0; s < 2; s++)
+        if (source[s].pending.size() < 2) begin
+          do slice = random.range(0, 7); while (!slices[slice]);
+          do port = random.range(0, 1); while (!ports[port]);
+          void'(send(s, queue_id(slice, port * 128 + random.range(0, 127)), random_bytes(most, jumbo_percent),
+                     random.chance(50) ? 0 : random.range(0, gap_most)));
+        end
+      step(1);
+    end
+  endtask
+
+  task automatic wait_sources(int timeout);
+    longint deadline;
+    deadline = cycle + timeout;
+    while (!source[0].idle() || !source[1].idle()) begin
+      step(1);
+      if (cycle > deadline)
+        fail_now("ingress sources did not finish");
+    end
+  endtask
+
+  task automatic wait_done(voq_packet p, int timeout);
+    longint deadline;
+    deadline = cycle + timeout;
+    while (p.state != PACKET_DONE) begin
+      step(1);
+      if (cycle > deadline) begin
+        model.error($sformatf("%s did not leave within %0d cycles", p.name(), timeout));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every packet has left or must have been dropped, then until the credits are back.
+  task automatic drain(int timeout);
+    longint start;
+    longint last;
+    receiver[0].normal();
+    receiver[1].normal();
+    source[0].pause_percent = 0;
+    source[1].pause_percent = 0;
+    start = cycle;
+    forever begin
+      step(1);
+      if (cycle - start > timeout) begin
+        model.error($sformatf("drain: %0d packets still open after %0d cycles", model.unresolved, timeout));
+        model.report_open(8);
+        return;
+      end
+      if (!source[0].idle() || !source[1].idle())
+        continue;
+      last = model.egress_last[0] > model.egress_last[1] ? model.egress_last[0] : model.egress_last[1];
+      if (last_ingress > last)
+        last = last_ingress;
+      if (cycle - last > 20 && model.unresolved_may_pass() == 0) begin
+        model.settle();
+        break;
+      end
+      if (cycle - last > 400 && model.unresolved_must_pass() == 0) begin
+        model.settle();
+        break;
+      end
+      if (cycle - last > 2000) begin
+        model.error($sformatf("drain: %0d packets that must leave are missing", model.unresolved_must_pass()));
+        model.report_open(8);
+        return;
+      end
+    end
+    quiet();
+  endtask
+
+  task automatic quiet();
+    longint deadline;
+    deadline = cycle + 4 * RECEIVER_BEATS + 200;
+    while (!receiver[0].quiet() || !receiver[1].quiet()) begin
+      step(1);
+      if (cycle > deadline)
+        fail_now("receivers still hold beats or credits");
+    end
+    ring_idle();
+    step(QUIET_CYCLES);
+  endtask
+
+  task automatic wait_ready(string what);
+    longint deadline;
+    deadline = cycle + READY_TIMEOUT;
+    while (ing0_ready !== 1'b1 || ing1_ready !== 1'b1) begin
+      step(1);
+      if (cycle > deadline)
+        fail_now($sformatf("ingress ready did not rise within %0d cycles of the %s", READY_TIMEOUT, what));
+    end
+  endtask
+
+  task automatic power_on();
+    longint released;
+    rst_n      = 0;
+    ring_rst_n = 0;
+    step(64);
+    rst_n      = 1;
+    ring_rst_n = 1;
+    released   = cycle;
+    wait_ready("power-on reset");
+    $display("FIGURE init_cycles %0d", cycle - released);
+    receiver[0].owed = RECEIVER_BEATS;
+    receiver[1].owed = RECEIVER_BEATS;
+    step(RECEIVER_BEATS + QUIET_CYCLES);
+    checks_on = 1;
+  endtask
+
+  task automatic throughput_window(longint from, longint length);
+    window_from = from;
+    window_to   = from + length;
+    window_in   = 0;
+    window_out  = 0;
+  endtask
+
+  // RUN: SUSTAINED WORKLOAD
+  // The two streams send packets of equal length in lockstep and to opposite ports, so each
+  // port is offered exactly one beat a cycle. The first pair is the longest, which leaves
+  // enough stored to cover store-and-forward on every later pair. Even slices hold port 0
+  // queues and odd slices port 1 queues: a slice serves one port at a time, and a port
+  // could otherwise idle behind a slice busy with the other port, which is not the
+  // throughput being measured.
+  task automatic run_workload();
+    localparam int WARMUP = 600;
+    localparam int WINDOW = 2000;
+    int     lengths[6];
+    int     k;
+    int     bytes;
+    int     port;
+    longint first;
+    real    ingress_gbps;
+    real    egress_gbps;
+
+    lengths = '{64, 256, 576, 1024, 1280, 1500};
+    k       = 0;
+    first   = -1;
+    forever begin
+      while (source[0].pending.size() < 3 && source[1].pending.size() < 3) begin
+        bytes = k == 0 ? 1500 : lengths[random.range(0, 5)];
+        for (int s = 0; s < 2; s++) begin
+          port = (k + s) % 2;
+          void'(send(s, queue_id(2 * ((k / 2 + 2 * s) % 4) + port, port * 128 + random.range(0, 127)), bytes));
+        end
+        k++;
+      end
+      step(1);
+      if (first < 0 && source[0].beats > 0) begin
+        first = cycle;
+        throughput_window(first + WARMUP, WINDOW);
+      end
+      if (first >= 0 && cycle >= window_to + 2)
+        break;
+    end
+
+    ingress_gbps = real'(window_in) * 256.0 / (real'(WINDOW) * period_ns);
+    egress_gbps  = real'(window_out) * 256.0 / (real'(WINDOW) * period_ns);
+    $display("FIGURE workload_start_ns %0.1f", window_from_ns);
+    $display("FIGURE workload_end_ns %0.1f", window_to_ns);
+    $display("FIGURE ingress_gbps %0.3f", ingress_gbps);
+    $display("FIGURE egress_gbps %0.3f", egress_gbps);
+    if (window_in * 256.0 < 512.0 * WINDOW * period_ns)
+      model.error($sformatf("ingress %0.3f Gb/s over the window, below 512", ingress_gbps));
+    if (window_out * 256.0 < 512.0 * WINDOW * period_ns)
+      model.error($sformatf("egress %0.3f Gb/s over the window, below 512", egress_gbps));
+    drain(8000);
+  endtask
+
+  // RUN: RANDOM TRAFFIC
+  task automatic run_random();
+    ring_write(6, 0, 60);
+    ring_write(7, 1, 40);
+    settle_thresholds();
+    source[0].pause_percent = 3;
+    source[1].pause_percent = 3;
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int p = 0; p < 2; p++) begin
+        receiver[p].normal();
+        receiver[p].drain_percent    = random.range(40, 100);
+        receiver[p].withhold_percent = random.chance(50) ? 0 : random.range(5, 50);
+        receiver[p].withhold         = random.chance(15);
+      end
+      feed(450, 9216, 4, 8, 8'hff, 2'b11);
+    end
+    drain(20000);
+    check_slices(8'hff);
+    check_top();
+  endtask
+
+  // RUN: ONE QUEUE
+  task automatic run_same_queue();
+    localparam int GAP = 50;
+    int        queue;
+    voq_packet first;
+    voq_packet second;
+    voq_packet list[$];
+    longint    lone_low;
+    longint    lone_high;
+    longint    latency;
+    longint    most;
+
+    queue     = queue_id(2, 9);
+    lone_low  = 1 << 30;
+    lone_high = 0;
+
+    // lone packets
+    for (int i = 0; i < 8; i++) begin
+      first = send(0, queue, 64);
+      wait_done(first, 1000);
+      latency = first.out_sop_cycle - first.eop_cycle;
+      if (latency < lone_low)
+        lone_low = latency;
+      if (latency > lone_high)
+        lone_high = latency;
+      step(GAP + i % 3);
+    end
+    $display("FIGURE same_queue_lone_latency_cycles %0d", lone_high);
+    if (lone_high - lone_low > 2)
+      model.error($sformatf("lone 64-byte packets to one queue took %0d to %0d cycles, end beat in to start beat out", lone_low, lone_high));
+
+    // pairs two cycles apart: the second enqueue reads the tail that the first writes
+    most = 0;
+    for (int i = 0; i < 8; i++) begin
+      first  = send(0, queue, 64);
+      second = send(0, queue, 64 + 32 * (i % 2));
+      wait_done(second, 1000);
+      latency = second.out_sop_cycle - second.eop_cycle;
+      if (latency > most)
+        most = latency;
+      step(GAP + i % 3);
+    end
+    $display("FIGURE same_queue_pair_latency_cycles %0d", most);
+
+    // back to back, an enqueue every other cycle
+    for (int i = 0; i < 64; i++)
+      list.push_back(send(0, queue, 64));
+    wait_sources(2000);
+    foreach (list[i])
+      wait_done(list[i], 2000);
+    most = 0;
+    foreach (list[i])
+      if (list[i].out_sop_cycle - list[i].eop_cycle > most)
+        most = list[i].out_sop_cycle - list[i].eop_cycle;
+    $display("FIGURE same_queue_stream_latency_cycles %0d", most);
+    step(GAP);
+
+    // both streams to the one queue
+    for (int i = 0; i < 32; i++) begin
+      void'(send(0, queue, 64));
+      void'(send(1, queue, 64 + 32 * (i % 3)));
+    end
+    drain(4000);
+  endtask
+
+  // RUN: FULL BUFFER
+  task automatic run_full_buffer();
+    int        far_queue;
+    int        other_queue;
+    int        sink_bytes;
+    int        slice;
+    voq_packet sink;
+    longint    deadline;
+
+    // two jumbo packets against a queue page limit of 100
+    far_queue = queue_id(7, 5);
+    ring_write(8, 0, 100);
+    settle_thresholds();
+    void'(send(0, far_queue, 9216));
+    void'(send(0, far_queue, 9216, 0, FATE_DROP));
+    void'(send(0, far_queue, 64, 0, FATE_PASS));
+    drain(4000);
+    check_slices(8'h80);
+
+    // free-page reserve: with port 0 out of credits, a packet to a non-empty queue that
+    // would leave fewer than 32 uncharged pages is dropped, one to an empty queue is not
+    ring_write(8, 0, 256);
+    ring_write(8, 1, 32);
+    settle_thresholds();
+    receiver[0].drain    = 0;
+    receiver[0].withhold = 1;
+    sink_bytes = RECEIVER_BEATS * 32 + 512 > 9216 ? 9216 : RECEIVER_BEATS * 32 + 512;
+    sink = send(1, queue_id(0, 3), sink_bytes);
+    deadline = cycle + 3000;
+    while (model.credits_held(0) > 0) begin
+      step(1);
+      if (cycle > deadline)
+        fail_now("egress 0 did not use up its credits");
+    end
+    other_queue = queue_id(7, 6);
+    for (int i = 0; i < 3; i++)
+      void'(send(0, far_queue, 9216, 0, FATE_PASS));
+    void'(send(0, far_queue, 4096, 0, FATE_DROP));
+    void'(send(0, other_queue, 1024, 0, FATE_PASS));
+    wait_sources(4000);
+    step(100);
+    drain(6000);
+    check_slices(8'h80);
+    ring_write(8, 1, 0);
+
+    // backpressure: both streams collide on the far column with egress stopped
+    ring_write(4, 0, 40);
+    settle_thresholds();
+    for (int p = 0; p < 2; p++) begin
+      receiver[p].drain    = 0;
+      receiver[p].withhold = 1;
+    end
+    stall_max = 0;
+    for (int i = 0; i < 300; i++)
+      for (int s = 0; s < 2; s++) begin
+        slice = random.chance(50) ? 3 : 7;
+        if (slice == 3)
+          void'(send(s, queue_id(3, random.range(0, 1) * 128 + random.range(0, 3)), 64));
+        else
+          void'(send(s, queue_id(7, random.range(0, 255)), random.chance(80) ? 64 : 128));
+      end
+    deadline = cycle + 3000;
+    while (stall_max < 150) begin
+      step(1);
+      if (cycle > deadline) begin
+        model.error($sformatf("ingress never held off for 150 cycles with the buffer full (longest %0d)", stall_max));
+        break;
+      end
+    end
+    $display("FIGURE full_buffer_stall_cycles %0d", stall_max);
+
+    // pages come free one at a time while the writer fills them again
+    for (int p = 0; p < 2; p++) begin
+      receiver[p].normal();
+      receiver[p].drain_percent = 35;
+    end
+    step(800);
+    drain(8000);
+    check_slices(8'h88);
+    check_top();
+    ring_write(4, 0, 256);
+  endtask
+
+  // RUN: NEAR AND FAR COLUMNS ALTERNATING ON BOTH PORTS
+  task automatic run_egress_alternate();
+    longint start;
+    start = cycle;
+    for (int i = 0; i < 320; i++) begin
+      void'(send(0, queue_id(i % 2 == 0 ? 0 : 7, random.range(0, 127)), 64));
+      void'(send(1, queue_id(i % 2 == 0 ? 3 : 4, 128 + random.range(0, 127)), 64));
+    end
+    throughput_window(cycle + 60, 240);
+    step(300);
+    while (!source[0].idle() || !source[1].idle()) begin
+      step(170);
+      for (int p = 0; p < 2; p++)
+        receiver[p].withhold = 1;
+      step(10 + random.range(0, 20));
+      for (int p = 0; p < 2; p++)
+        receiver[p].withhold = 0;
+      if (cycle - start > 5000)
+        break;
+    end
+    $display("FIGURE alternate_egress_gbps %0.3f", real'(window_out) * 256.0 / (240.0 * period_ns));
+    drain(4000);
+    check_top();
+  endtask
+
+  // RUN: CREDITS WITHHELD AND RETURNED IN BURSTS
+  task automatic run_credit_starve();
+    // both held, then returned together
+    for (int p = 0; p < 2; p++)
+      receiver[p].withhold = 1;
+    feed(300, 2048, 0, 4, 8'hff, 2'b11);
+    for (int p = 0; p < 2; p++)
+      receiver[p].withhold = 0;
+    feed(200, 2048, 0, 4, 8'hff, 2'b11);
+
+    // port 0 full and silent while port 1 runs
+    receiver[0].drain    = 0;
+    receiver[0].withhold = 1;
+    feed(400, 2048, 0, 4, 8'hff, 2'b11);
+    receiver[0].normal();
+
+    // port 1 trickles
+    receiver[1].credit_every = 4;
+    feed(400, 2048, 0, 4, 8'hff, 2'b11);
+    receiver[1].normal();
+
+    // short starvations on both
+    for (int i = 0; i < 6; i++) begin
+      for (int p = 0; p < 2; p++)
+        receiver[p].withhold = 1;
+      feed(60 + random.range(0, 60), 2048, 0, 4, 8'hff, 2'b11);
+      for (int p = 0; p < 2; p++)
+        receiver[p].withhold = 0;
+      feed(20 + random.range(0, 40), 2048, 0, 4, 8'hff, 2'b11);
+    end
+    drain(8000);
+    check_top();
+  endtask
+
+  // RUN: ENQUEUE AGAINST DEQUEUE ON A ONE-PACKET QUEUE
+  // The second packet's end beat follows the first's by gap plus its length, which moves its
+  // enqueue across the dequeue of the first.
+  task automatic run_race();
+    int        slices[3];
+    int        first_bytes[3];
+    int        second_bytes[3];
+    int        queue;
+    voq_packet first;
+    voq_packet second;
+
+    slices       = '{1, 6, 3};
+    first_bytes  = '{64, 320, 64};
+    second_bytes = '{64, 64, 192};
+    for (int c = 0; c < 3; c++) begin
+      queue = queue_id(slices[c], (c % 2) * 128 + 17 + c);
+      for (int gap = 0; gap <= 12; gap++) begin
+        first  = send(0, queue, first_bytes[c]);
+        second = send(0, queue, second_bytes[c], gap);
+        wait_done(second, 1000);
+        step(12);
+      end
+      // the second packet from the other stream, waiting on the slice lock
+      for (int offset = 0; offset <= 6; offset++) begin
+        first  = send(0, queue, first_bytes[c]);
+        second = send(1, queue, second_bytes[c], offset);
+        wait_done(second, 1000);
+        step(12);
+      end
+    end
+    drain(2000);
+  endtask
+
+  // RUN: CORE RESET IN MID-TRAFFIC
+  task automatic run_core_reset();
+    voq_packet   jumbo;
+    voq_packet   after[$];
+    logic [31:0] value;
+    bit          ok;
+    longint      deadline;
+    longint      released;
+    int          first_bytes;
+
+    for (int s = 0; s < SLICES; s++) begin
+      ring_write(s + 1, 0, 240);
+      ring_write(s + 1, 1, 2);
+    end
+    settle_thresholds();
+
+    // port 1 goes idle holding all its credits, port 0 stays busy
+    feed(400, 2048, 0, 2, 8'hff, 2'b11);
+    feed(300, 2048, 0, 0, 8'hff, 2'b01);
+    wait_sources(2000);
+    receiver[1].withhold = 1;
+    for (int i = 0; i < 6; i++)
+      void'(send(1, queue_id(i, random.range(0, 127)), 1024));
+    wait_sources(2000);
+    jumbo = send(0, queue_id(7, 77), 9216);
+    deadline = cycle + 2000;
+    while (!(source[0].current == jumbo && source[0].index >= 40)) begin
+      step(1);
+      if (cycle > deadline)
+        fail_now($sformatf("the stream 0 jumbo packet did not start (stream 0 at beat %0d of packet %0d, %0d pending; stream 1 %0d pending)",
+                           source[0].index, source[0].current == null ? 0 : source[0].current.uid, source[0].pending.size(), source[1].pending.size()));
+    end
+
+    // reset: credits returned during it count
+    reset_entry = -1;
+    rst_n = 0;
+    step(4);
+    receiver[0].withhold = 1;
+    step(8);
+    receiver[0].forced = 3;
+    step(20);
+    // the reset gives back the credits of the beats that it discards
+    for (int p = 0; p < 2; p++) begin
+      ring_read(0, p, value, ok);
+      if (ok && longint'(value) != model.credits_held(p))
+        model.error($sformatf("during the core reset egress %0d shows %0d credits available, expected %0d", p, value, model.credits_held(p)));
+    end
+    ring_read(0, 2, value, ok);
+    if (ok && value !== 32'h0)
+      model.error($sformatf("during the core reset the slices ready register reads 0x%0h", value));
+    $display("FIGURE core_reset_entry_cycles %0d", reset_entry);
+    while (reset_edges < 110)
+      step(1);
+    first_bytes = (RECEIVER_BEATS - 4) * 32 > 9216 ? 9216 : (RECEIVER_BEATS - 4) * 32;
+    after.push_back(send(1, queue_id(2, 200), first_bytes, 0, FATE_PASS));
+    after.push_back(send(0, queue_id(6, 130), 128, 0, FATE_PASS));
+    step(9);
+    receiver[0].forced = 1;
+    step(1);
+    rst_n = 1;
+    released = cycle;
+    wait_ready("core reset");
+    $display("FIGURE core_reset_init_cycles %0d", cycle - released);
+    step(4);
+    if (first_take_cycle[1] != ready_up_cycle[1])
+      model.error($sformatf("stream 1 start beat waiting at the reset was taken in cycle %0d, ready rose in cycle %0d",
+                            first_take_cycle[1], ready_up_cycle[1]));
+
+    // port 1 runs on the credits it held through the reset
+    receiver[0].withhold = 0;
+    foreach (after[i])
+      wait_done(after[i], 3000);
+    deadline = cycle + 2000;
+    while (cycle - model.egress_last[0] < 100 || cycle - model.egress_last[1] < 100) begin
+      step(1);
+      if (cycle > deadline)
+        break;
+    end
+    step(QUIET_CYCLES);
+    check_top();
+    check_slices(8'hff);
+    $display("FIGURE core_reset_cut_packets %0d", model.cut_packets);
+    $display("FIGURE core_reset_discarded_beats %0d", model.discarded_beats);
+
+    // full traffic again
+    receiver[0].normal();
+    receiver[1].normal();
+    feed(800, 4096, 2, 2, 8'hff, 2'b11);
+    drain(8000);
+    check_slices(8'hff);
+    check_top();
+  endtask
+
+  // RUN: RING RESET IN MID-TRAFFIC
+  task automatic run_ring_reset();
+    int          seq;
+    logic [41:0] word;
+    bit          ok;
+    longint      deadline;
+
+    for (int s = 0; s < SLICES; s++)
+      ring_write(s + 1, 0, 300);
+    ring_write(3, 0, 10);
+    ring_write(5, 1, 5);
+    settle_thresholds();
+
+    // packets of 16 pages to slice 2 are dropped while its limit is 10
+    deadline = cycle + 600;
+    while (cycle < deadline) begin
+      if (source[0].pending.size() < 2)
+        void'(send(0, queue_id(2, random.range(0, 255)), random.chance(30) ? 2048 : random_bytes(2048, 0)));
+      if (source[1].pending.size() < 2)
+        void'(send(1, queue_id(random.range(3, 7), random.range(0, 255)), random_bytes(4096, 0)));
+      step(1);
+    end
+
+    // reset the ring with traffic running; a word offered during it is dropped
+    ring_idle();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    model.ring_reset_assert();
+    for (int i = 0; i < 12; i++) begin
+      @(negedge ring_clk);
+      if (i == 10)
+        ring_force(ring_word(0, 3, 3, 0), 1, seq);
+      if (source[0].pending.size() < 4)
+        void'(send(0, queue_id(2, random.range(0, 255)), 2048));
+    end
+
+    // words at the first and fourth edges after the rise are dropped, the fifth is served
+    ring_rst_n = 1;
+    ring_force(ring_word(0, 3, 1, 0), 1, seq);
+    repeat (3)
+      @(negedge ring_clk);
+    ring_force(ring_word(0, 3, 2, 0), 1, seq);
+    @(negedge ring_clk);
+    ring_force(ring_word(0, 3, 0, 0), 0, seq);
+    ring_collect(seq, word, ok);
+    if (ok && word[31:0] !== 32'(LIMIT_RESET))
+      model.error($sformatf("slice 2 queue page limit reads %0d in the first ring cycle served after the ring reset", word[31:0]));
+    if (ring_dropped != 3)
+      model.error($sformatf("%0d of 3 ring words dropped around the ring reset", ring_dropped));
+
+    // traffic goes on under the default thresholds
+    step(2 * QUIET_CYCLES);
+    model.thresholds_settled();
+    feed(600, 2048, 0, 2, 8'h04, 2'b11);
+    drain(6000);
+    check_slices(8'hff);
+    check_top();
+  endtask
+
+  // RUN: RING REGISTERS
+  task automatic run_ring_access();
+    int          seqs[$];
+    logic [41:0] word;
+    logic [31:0] value;
+    bit          ok;
+
+    // every register after power-on, including unused addresses
+    check_top();
+    check_slices(8'hff);
+    seqs.push_back(ring_issue(0, 0, 3, 0));
+    seqs.push_back(ring_issue(0, 0, 15, 0));
+    for (int s = 0; s < SLICES; s++) begin
+      seqs.push_back(ring_issue(0, s + 1, 6, 0));
+      seqs.push_back(ring_issue(0, s + 1, 15, 0));
+    end
+    foreach (seqs[i]) begin
+      ring_collect(seqs[i], word, ok);
+      if (ok && word[31:0] !== 32'd0)
+        model.error($sformatf("ring: unused register reads 0x%08h (word 0x%011h)", word[31:0], word));
+    end
+    seqs.delete();
+
+    // writes to every threshold, back to back
+    for (int s = 0; s < SLICES; s++) begin
+      model.threshold_write(s, 0, 100 + 13 * s);
+      model.threshold_write(s, 1, 3 * s + 1);
+      seqs.push_back(ring_issue(1, s + 1, 0, 100 + 13 * s));
+      seqs.push_back(ring_issue(1, s + 1, 1, 3 * s + 1));
+    end
+    // ignored writes: read-only top registers and unused addresses
+    seqs.push_back(ring_issue(1, 0, 0, 'h55));
+    seqs.push_back(ring_issue(1, 0, 2, 'h0));
+    seqs.push_back(ring_issue(1, 0, 9, 'h77));
+    seqs.push_back(ring_issue(1, 3, 12, 'h1ff));
+    foreach (seqs[i])
+      ring_collect(seqs[i], word, ok);
+    seqs.delete();
+    settle_thresholds();
+    check_slices(8'hff);
+    check_top();
+    ring_read(3, 12, value, ok);
+    if (ok && value !== 32'd0)
+      model.error($sformatf("ring: slice 2 address 12 reads 0x%0h after a write", value));
+
+    // wider values keep nine bits
+    ring_write(5, 0, 'h12345);
+    ring_write(5, 1, 'hfffffe01);
+    ring_read(5, 0, value, ok);
+    if (ok && value !== 32'h145)
+      model.error($sformatf("ring: slice 4 limit written 0x12345 reads 0x%0h", value));
+    ring_read(5, 1, value, ok);
+    if (ok && value !== 32'h001)
+      model.error($sformatf("ring: slice 4 reserve written 0xfffffe01 reads 0x%0h", value));
+
+    // a word addressed past the last node leaves unserved
+    ring_collect(ring_issue(0, 12, 1, 'h1234), word, ok);
+    ring_collect(ring_issue(1, 15, 0, 'h4321), word, ok);
+
+    // a word already done passes every node unchanged
+    ring_collect(ring_send({1'b1, 1'b1, 4'd2, 4'd0, 32'h0000_0003}), word, ok);
+    ring_collect(ring_send({1'b0, 1'b1, 4'd0, 4'd1, 32'h0bad_cafe}), word, ok);
+    ring_read(3, 0, value, ok);
+    if (ok && value !== 32'(model.limit[2]))
+      model.error($sformatf("ring: slice 2 limit reads %0d after a done word passed it", value));
+    $display("FIGURE ring_latency_cycles %0d", ring_latency);
+
+    // known traffic per slice, then the counters
+    for (int s = 0; s < SLICES; s++) begin
+      ring_write(s + 1, 0, 40 + s);
+      ring_write(s + 1, 1, 0);
+    end
+    settle_thresholds();
+    for (int s = 0; s < SLICES; s++) begin
+      void'(send(s % 2, queue_id(s, 10 + s), 64 + 64 * s));
+      void'(send(s % 2, queue_id(s, 140 + s), 9216));
+      void'(send(s % 2, queue_id(s, 10 + s), 128 * (s + 1)));
+    end
+    drain(6000);
+    check_slices(8'hff);
+
+    // a packet that exactly meets the limit passes, one page more is dropped
+    void'(send(0, queue_id(0, 20), 128 * 40));
+    void'(send(1, queue_id(1, 21), 128 * 41 + 1));
+    void'(send(1, queue_id(1, 22), 128 * 41 - 127));
+    drain(3000);
+    check_slices(8'h03);
+
+    // writing any counter clears all four
+    for (int s = 0; s < SLICES; s++)
+      ring_write(s + 1, 2 + s % 4, 'hdead);
+    step(QUIET_CYCLES);
+    check_slices(8'hff);
+
+    // traffic after the clear
+    for (int s = 0; s < SLICES; s++) begin
+      ring_write(s + 1, 0, 256);
+      void'(send(1 - s % 2, queue_id(s, 50 + s), 1024));
+    end
+    settle_thresholds();
+    drain(4000);
+    check_slices(8'hff);
+    check_top();
+  endtask
+
+  // RUN: IDLE
+  task automatic run_idle();
+    feed(300, 2048, 0, 2, 8'hff, 2'b11);
+    drain(4000);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    step(1500);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (model.egress_last[0] > cycle - 1500 || model.egress_last[1] > cycle - 1500)
+      model.error("egress was active in the idle window");
+
+    // the block wakes from idle
+    for (int i = 0; i < 16; i++)
+      void'(send(i % 2, queue_id(i % 8, random.range(0, 255)), 64 * (i + 1)));
+    drain(3000);
+    check_top();
+  endtask
+
+  // MAIN
+  initial begin
+    test_name         = "workload";
+    verdict_given     = 0;
+    seed              = 1;
+    cycle             = 0;
+    first_error_cycle = -1;
+    checks_on         = 0;
+    reset_edges       = 0;
+    stall_max         = 0;
+    last_ingress      = 0;
+    window_from       = -1;
+    window_to         = -1;
+    window_in         = 0;
+    window_out        = 0;
+    window_from_ns    = 0.0;
+    window_to_ns      = 0.0;
+    ring_cycle        = 0;
+    ring_reset_edges  = 0;
+    ring_next_seq     = 0;
+    ring_pin_seq      = -1;
+    ring_pin_drop     = 0;
+    ring_dropped      = 0;
+    ring_latency      = -1;
+    reset_entry       = -1;
+    for (int s = 0; s < 2; s++) begin
+      awaiting_ready[s]   = 1;
+      ready_up_cycle[s]   = -1;
+      first_take_cycle[s] = -1;
+      stall_run[s]        = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    keep_going = $value$plusargs("max_errors=%d", max_errors);
+    if (!keep_going)
+      max_errors = 10;
+    random      = new(seed);
+    model       = new();
+    source[0]   = new(0, model, random);
+    source[1]   = new(1, model, random);
+    receiver[0] = new(0, random, RECEIVER_BEATS);
+    receiver[1] = new(1, random, RECEIVER_BEATS);
+
+    power_on();
+    case (test_name)
+      "workload":         run_workload();
+      "random":           run_random();
+      "same_queue":       run_same_queue();
+      "full_buffer":      run_full_buffer();
+      "egress_alternate": run_egress_alternate();
+      "credit_starve":    run_credit_starve();
+      "race":             run_race();
+      "core_reset":       run_core_reset();
+      "ring_reset":       run_ring_reset();
+      "ring_access":      run_ring_access();
+      "idle":             run_idle();
+      default:            fail_now($sformatf("no run named %s", test_name));
+    endcase
+
+    model.final_check();
+    $display("FIGURE cycles %0d", cycle);
+    $display("packets: %0d passed, %0d dropped, %0d lost to resets; %0d beats checked",
+             model.passed, model.dropped, model.lost, model.delivered_beats);
+    verdict(model.errors == 0, $sformatf("%0d errors", model.errors));
+  end
+
+endmodule
