@@ -1,0 +1,51 @@
+# PLACE AND ROUTE
+# The stock flow's Makefile runs with laypnr in place of openroad. Both
+# results of synthesis are named with -o, so that the stock Makefile takes
+# them as they are and never runs its own synthesis.
+LAYOUT_TOOL := $(shell command -v laypnr)
+LAYOUT_CORES ?= 4
+LAYOUT_TOP_CORES ?= 8
+
+# Flops must have a scan twin, so the stock map's DFFHQx4 stays unused. The
+# platform sets this list with '=', so only the command line can extend it.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# layout_results LEVEL DESIGN
+layout_results = $(BUILD)/$(1)/results/asap7/$(2)/base
+layout_logs = $(BUILD)/$(1)/logs/asap7/$(2)/base
+
+# layout_make LEVEL DESIGN NETLIST SDC CORES
+# The layout loads the same threshold flavours as synthesis.
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) \
+  FLOW_VARIANT=base \
+  OPENROAD_EXE=$(LAYOUT_TOOL) \
+  NUM_CORES=$(5) \
+  SYNTH_NETLIST_FILES=$(3) \
+  SDC_FILE=$(4) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  ASAP7_USE_VT='$(SYNTH_FLAVOURS)' \
+  -o $(call layout_results,$(1),$(2))/1_2_yosys.v \
+  -o $(call layout_results,$(1),$(2))/1_2_yosys.sdc
+
+# layout_flow LEVEL DESIGN NETLIST SDC CORES TARGETS
+define layout_flow
+	mkdir -p $(call layout_results,$(1),$(2))
+	cp $(3) $(call layout_results,$(1),$(2))/1_2_yosys.v
+	cp $(4) $(call layout_results,$(1),$(2))/1_2_yosys.sdc
+	$(call layout_make,$(1),$(2),$(3),$(4),$(5)) $(6)
+endef
+
+# LOG CHECKS
+# A constraint that names nothing is only a warning when the netlist and
+# its constraints are first read together, so the log of that step is read.
+# layout_constraint_check LOG NAME
+LAYOUT_UNMATCHED = STA-0(349|351|354|361|363|366|471)
+define layout_constraint_check
+	@if grep -E '$(LAYOUT_UNMATCHED)' $(1); then \
+	  echo "FAIL: constraints that match nothing in $(2)"; exit 1; \
+	else \
+	  echo "PASS: every constraint of $(2) matches"; \
+	fi
+endef
