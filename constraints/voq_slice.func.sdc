@@ -1,0 +1,4 @@
+# Mission mode holds the scan enable off, so the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] voq_slice.sdc]

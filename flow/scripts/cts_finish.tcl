@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] macro_clocks.tcl]
+
+# TIMING REPAIR ON THE BUILT TREE
+# Port delays follow the tree's mean arrival, so the constraints are read
+# again now that the tree stands.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
