@@ -71,6 +71,7 @@ module voq_ingress (
   // ready high, so its gate enable comes from flops. Only an accepted beat
   // moves the pointer. Fields are {pages, target, bytes, eop, sop, queue, data}.
   logic [294:0] entry_in;
+  logic [294:0] entry_word [DEPTH];
   logic [294:0] entry_selected [DEPTH];
   logic [294:0] head_entry;
 
@@ -91,6 +92,7 @@ module voq_ingress (
       entry <= entry_in;
     end
 
+    assign entry_word[k]     = entry;
     assign entry_selected[k] = {295{read_ptr[k]}} & entry;
   end
 
@@ -102,7 +104,47 @@ module voq_ingress (
     end
   end
 
-  assign {head_pages, head_target, head_bytes, head_eop, head_sop, head_queue, head_data} = head_entry;
+  assign {head_bytes, head_queue, head_data} = {head_entry[279:266], head_entry[263:0]};
+
+  // HEAD CONTROL
+  // Admission takes the head's pages, slice, end and start from flops of
+  // their own, loaded with what the head entry will hold in the next cycle.
+  // This keeps the read pointer's wide select off the launch path. The pop
+  // selects last because it comes late.
+  logic [DEPTH-1:0]       read_ptr_popped;
+  logic [16:0]            control_in;
+  logic [DEPTH-1:0][16:0] control_slot_next;
+  logic [16:0]            control_stay;
+  logic [16:0]            control_popped;
+  logic [16:0]            head_control;
+
+  assign read_ptr_popped = {read_ptr[DEPTH-2:0], read_ptr[DEPTH-1]};
+  assign control_in      = {entry_in[294:280], entry_in[265:264]};
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_control
+    assign control_slot_next[k] = (write_ptr[k] & ready_q) ? control_in : {entry_word[k][294:280], entry_word[k][265:264]};
+  end
+
+  always_comb begin
+    control_stay   = '0;
+    control_popped = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      control_stay   = control_stay | ({17{read_ptr[k]}} & control_slot_next[k]);
+      control_popped = control_popped | ({17{read_ptr_popped[k]}} & control_slot_next[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_control <= control_slot_next[0];
+    end else if (pop) begin
+      head_control <= control_popped;
+    end else begin
+      head_control <= control_stay;
+    end
+  end
+
+  assign {head_pages, head_target, head_eop, head_sop} = head_control;
 
   // OCCUPANCY AND READY
   // Ready counts this cycle's pop, so two entries take one beat a cycle.
@@ -143,6 +185,8 @@ module voq_ingress (
         else $error("ingress FIFO overflow");
       assert (!(accept && pin_sop) || (pin_bytes >= 14'd64 && pin_bytes <= 14'd9216))
         else $error("ingress packet length out of range");
+      assert (!head_valid || head_control == {head_entry[294:280], head_entry[265:264]})
+        else $error("ingress head control differs from the head entry");
     end
   end
 

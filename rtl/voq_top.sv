@@ -432,7 +432,7 @@ module voq_top (
   // RING
   voq_top_ring u_top_ring (
     .clk               (clk),
-    .reset_n           (reset_middle_n),
+    .power_on          (power_on),
     .ring_clk          (ring_clk),
     .ring_reset_n      (ring_node_reset_n),
     .credits_available (credits_available),

@@ -1,7 +1,7 @@
 // Top node of the register ring and the ring output register.
 module voq_top_ring (
   input  logic             clk,
-  input  logic             reset_n,
+  input  logic             power_on,         // both resets asserted together
   input  logic             ring_clk,
   input  logic             ring_reset_n,
 
@@ -21,7 +21,9 @@ module voq_top_ring (
 
   // SNAPSHOT, CORE SIDE
   // The snapshot is held while a toggle crosses to the ring clock and back,
-  // so the ring side always copies settled data.
+  // so the ring side always copies settled data. This side is cleared only at
+  // power-on, because the credits available must stay readable through a
+  // core reset. A ring reset alone leaves the handshake in step.
   logic [31:0] core_snapshot;
   logic        request_toggle;
   logic        acknowledge_sync;
@@ -36,7 +38,7 @@ module voq_top_ring (
   );
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (power_on) begin
       request_toggle <= 1'b0;
       core_snapshot  <= '0;
     end else if (acknowledge_sync == request_toggle) begin
