@@ -252,3 +252,23 @@ merge in egress time and the receiver's minimum buffer.
        pins.
      - setup on the ``in_*`` paths in the top's timing at SS, and the port
        budgets at sign-off
+
+Weaknesses that remain
+----------------------
+
+These were found by reasoning or by the bench and are not fixed. No limit of
+the specification is broken by them, so they are listed here and not in the
+table.
+
+- One queue of 64-byte packets drains at about one packet in 10 cycles,
+  because each dequeue waits for the successor's link word before the head
+  table is written. A queue that receives at the full stream rate therefore
+  fills and drops. A one- or two-entry successor cache in the pointer
+  manager, tagged by queue and checked against the pending link writes,
+  would bring it to about one packet in 4 cycles.
+- A port that is starved of credits in the middle of a packet keeps its
+  slice, because a slice changes ports only at packet boundaries. Traffic of
+  the other port to that slice waits, and the slice can fill behind it.
+- The slice synthesizes to about 30,000 cells and the top to about 21,000,
+  against the planned 24,000 and 14,000. Both are inside the specification's
+  ceilings of 48,000 and 28,000.

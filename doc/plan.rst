@@ -311,9 +311,17 @@ puts its beat on ``out_*`` in cycle t+3. Reads always win the bank, so a
 strobe always finds its beat. A packet's strobes can have gaps, and because a
 slice changes ports only at packet boundaries, the reader follows one packet
 at a time. The reader reads the first page's link word no earlier than the
-cycle after the head data arrive, prefetches each later page's link word while
-it reads the page, and frees a page only after both its last row and its link
-word have been read.
+cycle after the head data arrive, and then reads the link words of later
+pages as soon as each pointer is known, one read in flight, so that it knows
+up to three pages past the current one. It frees a page only after both its
+last row and its link word have been read.
+
+The writer avoids, where it can, the banks of the reader's current page, of
+its next two pages and, when the packet ends within the next page, of the
+first page of the port's next packet. Without the pages ahead the writer
+chose blind for half of every page, its rows then waited behind the reads,
+and the staging hold cost about 4% of the sustained workload (run record
+Workload throughput).
 
 Ring node
 ~~~~~~~~~

@@ -81,20 +81,24 @@ module voq_page_reader (
   logic [8:0]  cursor_left  [2];   // beats left, this one included
   logic [13:0] cursor_bytes [2];
   logic [6:0]  cursor_queue [2];
-  logic [1:0]  next_valid;
-  logic [7:0]  next_page    [2];
+  logic [1:0]  ahead_count  [2];   // pages after the cursor whose pointer is known
+  logic [7:0]  ahead_page   [2][3];
 
   // ROW READ
   logic       port;
   logic [1:0] last_beat;
   logic [1:0] page_end;
   logic [1:0] more_pages;
+  logic [1:0] two_more_pages;
+  logic [1:0] three_more_pages;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      last_beat[p]  = cursor_left[p] == 9'd1;
-      page_end[p]   = cursor_row[p] == 2'd3 || last_beat[p];
-      more_pages[p] = cursor_left[p] > 9'(3'd4 - 3'(cursor_row[p]));
+      last_beat[p]        = cursor_left[p] == 9'd1;
+      page_end[p]         = cursor_row[p] == 2'd3 || last_beat[p];
+      more_pages[p]       = cursor_left[p] > 9'(4'd4 - 4'(cursor_row[p]));
+      two_more_pages[p]   = cursor_left[p] > 9'(4'd8 - 4'(cursor_row[p]));
+      three_more_pages[p] = cursor_left[p] > 9'(4'd12 - 4'(cursor_row[p]));
     end
   end
 
@@ -106,8 +110,10 @@ module voq_page_reader (
 
 
   // LINK PREFETCH
-  // One prefetch in flight. The port strobed last goes first, because its next page may be
-  // needed four strobes after its page starts.
+  // One prefetch in flight, for the last page whose pointer is known, up to three pages past
+  // the cursor. The port strobed last goes first, because its next page may be needed four
+  // strobes after its page starts. Reading ahead lets the writer see the banks that the
+  // reader takes in the next eight strobes.
   logic       active_port;
   logic       link_waiting;
   logic       link_port;
@@ -116,13 +122,16 @@ module voq_page_reader (
 
   always_comb begin
     for (int p = 0; p < 2; p++)
-      wanted[p] = cursor_valid[p] && !next_valid[p] && more_pages[p] &&
-                  !(link_waiting && link_port == 1'(p));
+      wanted[p] = cursor_valid[p] && !(link_waiting && link_port == 1'(p)) &&
+                  ((ahead_count[p] == 2'd0 && more_pages[p]) ||
+                   (ahead_count[p] == 2'd1 && two_more_pages[p]) ||
+                   (ahead_count[p] == 2'd2 && three_more_pages[p]));
   end
 
   assign prefetch_port    = wanted[active_port] ? active_port : !active_port;
   assign prefetch_request = wanted != 2'b00 && (!link_waiting || prefetch_return);
-  assign prefetch_page    = cursor_page[prefetch_port];
+  assign prefetch_page    = ahead_count[prefetch_port] == 2'd0 ? cursor_page[prefetch_port] :
+                            ahead_page[prefetch_port][ahead_count[prefetch_port] - 2'd1];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -143,33 +152,40 @@ module voq_page_reader (
       link_port <= prefetch_port;
   end
 
-  // Only the port strobed last is avoided, because the slice sends one port at a time
+  // Only the port strobed last is avoided, because the slice sends one port at a time.
+  // Where its packet ends within the next page, the next packet's first page is avoided too.
   always_comb begin
     avoid_banks = 4'd0;
     if (cursor_valid[active_port])
       avoid_banks[cursor_page[active_port][7:6]] = 1'b1;
-    if (next_valid[active_port])
-      avoid_banks[next_page[active_port][7:6]] = 1'b1;
+    if (ahead_count[active_port] != 2'd0)
+      avoid_banks[ahead_page[active_port][0][7:6]] = 1'b1;
+    if (ahead_count[active_port] >= 2'd2)
+      avoid_banks[ahead_page[active_port][1][7:6]] = 1'b1;
+    if (entry_count[active_port] != 3'd0 && !two_more_pages[active_port])
+      avoid_banks[entry_first[active_port][pop_index[active_port]][7:6]] = 1'b1;
   end
 
   // CURSOR UPDATE
   logic [1:0] load;
   logic [1:0] pushed;
   logic [1:0] returned;
+  logic [1:0] advance;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       load[p]     = entry_count[p] != 3'd0 && (!cursor_valid[p] || (send[p] && last_beat[p]));
       pushed[p]   = packet_valid && packet_queue[7] == 1'(p);
       returned[p] = prefetch_return && link_port == 1'(p);
+      advance[p]  = send[p] && page_end[p] && !last_beat[p];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cursor_valid <= 2'b00;
-      next_valid   <= 2'b00;
       for (int p = 0; p < 2; p++) begin
+        ahead_count[p] <= 2'd0;
         push_index[p]  <= 2'd0;
         pop_index[p]   <= 2'd0;
         entry_count[p] <= 3'd0;
@@ -184,21 +200,23 @@ module voq_page_reader (
         if (load[p])
           pop_index[p] <= pop_index[p] + 2'd1;
 
-        if (returned[p]) begin
-          next_valid[p] <= 1'b1;
-          next_page[p]  <= read_word;
+        // pages ahead, a returned link joins the end of the chain
+        if (advance[p]) begin
+          cursor_page[p]   <= ahead_count[p] != 2'd0 ? ahead_page[p][0] : read_word;
+          ahead_page[p][0] <= ahead_count[p] >= 2'd2 ? ahead_page[p][1] : read_word;
+          ahead_page[p][1] <= ahead_count[p] == 2'd3 ? ahead_page[p][2] : read_word;
+          ahead_count[p]   <= ahead_count[p] - 2'(ahead_count[p] != 2'd0 && !returned[p]);
+        end else if (returned[p]) begin
+          ahead_page[p][ahead_count[p]] <= read_word;
+          ahead_count[p]                <= ahead_count[p] + 2'd1;
         end
 
         if (send[p]) begin
           cursor_sop[p]  <= 1'b0;
           cursor_row[p]  <= cursor_row[p] + 2'd1;
           cursor_left[p] <= cursor_left[p] - 9'd1;
-          if (last_beat[p]) begin
+          if (last_beat[p])
             cursor_valid[p] <= 1'b0;
-          end else if (page_end[p]) begin
-            cursor_page[p] <= next_valid[p] ? next_page[p] : read_word;
-            next_valid[p]  <= 1'b0;
-          end
         end
 
         if (load[p]) begin
@@ -209,7 +227,7 @@ module voq_page_reader (
           cursor_left[p]  <= beats_of(entry_bytes[p][pop_index[p]]);
           cursor_bytes[p] <= entry_bytes[p][pop_index[p]];
           cursor_queue[p] <= entry_queue[p][pop_index[p]];
-          next_valid[p]   <= 1'b0;
+          ahead_count[p]  <= 2'd0;
         end
       end
     end
@@ -344,7 +362,7 @@ module voq_page_reader (
         assert (cursor_valid[port])
           else $error("send strobe for port %0d without a requested packet", port);
       if (read_valid && page_end[port] && !last_beat[port])
-        assert (next_valid[port] || returned[port])
+        assert (ahead_count[port] != 2'd0 || returned[port])
           else $error("port %0d page %0h ends before its link word is read", port, cursor_page[port]);
       for (int p = 0; p < 2; p++)
         if (pushed[p])
@@ -355,6 +373,10 @@ module voq_page_reader (
       if (prefetch_return)
         assert (link_waiting)
           else $error("link returned without a prefetch");
+      for (int p = 0; p < 2; p++)
+        if (returned[p])
+          assert (cursor_valid[p] && ahead_count[p] != 2'd3)
+            else $error("port %0d link returned with no room ahead", p);
     end
   end
 
