@@ -34,11 +34,13 @@ The sign-off limits use these names, so they do not change.
        ``ring_in_`` ``ring_out_`` ring, ``scan_`` and ``test_mode`` test
 
 ``INFLIGHT``, the number of packets in flight per slice, is the only parameter
-of ``voq_slice``. Its default is 16 and its allowed range 8 to 24. The top
-instantiates the slices without a parameter override, because the slice is
-hardened once. INFLIGHT is set after the first placement so that the placed
-slice comes nearest 24,000 cells, provided the sustained workload still
-reaches 512 Gb/s each way.
+of ``voq_slice``, and its allowed range is 8 to 24. The top instantiates the
+slices without a parameter override, because the slice is hardened once.
+INFLIGHT is set after the first placement so that the placed slice comes
+nearest 24,000 cells, provided the sustained workload still reaches 512 Gb/s
+each way. The first placements put the slice above 24,000 cells at every
+setting, and the workload reaches 512 Gb/s at 8, so INFLIGHT is 8 (run record
+Slice cell count and INFLIGHT).
 
 Queues, packets and pages
 -------------------------
@@ -127,7 +129,8 @@ The top holds about 14,000 cells in the spine between the two slice rows.
 Slice
 -----
 
-A slice holds about 24,000 cells at INFLIGHT = 16 and twelve macros. Every
+A slice holds about 24,000 cells in the plan (about 29,000 at synthesis with
+INFLIGHT = 8) and twelve macros. Every
 input is registered at the slice edge and every output is a flop.
 ``in_valid`` also enables the clock gate of the input registers (section
 Clocks, resets and test).

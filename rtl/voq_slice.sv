@@ -1,6 +1,6 @@
 // One hardened slice of the virtual output queue buffer.
 module voq_slice #(
-  parameter int INFLIGHT = 16
+  parameter int INFLIGHT = 8
 ) (
   input  logic         clk,
   input  logic         ring_clk,

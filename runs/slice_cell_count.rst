@@ -36,7 +36,11 @@ slot table is a small part of the slice: in slice-p5 the registers are in
 the page staging (4,351), the per-queue counts (2,618), the reader (766), the
 pointer manager (696), the tracker (549) and the ring node (479).
 
-INFLIGHT = 8 is nearest to 24,000 cells, at about 29,500 placed on that netlist, but no
-setting of INFLIGHT reaches it. The count is set by the staging and the
-per-queue counts. The setting also has to keep the sustained workload at
-512 Gb/s, which these runs do not measure.
+INFLIGHT = 8 is nearest to 24,000 cells, at about 29,500 placed on that
+netlist, but no setting of INFLIGHT reaches it. The count is set by the
+staging and the per-queue counts.
+
+The setting also has to keep the sustained workload at 512 Gb/s. With the
+slice of the workload throughput fix and INFLIGHT = 8, every bench run
+passed and the workload measured 512.000 Gb/s in and 512.000 Gb/s out (bench
+workload, seed 1), the same as at 16. INFLIGHT is therefore set to 8.
