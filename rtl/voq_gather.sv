@@ -60,7 +60,8 @@ module voq_gather #(
     logic         take;
     logic         beat_clk;
     logic [282:0] merged;
-    logic [280:0] beat_q;
+    logic [255:0] data_q;
+    logic [24:0]  label_q;          // bytes and queue
     logic [1:0]   framing_q;
 
     assign south_select = south_delay[2][p];
@@ -79,23 +80,25 @@ module voq_gather #(
     );
 
     always_ff @(posedge beat_clk) begin
-      beat_q <= {merged[282:269], merged[266:0]};
+      data_q <= merged[255:0];
     end
 
-    // Framing bits are cleared by reset, so that they are never unknown at the pins.
+    // Framing, queue and length are cleared by reset, so that no control pin is ever unknown.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         east_valid[p] <= 1'b0;
         framing_q     <= '0;
+        label_q       <= '0;
       end else begin
         east_valid[p] <= take;
         if (take) begin
           framing_q <= merged[268:267];
+          label_q   <= {merged[282:269], merged[266:256]};
         end
       end
     end
 
-    assign east_beat[p] = {beat_q[280:267], framing_q, beat_q[266:0]};
+    assign east_beat[p] = {label_q[24:11], framing_q, label_q[10:0], data_q};
 
     // ASSERTIONS
     always_ff @(posedge clk) begin
