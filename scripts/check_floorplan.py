@@ -13,6 +13,10 @@ HORIZONTAL_LAYERS = {"M2", "M4", "M6", "M8"}
 TOLERANCE_UM = 0.06
 ROW_HEIGHT_UM = 0.27
 
+# The specification's outline limits, so that a flow setting can't relax them
+CHANNEL_LIMIT_UM = 12.0
+NORTH_STRIP_SHARE = 0.08
+
 
 # FLOW SETTINGS
 # make itself reads the settings, so that computed values come out as the
@@ -295,7 +299,6 @@ def top_checks(report, design, sizes, settings, arguments):
     channel = float(settings["SLICE_CHANNEL_WIDTH"])
     spine_bottom = float(settings["SPINE_BOTTOM"])
     spine_top = spine_bottom + float(settings["SPINE_HEIGHT"])
-    strip_share = float(settings["NORTH_STRIP_SHARE"])
     strip_bottom = die[3] - float(settings["NORTH_STRIP_HEIGHT"])
     origin_x = float(settings["SLICE_ORIGIN_X"])
 
@@ -319,13 +322,19 @@ def top_checks(report, design, sizes, settings, arguments):
     for row in (range(0, 4), range(4, 8)):
         boxes = sorted(box_of(slices[f"u_slice_{i}"], sizes) for i in row if f"u_slice_{i}" in slices)
         gaps += [b[0] - a[2] for a, b in zip(boxes, boxes[1:])]
-    report.item("channel width", gaps and max(gaps) <= channel + TOLERANCE_UM,
-                f"widest channel between slices {max(gaps) if gaps else 0:.3f} um, limit {channel:g}")
+    report.item("channel width", gaps and max(gaps) <= min(channel, CHANNEL_LIMIT_UM) + TOLERANCE_UM,
+                f"widest channel between slices {max(gaps) if gaps else 0:.3f} um, setting {channel:g},"
+                f" limit {CHANNEL_LIMIT_UM:g}")
 
-    report.item("north strip", die[3] - strip_bottom >= strip_share * (die[3] - die[1]) - TOLERANCE_UM,
+    report.item("north strip", die[3] - strip_bottom >= NORTH_STRIP_SHARE * (die[3] - die[1]) - TOLERANCE_UM,
                 f"{die[3] - strip_bottom:.2f} um of {die[3] - die[1]:.2f} um kept for revision B,"
-                f" at least {100 * strip_share:g}%")
-    keepouts = [("north strip", (die[0], strip_bottom, die[2], die[3]))]
+                f" at least {100 * NORTH_STRIP_SHARE:g}%")
+    strip = (die[0], strip_bottom, die[2], die[3])
+    in_strip = [name for name, c in design["components"].items()
+                if c["x"] is not None and is_macro(c["master"]) and overlaps(box_of(c, sizes), strip)]
+    report.item("north strip macros", not in_strip, f"{len(in_strip)} slices or macros reach into the strip"
+                + (f", such as {in_strip[0]}" if in_strip else ""))
+    keepouts = [("north strip", strip)]
     for column in range(3):
         left = origin_x + column * (slice_width + channel) + slice_width
         keepouts.append((f"south channel {column}", (left, spine_bottom - slice_height,
@@ -336,7 +345,8 @@ def top_checks(report, design, sizes, settings, arguments):
     in_strip = [name for name, pin in design["pins"].items()
                 if "y" in pin and pin["y"] > strip_bottom + TOLERANCE_UM
                 and pin["use"] not in ("POWER", "GROUND")]
-    report.item("north strip pins", not in_strip, f"{len(in_strip)} signal pins in the north strip")
+    report.item("north strip pins", not in_strip, f"{len(in_strip)} signal pins in the north strip"
+                + (f", such as {in_strip[0]}" if in_strip else ""))
 
     centre = origin_x + 2 * slice_width + 1.5 * channel
     half = float(settings["SOUTH_PIN_SPAN"]) / 2

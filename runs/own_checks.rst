@@ -1,0 +1,167 @@
+Own sign-off checks
+===================
+
+The sign-off command leaves a few targets to the project: a four-state
+simulation of reset, the SLVT share, the outline's channels and north strip,
+idle power, flat timing across the hierarchy and a scan shift through every
+chain. Each has a script under ``scripts/`` and a ``check-own-*`` target, and
+each must fail on a bad case of its own (``make check-own-bad``). A check that
+cannot run fails. This record gives the first runs of each, on the databases
+that existed at the time.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Target
+     - Input
+     - Figure
+     - Result
+   * - own-reset-rtl
+     - ``check-own-reset-x``
+     - RTL
+     - ``egrN_queue``, ``egrN_bytes`` unknown in 400 of 400 cycles
+     - fail
+   * - own-reset-synth
+     - ``check-own-reset-x``
+     - synthesized top and slice netlists
+     - the same two outputs unknown
+     - fail
+   * - own-reset-rtl2
+     - ``check-own-reset-x``
+     - RTL after the gather fix (queue and length cleared by reset)
+     - every control output known from the first cycle after release
+     - pass
+   * - own-reset-bad
+     - ``check-own-reset-x-bad``
+     - RTL with the reset of ``pin_busy_q`` removed
+     - ``ingN_ready`` unknown for 21 cycles as well
+     - fails, as it must
+   * - own-slvt
+     - ``check-own-slvt``
+     - placed top, routed slice (eight copies)
+     - 2.2% top, 6.5% slice, 6.1% together
+     - pass
+   * - own-slvt-bad
+     - ``check-own-slvt-bad``
+     - four-cell netlist, two SLVT
+     - 50.0%
+     - fails, as it must
+   * - own-floorplan-top
+     - ``check-floorplan-top``
+     - placed top
+     - widest channel 11.88 um, strip 38.88 of 483.84 um, no cell, slice or
+       pin in it
+     - pass
+   * - own-floorplan-top-bad
+     - ``check-own-floorplan-top-bad``
+     - 14 um channels, 2.6% strip, a slice, a cell and a pin in it
+     - 9 items fail
+     - fails, as it must
+   * - own-scan-routed
+     - ``check-own-scan-shift``
+     - routed slice
+     - ``clk`` chain 10,014 flops, ``ring_clk`` chain 233 flops, 96 bits
+       each
+     - pass
+   * - own-scan-bad
+     - ``check-own-scan-shift-bad``
+     - routed slice with the link into stage 5,008 cut
+     - 46 of 96 bits wrong
+     - fails, as it must
+   * - own-power-synth
+     - ``check-own-idle-power``
+     - synthesized netlists, no parasitics
+     - idle 3.90 mW, full load 52.0 mW, 7.5% (estimate)
+     - pass
+   * - own-power-bad
+     - ``check-own-idle-power-bad``
+     - slice root clock gates held open
+     - idle 39.9 mW, full load 58.2 mW, 68.6%
+     - fails, as it must
+   * - own-flat-placed
+     - ``check-own-flat-timing-placed``
+     - placed netlists, no parasitics, ideal clocks
+     - setup met, hold -6.6 ps (slow) and -10.7 ps (fast) before hold repair
+     - trial only
+   * - own-flat-final
+     - ``check-own-flat-timing``
+     - routed netlists and parasitics of both levels
+     - the top was not yet routed
+     - fails: no input
+
+Four-state reset
+----------------
+
+Both resets are held low for 64 ``clk`` cycles from an unknown start, and
+every control output is sampled mid-cycle for 400 cycles from the first
+``clk`` edge after release. The data buses (``egrN_data``, ``ring_out_data``)
+are left out. Checking from release is safe because the interface's latency
+table gives L_reset = 6 cycles from ``rst_n`` low to ``ingN_ready`` and
+``egrN_valid`` low, and the ring needs 8 ring cycles. The window covers L_init
+(42 cycles).
+
+``egr0_queue``, ``egr1_queue``, ``egr0_bytes`` and ``egr1_bytes`` stay unknown
+until the first beat on each port, in the RTL and in the netlists alike. They
+come from the column-3 merge register in ``voq_gather``, which has no reset and
+whose clock gate is closed throughout reset. With the gate's enable opened in
+reset and those 25 bits of the register reset, the same bench passed on a
+scratch copy of the RTL, so the fix is small. The RTL is not changed here.
+
+Idle power
+----------
+
+The workload (seed 1) and idle (seed 11) runs of the testbench are first
+simulated whole on the netlists, where both must pass and print their windows
+(``workload_start_ns``, ``workload_end_ns``, ``idle_start_ns``,
+``idle_end_ns``). Each is then run again up to the end of its window with the
+design's activity dumped over the window, and power is reported at TT (0.7 V,
+25 C) with the typical libraries. Standard-cell power is the report's total
+less the macro group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Cells (mW)
+     - Macros (mW)
+   * - workload, 774.5 to 2774.5 ns
+     - 52.0
+     - 262.0
+   * - idle, 898.0 to 2398.0 ns
+     - 3.90
+     - 12.4
+
+These are estimates. The synthesized netlists have no wires and no clock
+tree, so clock buffer power is missing from both windows, and more so from
+the idle one, where the free-running clock is most of what remains. The run
+should be repeated on the routed levels (``POWER_STAGE=final``).
+
+The timer matters here. The bare open timer read the 1.2 GB workload dump in
+13 minutes and gave 14.7 mW for the registers and 28 mW for the macros,
+against 35.7 mW and 262 mW from the router's timer on the same files. We
+counted the edges in the dump directly: the clock of one page-bank macro of
+``u_slice_0`` toggles 3,381 times in the 4,000 half-cycles of the window,
+which gives the second figure (1.345 pJ an edge). On the idle dump both
+timers agree within 9%.
+
+Flat timing and scan
+--------------------
+
+Flat timing reads the top's netlist and the slice's netlist under each of the
+eight instances, both modes' constraints in sessions of their own, and the
+slow and fast corners, with the slice's parasitics read under each instance.
+The routed run could not be made yet because the top was still being routed.
+The trial on the placed netlists only shows that the script runs (10 s a
+mode). The hold figures there mean nothing before the clock tree.
+
+The scan check follows each chain from ``scan_in`` through buffers,
+inverters and lockup latches to the scan inputs and counts its flops and
+inversions. It fails when a chain misses a scan flop. It then shifts a
+pseudo-random pattern with ``scan_en`` high and checks 96 bits at
+``scan_out`` after exactly the chain's length. The ``clk`` chain of the
+routed slice does not invert (an even count of inversions), the ``ring_clk``
+chain does. The top's chains through the slices are not simulated yet.
