@@ -5,6 +5,10 @@
 LAYOUT_TOOL := $(shell command -v laypnr)
 LAYOUT_CORES ?= 4
 LAYOUT_TOP_CORES ?= 8
+LAYOUT_ROUTE_CORES ?= 8
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it.
+LAYOUT_CTS_ARGS = -max_skew 40
 
 # Flops must have a scan twin, so the stock map's DFFHQx4 stays unused. The
 # platform sets this list with '=', so only the command line can extend it.
@@ -26,6 +30,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(4) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   ASAP7_USE_VT='$(SYNTH_FLAVOURS)' \
+  CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)' \
   -o $(call layout_results,$(1),$(2))/1_2_yosys.v \
   -o $(call layout_results,$(1),$(2))/1_2_yosys.sdc
 
