@@ -4,6 +4,7 @@ PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all synth slice-place slice-paths slice-views top-place top-paths model sim clean FORCE \
+  slice-cts slice-grt slice-route slice-final slice-clocks \
   check-floorplan check-floorplan-top check-floorplan-bad check-flow-bad check-log pictures \
   layout-ci
 all: slice-place
@@ -64,27 +65,79 @@ slice-paths: $(BUILD)/slice/place.done
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/report_paths.tcl RUN_LOG_NAME_STEM=3_paths CORNERS=slow \
 	  REPORT_STAGE=3_place REPORT_PATHS=60 REPORT_FILE=$(BUILD)/slice/placed_paths.txt)
 
-# SLICE VIEWS
-# An abstract and a timing view of the placed slice for each corner, each
-# corner in a session of its own, from constraints without driving cells.
-SLICE_VIEW_STAGE ?= 3_place
+# SLICE FROM PLACEMENT TO GDS
+# Each stage goes on from the database that the stage before it saved, and
+# runs again when that database or its own scripts change.
+SLICE_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,cts_prepare.tcl cts_finish.tcl clocks.tcl)
+$(eval $(call content_stamp,$(BUILD)/slice/cts.inputs,$(SLICE_CTS_SCRIPTS)))
 
-$(SLICE_VIEWS)/voq_slice_%.lib: $(BUILD)/slice/place.done
+# slice_stage NAME TARGETS CORES
+define slice_stage
+	@date +%s > $(BUILD)/slice/$(1).start
+	$(call layout_flow,slice,voq_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(3),$(2))
+	@echo "slice $(1) in $$(( $$(date +%s) - $$(cat $(BUILD)/slice/$(1).start) )) s"
+	touch $(BUILD)/slice/$(1).done
+endef
+
+$(BUILD)/slice/cts.done: $(BUILD)/slice/place.done $(BUILD)/slice/cts.inputs
+	$(call slice_stage,cts,do-cts,$(LAYOUT_CORES))
+
+SLICE_GRT_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,grt_prepare.tcl grt_finish.tcl)
+$(eval $(call content_stamp,$(BUILD)/slice/grt.inputs,$(SLICE_GRT_SCRIPTS)))
+
+$(BUILD)/slice/grt.done: $(BUILD)/slice/cts.done $(BUILD)/slice/grt.inputs
+	$(call slice_stage,grt,do-5_1_grt,$(LAYOUT_CORES))
+
+# Detailed routing takes more threads, then fill goes into the rows.
+$(BUILD)/slice/route.done: $(BUILD)/slice/grt.done
+	$(call slice_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(LAYOUT_ROUTE_CORES))
+
+# The final database with its DEF, netlist and parasitics, then the GDS.
+$(BUILD)/slice/finish.done: $(BUILD)/slice/route.done
+	$(call slice_stage,finish,do-finish do-gds,$(LAYOUT_CORES))
+
+slice-cts: $(BUILD)/slice/cts.done
+slice-grt: $(BUILD)/slice/grt.done
+slice-route: $(BUILD)/slice/route.done
+slice-final: $(BUILD)/slice/finish.done
+
+# Latency of every register and memory clock pin, at each corner in a
+# session of its own, on a stage's database (CLOCK_STAGE).
+CLOCK_STAGE ?= 6_final
+SLICE_CLOCK_DONE = $(or $(if $(filter 6_final,$(CLOCK_STAGE)),finish),$(if $(filter 5_1_grt,$(CLOCK_STAGE)),grt),cts)
+
+slice-clocks: $(BUILD)/slice/$(SLICE_CLOCK_DONE).done
+	@for corner in slow fast; do \
+	  $(call layout_make,slice,voq_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(LAYOUT_CORES)) run \
+	    RUN_SCRIPT=$(ROOT)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clocks_$(CLOCK_STAGE)_$$corner \
+	    CORNERS=$$corner REPORT_STAGE=$(CLOCK_STAGE) \
+	    REPORT_FILE=$(BUILD)/slice/clocks_$(CLOCK_STAGE)_$$corner.txt > /dev/null || exit 1; \
+	  cat $(BUILD)/slice/clocks_$(CLOCK_STAGE)_$$corner.txt; echo; \
+	done
+
+# SLICE VIEWS
+# An abstract and a timing view of the routed slice for each corner, each
+# corner in a session of its own, from constraints without driving cells.
+SLICE_VIEW_STAGE ?= 6_final
+SLICE_VIEW_CORNERS = slow fast typical
+
+$(SLICE_VIEWS)/voq_slice_%.lib: $(BUILD)/slice/finish.done
 	mkdir -p $(SLICE_VIEWS)
-	sed -e '/set_driving_cell/d' $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).sdc > $(SLICE_RESULTS)/views.sdc
+	sed -e '/set_driving_cell/d' $(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).sdc > $(SLICE_RESULTS)/views_$*.sdc
 	$(call layout_flow,slice,voq_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(LAYOUT_CORES),run \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$* CORNERS=$* \
-	  ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_SDC=views.sdc ABSTRACT_DIR=$(SLICE_VIEWS))
+	  ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) ABSTRACT_SDC=views_$*.sdc ABSTRACT_DIR=$(SLICE_VIEWS))
 
 $(SLICE_VIEWS)/voq_slice.lef: $(SLICE_VIEWS)/voq_slice_slow.lib
 
-slice-views: $(addprefix $(SLICE_VIEWS)/,voq_slice_slow.lib voq_slice_fast.lib voq_slice.lef)
+slice-views: $(addprefix $(SLICE_VIEWS)/,$(SLICE_VIEW_CORNERS:%=voq_slice_%.lib) voq_slice.lef)
 
 # TOP
 # The top is placed with the slices' abstracts and timing views.
 TOP_RESULTS = $(call layout_results,top,voq_top)
 TOP_PLACE_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(ROOT)/flow/top/config.mk $(ROOT)/flow/slice/config.mk \
-  $(LAYOUT_SCRIPTS) $(addprefix $(SLICE_VIEWS)/,voq_slice.lef voq_slice_slow.lib voq_slice_fast.lib)
+  $(LAYOUT_SCRIPTS) $(addprefix $(ROOT)/flow/scripts/,top_rows.tcl top_pdn.tcl) $(ROOT)/tools/noise_cures.tcl \
+  $(addprefix $(SLICE_VIEWS)/,voq_slice.lef voq_slice_slow.lib voq_slice_fast.lib)
 $(eval $(call content_stamp,$(BUILD)/top/place.inputs,$(TOP_PLACE_INPUTS)))
 
 $(BUILD)/top/place.done: $(BUILD)/top/place.inputs
@@ -122,10 +175,13 @@ endef
 $(ROOT)/runs/slice_placed.png: $(BUILD)/slice/place.done
 	$(call picture,$(SLICE_RESULTS)/3_place.def,$@,,480,1600)
 
+$(ROOT)/runs/slice_routed.png: $(BUILD)/slice/finish.done
+	PICTURE_ROUTES=1 $(call picture,$(SLICE_RESULTS)/6_final.def,$@,,480,3200)
+
 $(ROOT)/runs/top_placed.png: $(BUILD)/top/place.done
 	$(call picture,$(TOP_RESULTS)/3_place.def,$@,$(SLICE_VIEWS)/voq_slice.lef,640,6400)
 
-pictures: $(ROOT)/runs/slice_placed.png $(ROOT)/runs/top_placed.png
+pictures: $(ROOT)/runs/slice_placed.png $(ROOT)/runs/slice_routed.png $(ROOT)/runs/top_placed.png
 
 # FLOORPLAN CHECKS
 check-floorplan: $(BUILD)/slice/place.done
@@ -196,11 +252,184 @@ CHECK_OUT = $(BUILD)/check
 
 .PHONY: check check-function check-early
 
+# Mutants are drawn at the top, whose RTL holds every module of both levels.
 check-function:
-	signoff run signoff/voq_top.toml --only lock,design,bench --out $(CHECK_OUT)/voq_top.function
+	signoff run signoff/voq_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/voq_top.function
 	signoff run signoff/voq_slice.toml --only lock,design,bench --out $(CHECK_OUT)/voq_slice.function
 
 check-early: slice-place
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CHECK_OUT)/voq_slice.early
 
 check: check-function layout-ci equiv-slice-placed check-early
+
+# TOP FROM PLACEMENT TO GDS
+# Each stage goes on from the database that the stage before it saved. The
+# tree is balanced against the slices' timing views in SLICE_VIEWS, and the
+# GDS waits for the routed slice's own.
+TOP_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,top_cts_prepare.tcl top_cts_finish.tcl)
+$(eval $(call content_stamp,$(BUILD)/top/cts.inputs,$(TOP_CTS_SCRIPTS)))
+TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
+
+# top_stage NAME TARGETS
+define top_stage
+	@date +%s > $(BUILD)/top/$(1).start
+	$(call layout_flow,top,voq_top,$(TOP_NETLIST),$(TOP_SDC),$(LAYOUT_TOP_CORES),$(2) \
+	  SLICE_VIEWS=$(SLICE_VIEWS))
+	@echo "top $(1) in $$(( $$(date +%s) - $$(cat $(BUILD)/top/$(1).start) )) s"
+	touch $(BUILD)/top/$(1).done
+endef
+
+$(BUILD)/top/cts.done: $(BUILD)/top/place.done $(BUILD)/top/cts.inputs
+	$(call top_stage,cts,do-cts)
+
+$(BUILD)/top/grt.done: $(BUILD)/top/cts.done
+	$(call top_stage,grt,do-5_1_grt)
+
+$(BUILD)/top/route.done: $(BUILD)/top/grt.done
+	$(call top_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The final database with its DEF, netlist and parasitics.
+$(BUILD)/top/finish.done: $(BUILD)/top/route.done
+	$(call top_stage,finish,do-finish)
+
+# The slices' cells come from the routed slice's GDS.
+$(BUILD)/top/gds.done: $(BUILD)/top/finish.done $(TOP_SLICE_GDS)
+	$(call top_stage,gds,do-gds ADDITIONAL_GDS=$(TOP_SLICE_GDS))
+
+.PHONY: top-cts top-grt top-route top-final top-gds top-clocks
+top-cts: $(BUILD)/top/cts.done
+top-grt: $(BUILD)/top/grt.done
+top-route: $(BUILD)/top/route.done
+top-final: $(BUILD)/top/finish.done
+top-gds: $(BUILD)/top/gds.done
+
+# Insertion and skew of both clocks, the slices' clock pins against their
+# views, the clock gates and the worst slacks, at each corner in a session
+# of its own, on a stage's database (TOP_CLOCK_STAGE).
+TOP_CLOCK_STAGE ?= 4_cts
+
+top-clocks: $(BUILD)/top/cts.done
+	@for corner in slow fast; do \
+	  $(call layout_make,top,voq_top,$(TOP_NETLIST),$(TOP_SDC),$(LAYOUT_TOP_CORES)) run \
+	    SLICE_VIEWS=$(SLICE_VIEWS) RUN_SCRIPT=$(ROOT)/flow/scripts/top_clock_report.tcl \
+	    RUN_LOG_NAME_STEM=clocks_$(TOP_CLOCK_STAGE)_$$corner CORNERS=$$corner \
+	    REPORT_STAGE=$(TOP_CLOCK_STAGE) REPORT_FILE=$(BUILD)/top/clocks_$(TOP_CLOCK_STAGE)_$$corner.txt \
+	    > /dev/null || exit 1; \
+	  cat $(BUILD)/top/clocks_$(TOP_CLOCK_STAGE)_$$corner.txt; echo; \
+	done
+
+$(ROOT)/runs/top_routed.png: $(BUILD)/top/finish.done
+	PICTURE_ROUTES=1 $(call picture,$(TOP_RESULTS)/6_final.def,$@,$(SLICE_VIEWS)/voq_slice.lef,640,6400)
+
+# OWN SIGN-OFF CHECKS
+# The targets that the sign-off command does not measure. Each bad case must
+# fail: a pass there means that its check has gone blind.
+OWN_CHECKS = $(BUILD)/own_checks
+
+.PHONY: check-own check-own-bad check-own-reset-x check-own-reset-x-bad check-own-slvt check-own-slvt-bad \
+  check-own-floorplan-top-bad check-own-scan-shift check-own-scan-shift-bad check-own-idle-power \
+  check-own-idle-power-bad check-own-flat-timing check-own-flat-timing-placed
+
+# own_bad NAME COMMAND
+define own_bad
+	@if $(2); then \
+	  echo "FAIL: the $(1) check passed its bad case"; exit 1; \
+	else \
+	  echo "PASS: the $(1) check failed its bad case, as it must"; \
+	fi
+endef
+
+# FOUR-STATE RESET
+# The RTL always, and the synthesized netlists of both levels once they exist.
+check-own-reset-x:
+	RESET_X_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_reset_x.sh $(OWN_CHECKS)/reset_x/rtl
+	@if [ -s $(TOP_NETLIST) ] && [ -s $(SLICE_NETLIST) ]; then \
+	  RESET_X_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_reset_x.sh $(OWN_CHECKS)/reset_x/synth \
+	    --netlist $(TOP_NETLIST) --netlist $(SLICE_NETLIST); \
+	else \
+	  echo "FAIL: reset X: no synthesized netlist of both levels"; exit 1; \
+	fi
+
+check-own-reset-x-bad:
+	$(call own_bad,reset X,RESET_X_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_reset_x.sh $(OWN_CHECKS)/reset_x/bad \
+	  --case $(ROOT)/tests/cases/reset_x_bad)
+
+# SLVT SHARE
+# Each level at its latest stage: routed, placed or synthesized.
+own_latest = $(firstword $(wildcard $(1)/6_final.v $(1)/3_place.def) $(2))
+
+check-own-slvt:
+	$(PYTHON) $(ROOT)/scripts/check_slvt.py $(call own_latest,$(TOP_RESULTS),$(TOP_NETLIST)) \
+	  $(call own_latest,$(SLICE_RESULTS),$(SLICE_NETLIST)):8
+
+check-own-slvt-bad:
+	$(call own_bad,SLVT share,$(PYTHON) $(ROOT)/scripts/check_slvt.py $(ROOT)/tests/cases/slvt_bad/voq_slvt_heavy.v)
+
+# TOP FLOORPLAN
+# Channels, the north strip and its pins; the placed top is checked by
+# check-floorplan-top.
+check-own-floorplan-top-bad:
+	$(call own_bad,top floorplan,$(PYTHON) $(ROOT)/scripts/check_floorplan.py \
+	  --config $(ROOT)/tests/cases/floorplan_top_bad/config.mk --def $(ROOT)/tests/cases/floorplan_top_bad/placed.def \
+	  --limits $(ROOT)/signoff/voq_top.limits.toml --lef $(ROOT)/tests/cases/floorplan_top_bad/voq_slice.lef)
+
+# SCAN SHIFT
+# Both chains of the stitched slice; SCAN_NETLIST may name the routed one.
+SCAN_NETLIST ?= $(SLICE_PLACED_NETLIST)
+
+check-own-scan-shift: $(SCAN_NETLIST)
+	SCAN_SHIFT_SIM='$(OWN_SIM)' $(PYTHON) $(ROOT)/scripts/check_scan_shift.py $(SCAN_NETLIST) $(OWN_CHECKS)/scan_shift/good
+
+check-own-scan-shift-bad: $(SCAN_NETLIST)
+	$(call own_bad,scan shift,SCAN_SHIFT_SIM='$(OWN_SIM)' $(PYTHON) $(ROOT)/scripts/check_scan_shift.py \
+	  $(SCAN_NETLIST) $(OWN_CHECKS)/scan_shift/bad --break-link)
+
+# IDLE POWER
+# On the routed netlists with their parasitics once both levels are routed
+# (POWER_STAGE=final), before that on the synthesized ones.
+POWER_STAGE ?= synth
+ifeq ($(POWER_STAGE),final)
+POWER_INPUTS = --top-netlist $(TOP_RESULTS)/6_final.v --slice-netlist $(SLICE_RESULTS)/6_final.v \
+  --top-spef $(TOP_RESULTS)/6_final.spef --slice-spef $(SLICE_RESULTS)/6_final.spef
+else
+POWER_INPUTS = --top-netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST)
+endif
+
+check-own-idle-power:
+	POWER_SIM='$(OWN_SIM)' POWER_TIMER='$(OWN_TIMER)' $(PYTHON) $(ROOT)/scripts/check_idle_power.py \
+	  $(OWN_CHECKS)/power_$(POWER_STAGE) $(POWER_INPUTS)
+
+check-own-idle-power-bad:
+	$(call own_bad,idle power,POWER_SIM='$(OWN_SIM)' POWER_TIMER='$(OWN_TIMER)' $(PYTHON) \
+	  $(ROOT)/scripts/check_idle_power.py $(OWN_CHECKS)/power_bad $(POWER_INPUTS) --open-root-gate)
+
+# FLAT TIMING
+# Both routed levels with their parasitics, each mode in a session of its
+# own. The placed variant only tries the script, with ideal clocks and no
+# wires.
+# flat_timing TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF WITH_SPEF REPORT_DIR
+define flat_timing
+	@mkdir -p $(6)
+	@failed=0; for mode in func shift; do \
+	  rm -f $(6)/$$mode.rpt; \
+	  FLAT_ROOT=$(ROOT) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(1) FLAT_SLICE_NETLIST=$(2) FLAT_TOP_SPEF=$(3) \
+	    FLAT_SLICE_SPEF=$(4) FLAT_SPEF=$(5) FLAT_REPORT=$(6)/$$mode.rpt \
+	    $(OWN_TIMER) $(ROOT)/scripts/flat_timing.tcl > $(6)/$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|note):' $(6)/$$mode.log || { echo "FAIL: flat timing $$mode: no result, log $(6)/$$mode.log"; failed=1; }; \
+	done; test $$failed = 0
+endef
+
+TOP_FINAL = $(TOP_RESULTS)/6_final
+SLICE_FINAL = $(SLICE_RESULTS)/6_final
+
+check-own-flat-timing:
+	$(call flat_timing,$(TOP_FINAL:%=%.v),$(SLICE_FINAL:%=%.v),$(TOP_FINAL:%=%.spef),$(SLICE_FINAL:%=%.spef),1,$(OWN_CHECKS)/flat_final)
+
+check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
+	$(call flat_timing,$(TOP_PLACED_NETLIST),$(SLICE_PLACED_NETLIST),,,0,$(OWN_CHECKS)/flat_placed)
+
+check-own: check-own-reset-x check-own-slvt check-floorplan-top check-own-scan-shift check-own-idle-power \
+  check-own-flat-timing
+
+check-own-bad: check-own-reset-x-bad check-own-slvt-bad check-own-floorplan-top-bad check-own-scan-shift-bad \
+  check-own-idle-power-bad

@@ -3,10 +3,13 @@ Runs
 
 Each row is one run of the layout flow from a synthesized netlist. Slack is
 for setup at the slow corner with the constraints' 5% derates and 30 ps
-uncertainty, after placement with ideal clocks, so hold has no meaning yet.
-No run has been routed, so overflow and DRC counts are not known. Cells are
-placed cells without taps, fill and macros. The RTL changed between most
-runs, so each row gives the synthesized count of its own netlist.
+uncertainty, at the last stage that the run reached. Up to placement the
+clocks are ideal, so hold has no meaning there. From the clock tree on,
+hold is the worst hold slack at the fast corner, with the count of hold
+buffers. Overflow is that of global routing in tracks, and DRC the router's
+count of violations. Cells are placed cells without taps, fill and macros.
+The RTL changed between most runs, so each row gives the synthesized count
+of its own netlist.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +80,105 @@ runs, so each row gives the synthesized count of its own netlist.
      - 38,825
      - 32,053, 36,559
      - :doc:`constraint_gaps`
+   * - slice-c1
+     - slice
+     - clock tree, stopped
+     - -279.9
+     -
+     - -262.9 before repair, 6,001 buffers
+     - n/a
+     - n/a
+     - 38,825
+     - 32,053, not counted
+     - :doc:`slice_clock_tree`
+   * - slice-c2
+     - slice
+     - clock tree
+     - -17.5
+     - -37.7
+     - +9.2, 844 buffers
+     - n/a
+     - n/a
+     - 38,825
+     - 32,053, not counted
+     - :doc:`slice_clock_tree`
+   * - slice-c3
+     - slice
+     - clock tree
+     - +30.2
+     - 0
+     - +10.0, 1,078 buffers
+     - n/a
+     - n/a
+     - 38,825
+     - 32,053, not counted
+     - :doc:`slice_clock_tree`
+   * - slice-g1
+     - slice
+     - global route
+     - +14.1
+     - 0
+     - 1,146 buffers
+     - 617
+     - n/a
+     - 38,825
+     - 28,158, not counted
+     - :doc:`slice_routing`
+   * - slice-g2
+     - slice
+     - global route
+     - +2.7
+     - 0
+     - 939 buffers
+     - 13
+     - n/a
+     - 38,825
+     - 28,158, not counted
+     - :doc:`slice_routing`
+   * - slice-r1
+     - slice
+     - detailed route
+     - +2.1
+     - 0
+     - not reported
+     - 0
+     - 330
+     - 38,825
+     - 28,158, not counted
+     - :doc:`slice_routing`
+   * - slice-r2
+     - slice
+     - GDS
+     - +27.2
+     - 0
+     - +9.6, 1,163 buffers
+     - 0
+     - 0
+     - 38,825
+     - 28,158, 33,151
+     - :doc:`slice_routing`
+   * - slice-r3
+     - slice
+     - GDS
+     - +25.0
+     - 0
+     - +9.7, 1,143 buffers
+     - 0
+     - 0
+     - 38,825
+     - 28,158, 33,151
+     - :doc:`slice_routing`
+   * - slice-r4
+     - slice
+     - GDS
+     - +24.4
+     - 0
+     - +9.6, 1,143 buffers
+     - 0
+     - 0
+     - 38,825
+     - 28,158, 33,151
+     - :doc:`slice_routing`
    * - top-p1
      - top
      - global placement, stopped
@@ -110,11 +212,162 @@ runs, so each row gives the synthesized count of its own netlist.
      - 410,201
      - 21,027, 33,085
      - :doc:`top_placement`
+   * - top-p4
+     - top
+     - detailed placement
+     - -16.1
+     - -88.0
+     - n/a
+     - n/a
+     - n/a
+     - 410,201
+     - 21,084, 33,755
+     - :doc:`top_spine_buffers`
+   * - top-p5
+     - top
+     - detailed placement
+     - -18.9
+     - -35.1
+     - n/a
+     - n/a
+     - n/a
+     - 410,201
+     - 21,084, 34,017
+     - :doc:`top_spine_buffers`
+   * - top-p6
+     - top
+     - detailed placement
+     - -64.8
+     - -437.2
+     - n/a
+     - n/a
+     - n/a
+     - 410,201
+     - 21,084, 32,814
+     - :doc:`top_spine_buffers`
+   * - top-p7
+     - top
+     - detailed placement
+     - -230.8
+     - -9,327
+     - n/a
+     - n/a
+     - n/a
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_spine_buffers`
+   * - top-c2
+     - top
+     - clock tree
+     - +32.0
+     - 0
+     - +10.4, 2,212 buffers
+     - n/a
+     - n/a
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_clock_tree`
+   * - top-c6
+     - top
+     - clock tree
+     - +8.0
+     - 0
+     - +5.8, 4,201 buffers
+     - n/a
+     - n/a
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_clock_tree`
+   * - top-c8
+     - top
+     - clock tree
+     - +30.9
+     - 0
+     - +10.0, 2,593 buffers
+     - n/a
+     - n/a
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_clock_tree`
+   * - top-g1
+     - top
+     - global route, stopped
+     - not reported
+     - 
+     - 
+     - 88
+     - n/a
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_routing`
+   * - top-g2
+     - top
+     - global route, stopped
+     - not reported
+     - 
+     - 
+     - 262
+     - n/a
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_routing`
+   * - top-g3
+     - top
+     - global route
+     - not reported
+     - 
+     - 
+     - 0
+     - n/a
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_routing`
+   * - top-r1
+     - top
+     - detailed route
+     - not reported
+     - 
+     - 
+     - 0
+     - 24
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_routing`
+   * - top-r2
+     - top
+     - detailed route
+     - not reported
+     - 
+     - 
+     - 0
+     - 0
+     - 410,201
+     - 21,084, not counted
+     - :doc:`top_routing`
+   * - top-r3
+     - top
+     - GDS
+     - +28.1
+     - 0
+     - +9.6, 5,474 buffers
+     - 0
+     - 0
+     - 410,201
+     - 21,084, 41,310
+     - :doc:`top_routing`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the
-rest in the floorplan steps and in loading). The top takes about 80 s on eight
-threads and peaks at 1.4 GB.
+rest in the floorplan steps and in loading). From there to GDS slice-r4 took
+another 142 s: the tree 42 s, global route 27 s, detailed route and fill 41 s
+on eight threads, and the final report and GDS 32 s. The top takes about 80 s on eight
+threads to placement and peaks at 1.4 GB. Top-r3 went on from there to GDS
+in 165 s: the tree 36 s, global route 35 s, detailed route and fill 33 s,
+the final report 23 s and the GDS merge 38 s, at a peak of 2.5 GB.
+
+Run top-c2 was timed against the placed slice's views, whose clock
+insertion is 0; every later top run has the routed slice's views and
+balances the slices against their insertion.
 
 In slice-p5 the bank channels hold few cells. Its RTL keeps the page data in
 the staging registers (4,351 flops) rather than in per-bank write and read
@@ -123,5 +376,11 @@ registers, so the placer gathers them in the middle band and under the pins.
 .. image:: slice_placed.png
    :alt: Placed slice of run slice-p5, page banks along the south edge
 
+.. image:: slice_routed.png
+   :alt: Routed slice of run slice-r4, signal wires without supply straps
+
 .. image:: top_placed.png
    :alt: Placed top of run top-p3, eight slices about the spine
+
+.. image:: top_routed.png
+   :alt: Routed top of run top-r3, signal wires without supply straps

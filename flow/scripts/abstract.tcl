@@ -8,7 +8,13 @@ load_design $::env(ABSTRACT_STAGE).odb $::env(ABSTRACT_SDC)
 if { [llength $::env(CORNERS)] != 1 } {
   utl::error FLW 980 "abstract.tcl: views are written one corner a session, not $::env(CORNERS)"
 }
-estimate_parasitics -placement
+# Extracted parasitics of a routed stage, estimates before that.
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -corner $::env(CORNERS) \
   $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib

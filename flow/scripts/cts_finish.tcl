@@ -1,4 +1,131 @@
-source [file join [file dirname [info script]] macro_clocks.tcl]
+source [file join [file dirname [info script]] clocks.tcl]
+
+# MEMORY CLOCKS ON THE REGISTER TREE
+# Each memory gets two buffers in a row: one beside the driver of a net of
+# the register tree, so that the tree itself carries no long wire, and one
+# halfway from there to the memory's clock pins. The tap is the net whose
+# arrival puts the memory MACRO_CLOCK_EARLY ahead of the mean of the
+# registers on its branch at MACRO_CLOCK_CORNER. Hold into the memory is
+# then met by the early clock rather than by buffers on every input. The
+# delay from tap to memory is fitted over all memories after each round.
+set corner $::env(MACRO_CLOCK_CORNER)
+set early $::env(MACRO_CLOCK_EARLY)
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+estimate_parasitics -placement
+
+set memories [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  dict lappend memories $inst_name [list $pin_name $net_name]
+}
+
+set branches [dict create]
+set hung {}
+set count 0
+dict for {inst_name pins} $memories {
+  set inst [$block findInst $inst_name]
+  set net_name [lindex $pins 0 1]
+  if { ![dict exists $branches $net_name] } {
+    lassign [clock_branch [$block findNet $net_name]] tree_nets registers
+    set arrivals [lmap iterm $registers { clock_arrival [timing_pin $iterm] $corner }]
+    set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    set taps {}
+    foreach net $tree_nets {
+      set driver [net_driver $net]
+      lappend taps [list $net [clock_arrival [timing_pin $driver] $corner] \
+        [inst_centre [$driver getInst]]]
+    }
+    dict set branches $net_name [list $mean $taps]
+    utl::info FLW 1011 [format "cts_finish.tcl: %s clocks %d registers at a mean of %.1f ps (%s)" \
+      $net_name [llength $registers] $mean $corner]
+  }
+
+  # A net named like an instance would have its nodes read as that
+  # instance's pins from the parasitics, so the names differ.
+  set feed [odb::dbInst_create $block $buffer_master "macro_clock_feed_$count"]
+  set drive [odb::dbInst_create $block $buffer_master "macro_clock_drive_$count"]
+  set feed_net [fresh_net $block "macro_clock_link_$count"]
+  set drive_net [fresh_net $block "macro_clock_$count"]
+  [$feed findITerm Y] connect $feed_net
+  [$drive findITerm A] connect $feed_net
+  [$drive findITerm Y] connect $drive_net
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $drive_net
+  }
+  set first [$inst findITerm [lindex $pins 0 0]]
+  place_beside $drive [iterm_centre $first]
+  lappend hung [list $inst_name $net_name $first $feed $drive]
+  incr count
+}
+
+# Each memory keeps its own miss from the fitted line, since the loads of
+# its clock pins differ.
+set fixed $::env(MACRO_CLOCK_BUFFER_DELAY)
+set per_micron $::env(MACRO_CLOCK_WIRE_DELAY)
+set own [dict create]
+foreach memory $hung {
+  dict set own [lindex $memory 0] 0.0
+}
+for { set round 0 } { $round < 4 } { incr round } {
+  set changed 0
+  foreach memory $hung {
+    lassign $memory inst_name net_name first feed drive
+    lassign [dict get $branches $net_name] mean taps
+    set tap [nearest_tap $taps [expr { $mean - $early }] [iterm_centre $first] \
+      [expr { $fixed + [dict get $own $inst_name] }] $per_micron]
+    lassign $tap net arrival place
+    set input [$feed findITerm A]
+    if { [$input getNet] eq $net } {
+      continue
+    }
+    if { [$input getNet] ne "NULL" } {
+      $input disconnect
+    }
+    $input connect $net
+    place_beside $feed $place
+    place_beside $drive [midway $place [iterm_centre $first]]
+    incr changed
+  }
+  if { $changed == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  set samples {}
+  foreach memory $hung {
+    lassign $memory inst_name net_name first feed
+    set tap_driver [net_driver [[$feed findITerm A] getNet]]
+    set tap_arrival [clock_arrival [timing_pin $tap_driver] $corner]
+    set arrival [clock_arrival [timing_pin $first] $corner]
+    set reach [microns [distance [inst_centre [$tap_driver getInst]] [iterm_centre $first]]]
+    lappend samples [list $reach [expr { $arrival - $tap_arrival }] $inst_name]
+  }
+  lassign [fit_delay $samples] fixed per_micron
+  foreach sample $samples {
+    lassign $sample reach delay inst_name
+    dict set own $inst_name [expr { $delay - $fixed - $per_micron * $reach }]
+  }
+  utl::info FLW 1013 [format "cts_finish.tcl: round %d moved %d taps; tap to memory %.1f ps\
+    and %.3f ps/um" $round $changed $fixed $per_micron]
+}
+
+foreach memory $hung {
+  lassign $memory inst_name net_name first feed
+  set target [expr { [lindex [dict get $branches $net_name] 0] - $early }]
+  set arrival [clock_arrival [timing_pin $first] $corner]
+  utl::info FLW 1012 [format "cts_finish.tcl: %s on %s, %.1f ps against a target of %.1f (%s)" \
+    $inst_name [[[$feed findITerm A] getNet] getName] $arrival $target $corner]
+}
+
+# The repairs that follow must leave these buffers as placed here.
+foreach memory $hung {
+  lassign $memory inst_name net_name first feed drive
+  $feed setDoNotTouch 1
+  $drive setDoNotTouch 1
+}
+global_connect
 
 # TIMING REPAIR ON THE BUILT TREE
 # Port delays follow the tree's mean arrival, so the constraints are read

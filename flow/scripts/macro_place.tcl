@@ -124,6 +124,7 @@ switch $::env(DESIGN_NAME) {
       put_macro $low $x $bank_y MY
       put_macro $high $high_x $bank_y R0
       lappend bank_edges $x [expr { $high_x + $bank_width }]
+      lappend channels [expr { $x + $bank_width }] $high_x
     }
 
     # Strips beside the pairs are too narrow for a tap, so they take no cells.
@@ -133,6 +134,15 @@ switch $::env(DESIGN_NAME) {
       if { $right - $left > 0.01 } {
         create_blockage -region [list $left $core_bottom $right $bank_top]
       }
+    }
+
+    # The read data of all four banks leaves at the foot of the channels.
+    # Left to itself, the placer gathers the read select there, and the
+    # routes of the other banks' data overflow at the channel's foot. Soft
+    # blockages keep the select above the banks, though the legalizer may
+    # still put single cells into the channels.
+    foreach {left right} $channels {
+      create_blockage -region [list $left $core_bottom $right $bank_top] -soft
     }
 
     # DESCRIPTOR, LINK AND POINTER MACROS IN THE MIDDLE BAND

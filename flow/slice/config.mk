@@ -17,6 +17,7 @@ export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(nam
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # OUTLINE
@@ -42,7 +43,10 @@ export BANK_PITCH = 49.68
 export BANK_CHANNEL_WIDTH = 12
 export LOGIC_BAND_HEIGHT = 25.02
 export DESCRIPTOR_X = 3.24
-export POINTER_X = 80.46
+# The regfiles' M4 pins stand too close for a via inside a pin. At these
+# x positions no M5 track crosses a pin of either table, so the router
+# reaches every pin from outside.
+export POINTER_X = 80.352
 export POINTER_CHANNEL_WIDTH = 16
 export LINK_X = 150.12
 export POINTER_CHANNEL_REGISTERS = u_pointers.s4_* u_pointers.s5_*
@@ -63,9 +67,39 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placed.tcl
 
+# CLOCK TREE
+# A tree of strong buffers of the lowest threshold, estimated on M5, which
+# takes about 45 ps off the insertion of low-threshold ones. Before it is
+# built, port registers farther than PORT_REGISTER_REACH from their pins go
+# to them, and outputs without a buffer get an OUTPUT_BUFFER. The memories'
+# clock pins come off the tree then and are hung on it after, about
+# MACRO_CLOCK_EARLY ahead of the registers at MACRO_CLOCK_CORNER. The first
+# guess of the delay from a tap to a memory is refined on the placed buffers.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_finish.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
+export PORT_REGISTER_REACH = 20
+export OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
+export MACRO_CLOCK_EARLY = 50
+export MACRO_CLOCK_CORNER = slow
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export MACRO_CLOCK_BUFFER_DELAY = 40
+export MACRO_CLOCK_WIRE_DELAY = 0.8
+
+# REPAIR AFTER THE TREE
+# The flow's own repair after the tree would time the ports against the
+# ideal clock, so cts_finish.tcl reads the constraints again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/grt_finish.tcl
 
 # SCAN
 # One chain a clock. Lockup latches are transparent while the clock is low.

@@ -51,15 +51,41 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
 # FLOORPLAN HOOKS
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
+export PRE_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/top_rows.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
-export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
 export BUMP_PITCH = 50
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/check_power.tcl
 
 # PLACEMENT
+# The repair's crosstalk cures are turned off before the first timed
+# placement and stay off in every later stage.
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/tools/noise_cures.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placed.tcl
+
+# CLOCK TREE
+# A tree of strong low-threshold buffers from the south pin, estimated on
+# M5. The slices stay on it as sinks: the tree builder takes each slice's
+# own insertion from the clock tree paths of its timing view and delays the
+# top's registers to match. The clock report reads those paths at a clock
+# slew of TOP_SLICE_CLOCK_SLEW.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_finish.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {$(CTS_BUF_LIST)} $(CTS_TOOL_ARGS)
+export TOP_SLICE_VIEWS = $(SLICE_VIEWS)
+export TOP_SLICE_CLOCK_SLEW = 20
+
+# REPAIR AFTER THE TREE
+# Port delays count from the tree's mean arrival, so the flow's own repair
+# after the tree is skipped and top_cts_finish.tcl reads the constraints
+# again and repairs setup and hold at both corners.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_TREE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

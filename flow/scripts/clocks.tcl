@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] scan.tcl]
+
+# Midpoint of the early and late arrival of a rising clock edge at a pin.
+proc clock_arrival { pin corner } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if { ![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
+    utl::error FLW 1010 "clocks.tcl: no rising clock edge at [get_full_name $pin]"
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+proc timing_pin { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc iterm_centre { iterm } {
+  set box [$iterm getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc microns { length } {
+  return [expr { $length / double([[ord::get_db_tech] getDbUnitsPerMicron]) }]
+}
+
+# Buffered nets of the tree below a clock net, and the registers that it
+# clocks, behind clock gates too. The net of the gate itself is left out:
+# a clock gate has the drive for its own tree alone.
+proc clock_branch { root } {
+  set tree_nets {}
+  set registers {}
+  set frontier [list [list $root 1]]
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach item $frontier {
+      lassign $item net on_tree
+      if { $on_tree && [string match BUF* [[[[net_driver $net] getInst] getMaster] getName]] } {
+        lappend tree_nets $net
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [string match BUF* $master] } {
+          lappend next [list [[$inst findITerm Y] getNet] $on_tree]
+        } elseif { [string match ICG* $master] } {
+          lappend next [list [[$inst findITerm GCLK] getNet] 0]
+        } elseif { [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] } {
+          lappend registers $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [list $tree_nets $registers]
+}
+
+# The tree net whose arrival, with the delay expected from there to the
+# memory, comes nearest to the target.
+proc nearest_tap { taps target position fixed per_micron } {
+  set best ""
+  foreach tap $taps {
+    lassign $tap net arrival place
+    set expected [expr { $arrival + $fixed + $per_micron * [microns [distance $place $position]] }]
+    set miss [expr { abs($expected - $target) }]
+    if { $best eq "" || $miss < $best_miss } {
+      set best $tap
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
+# Least-squares line through the delays from tap to memory over distance.
+proc fit_delay { samples } {
+  set count [llength $samples]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sum_xx 0.0
+  set sum_xy 0.0
+  foreach sample $samples {
+    lassign $sample x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+    set sum_xx [expr { $sum_xx + $x * $x }]
+    set sum_xy [expr { $sum_xy + $x * $y }]
+  }
+  set spread [expr { $count * $sum_xx - $sum_x * $sum_x }]
+  if { $count < 2 || $spread < 1e-6 } {
+    return [list [expr { $sum_y / $count }] 0.0]
+  }
+  set slope [expr { max(0.0, ($count * $sum_xy - $sum_x * $sum_y) / $spread) }]
+  return [list [expr { ($sum_y - $slope * $sum_x) / $count }] $slope]
+}
+
+proc midway { from to } {
+  return [list [expr { ([lindex $from 0] + [lindex $to 0]) / 2 }] \
+    [expr { ([lindex $from 1] + [lindex $to 1]) / 2 }]]
+}
+
+proc place_beside { inst position } {
+  $inst setLocation [lindex $position 0] [lindex $position 1]
+  $inst setPlacementStatus PLACED
+}

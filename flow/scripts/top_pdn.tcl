@@ -1,0 +1,92 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Phase, within the period, of the centre of the slices' M6 pins of a net,
+# taken over every slice in its placed orientation.
+proc supply_phase { net period } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set phases {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set bottom [expr { [[$inst getBBox] yMin] / double($dbu) }]
+    set height [expr { [$master getHeight] / double($dbu) }]
+    foreach mpin [[$master findMTerm $net] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [[$box getTechLayer] getName] ne "M6" } {
+          continue
+        }
+        set centre [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+        if { [$inst getOrient] eq "MX" } {
+          set centre [expr { $height - $centre }]
+        }
+        lappend phases [expr { fmod($bottom + $centre, $period) }]
+      }
+    }
+  }
+  set low [tcl::mathfunc::min {*}$phases]
+  set high [tcl::mathfunc::max {*}$phases]
+  if { $high - $low > 1.2 } {
+    utl::error FLW 956 "top_pdn.tcl: $net pins of the slices spread over [format %.3f [expr { $high - $low }]] um\
+      of each period, more than an M8 strap covers"
+  }
+  return [expr { ($low + $high) / 2.0 }]
+}
+
+# TOP GRID
+# M8 and M9 form the mesh over the whole die, M9 vertical under the
+# bumps. M5 and M6 straps stand in the spine and channels, where the
+# rows are; M7 carries nothing but the via stacks from M8 down to them
+# and to the slices' M6 pins.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr { [$core xMin] / double($dbu) }]
+set core_bottom [expr { [$core yMin] / double($dbu) }]
+
+# The M8 straps lie over the slices' M6 pins of their own net. Both
+# rows' pins repeat every 5.4 um, the north row's mirrored, so a VDD
+# strap every 10.8 um centred on the VDD pins of both rows, and a VSS
+# strap half a pitch away centred on their VSS pins, meets a pin of its
+# net under every slice.
+set period 5.4
+set vdd [supply_phase VDD $period]
+set vss [supply_phase VSS $period]
+set apart [expr { fmod($vss - $vdd + 1.5 * $period, $period) - 0.5 * $period }]
+if { abs($apart) > 0.05 } {
+  utl::error FLW 955 "top_pdn.tcl: slice VDD and VSS pins are not half an M8 pitch apart"
+}
+set m8_offset [expr { fmod($vdd - $core_bottom + 2 * $period, 2 * $period) }]
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $period -offset 2.7
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $period \
+  -offset [expr { fmod($vdd - $core_bottom + $period, $period) + $period }] -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr { $period - 1.6 }] \
+  -pitch [expr { 2 * $period }] -offset $m8_offset -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr { $::env(BUMP_PITCH) / 2.0 - 1.6 }] \
+  -pitch $::env(BUMP_PITCH) -offset [expr { $::env(BUMP_PITCH) / 2.0 - $core_left }] \
+  -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Cut pitches above M6 keep the via arrays within the deck's spacing. The M6
+# and M8 straps run in parallel, so a plain array between them is a bar of
+# M7 across every vertical M7 track, in the channels and over the slices
+# alike, and the ring and control nets found no way down the south channel.
+# Split into single stacks every 0.512 um (eight M7 tracks), it leaves seven
+# tracks in eight to the signals.
+add_pdn_connect -grid top -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 0.512}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICES
+define_pdn_grid -name slices -macro -cells voq_slice -voltage_domains CORE \
+  -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 0.512}
