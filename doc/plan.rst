@@ -64,7 +64,11 @@ Queues, packets and pages
 Top level
 ---------
 
-The top holds about 14,000 cells in the spine between the two slice rows.
+The top holds its logic in the spine between the two slice rows. The plan
+allowed about 14,000 cells. Run top-r3 has 21,084 at synthesis and 41,310 after
+routing without taps and fill, 13,023 of them repeaters of the repairs on the
+spine's long nets and 5,474 hold buffers (run records Repeaters on the spine's
+nets and Top routing).
 
 - ``voq_ingress``, one per stream, registers the west pins, holds a skid FIFO
   whose registered ``ingN_ready`` covers the ready round trip at the pins, and
@@ -129,9 +133,10 @@ The top holds about 14,000 cells in the spine between the two slice rows.
 Slice
 -----
 
-A slice holds about 24,000 cells in the plan (about 29,000 at synthesis with
-INFLIGHT = 8) and twelve macros. Every
-input is registered at the slice edge and every output is a flop.
+A slice holds twelve macros and, against the plan's 24,000 cells, 28,158 cells
+at synthesis and 34,809 after routing without taps and fill (slice-r4 with
+INFLIGHT = 8, run record Slice routing). Every input is registered at the slice
+edge and every output is a flop.
 ``in_valid`` also enables the clock gate of the input registers (section
 Clocks, resets and test).
 
@@ -463,9 +468,13 @@ Floorplan
 
 All coordinates are in um, measured from the lower-left corner of the die of the
 level concerned. A macro or slice position is the lower-left corner of its
-placed outline. Slice and macro origins are chosen on the placement grid
-(0.054 um sites, 0.270 um rows), so snapping moves nothing by more than one
-site.
+placed outline. Macro x positions lie on the 0.054 um site grid and macro y
+positions on a 2.16 um grid (eight rows of 0.270 um). The memories' M4 pins
+lie on a 0.048 um pitch from their origin and the M4 tracks start at 0.012 um,
+so at the plan's y of 1.08 um every pin fell between two tracks, and on the
+2.16 um grid each pin is on a track (run record Slice outline after the first
+placement). Slice origins in the top lie on a 0.432 um grid, a common multiple
+of the site and the M5 track pitch.
 
 Macro sizes
 ~~~~~~~~~~~
@@ -511,11 +520,12 @@ pins are at the top of that edge.
 Slice outline
 ~~~~~~~~~~~~~
 
-Standard-cell area is an estimate until synthesis measures it. We take
-24,000 placed cells at an average of 0.15 um² a cell. This assumes that a
-quarter of the cells are mux-D scan flops (``SDFHx1``, 1.35 x 0.27 um, 0.36 um²)
-and that the rest average 0.30 um wide (0.08 um²). Tap and end cells add about
-250 um², also an estimate.
+The plan's outline (201.96 x 164.16 um) rested on an estimate of 3,600 um² of
+standard cells for 24,000 cells. The first placement, run slice-p1, measured
+far more. Synthesis gave 33,447 cells, and placement 37,201 cells and 4,729
+taps in a design area of 20,546 um² (the placer reported 63.7% utilization),
+so we size the slice from that area (run record Slice outline after the first
+placement).
 
 .. list-table::
    :header-rows: 1
@@ -524,24 +534,30 @@ and that the rest average 0.30 um wide (0.08 um²). Tap and end cells add about
      - Area (um²)
    * - Macros
      - 13,704.85
-   * - Standard cells, 24,000 x 0.15 (estimate)
-     - 3,600
-   * - Taps and end cells (estimate)
-     - 250
-   * - Sum
-     - 17,555
-   * - Core, 199.80 x 162.00
-     - 32,367.6
+   * - Standard cells, 37,201 placed in slice-p1 (0.180 um² a cell)
+     - 6,703
+   * - Taps, 4,729 of 0.108 x 0.270
+     - 138
+   * - Sum, the placer's design area in slice-p1
+     - 20,546
+   * - Core, 199.80 x 190.08
+     - 37,978
    * - Utilization
-     - 54.2%
+     - 54.1%
 
-The slice die is 201.96 x 164.16 um and the core is inset by 1.08 um on every
-side (core 199.80 x 162.00 um, 600 rows). Each 0.01 um² a cell moves
-utilization by 0.7 points. When synthesis and the first placement measure the
-cell area, we keep the width and every macro x position, and change the height
-in steps of 2.16 um (eight rows, 0.7 points each). The macro y positions of
-the middle band and the pin edge move with the height. The top then changes its
-row origins by the same amount.
+The slice die is 201.96 x 192.24 um and the core is inset by 1.08 um on every
+side (core 199.80 x 190.08 um, 704 rows). We kept the plan's width and every
+macro x position and raised the height in steps of 2.16 um (eight rows). A
+step adds 431.57 um² of core and moves utilization by about 0.6 points. At
+12 steps the slice came to 54.7% and at 13 steps (28.08 um) to 54.1%, so the
+height is 164.16 + 28.08 = 192.24 um. Run slice-p5, on a later netlist, placed
+at 53.8%. The bank band stays on the south edge, and the middle band, the logic
+band and the pin edge move up with the height. The top takes the slice height
+from the slice's settings, so its rows, strip and straps follow a change.
+
+The placed slice must come to 54% ± 3 points (cells, taps and macros over the
+core). Utilization after the clock tree and routing, which add buffers, is not
+yet recorded.
 
 Slice placement
 ~~~~~~~~~~~~~~~
@@ -551,7 +567,7 @@ the north edge, which faces the spine. The page banks stand along the south
 edge, the descriptor, link and pointer macros in a middle band, and the logic
 fills the band under the pin edge. No macro is rotated by 90 degrees, so every
 macro pin stays on a vertical edge on M4, and each macro is mirrored (MY) where
-its pins must face east.
+its pins must face east. The positions below are those of slice-r4.
 
 .. list-table::
    :header-rows: 1
@@ -565,111 +581,138 @@ its pins must face east.
    * - bank 0, bits 127:0 (``u_ram_low``)
      - ``fakeram_256x128``
      - 3.240
-     - 1.08
+     - 2.16
      - MY
      - east, channel of bank 0
    * - bank 0, bits 255:128 (``u_ram_high``)
      - ``fakeram_256x128``
      - 31.968
-     - 1.08
+     - 2.16
      - R0
      - west, channel of bank 0
    * - bank 1, low
      - ``fakeram_256x128``
      - 52.920
-     - 1.08
+     - 2.16
      - MY
      - east, channel of bank 1
    * - bank 1, high
      - ``fakeram_256x128``
      - 81.648
-     - 1.08
+     - 2.16
      - R0
      - west, channel of bank 1
    * - bank 2, low
      - ``fakeram_256x128``
      - 102.600
-     - 1.08
+     - 2.16
      - MY
      - east, channel of bank 2
    * - bank 2, high
      - ``fakeram_256x128``
      - 131.328
-     - 1.08
+     - 2.16
      - R0
      - west, channel of bank 2
    * - bank 3, low
      - ``fakeram_256x128``
      - 152.280
-     - 1.08
+     - 2.16
      - MY
      - east, channel of bank 3
    * - bank 3, high
      - ``fakeram_256x128``
      - 181.008
-     - 1.08
+     - 2.16
      - R0
      - west, channel of bank 3
    * - packet descriptors
      - ``fakeram7_64x256``
      - 3.240
-     - 91.26
+     - 118.80
      - MY
      - east, deferred-enqueue tracker
    * - tail table
      - ``fakeregfile_128x64``
-     - 80.460
-     - 104.22
+     - 80.352
+     - 131.76
      - MY
      - east, pointer channel
    * - head table
      - ``fakeregfile_128x64``
-     - 104.814
-     - 104.22
+     - 104.706
+     - 131.76
      - R0
      - west, pointer channel
    * - page links
      - ``fakeram7_256x32``
      - 150.120
-     - 95.85
+     - 123.12
      - R0
      - west, page reader
 
 The bands are as follows:
 
-- Bank band, y 1.08 to 85.08. The two macros of a bank face each other across a
+- Bank band, y 2.16 to 86.16. The two macros of a bank face each other across a
   12.0 um channel (x 19.96 to 31.97 for bank 0, and 49.68 um further east for
-  each next bank). The channel holds that bank's write and read registers and
-  its clock gate. The bank's clock pins sit at the north end of the channel,
+  each next bank). The bank's clock pins sit at the north end of the channel,
   nearest the clock root. The 4.23 um strips between pairs and the strips at
-  the core's west and east edges are placement blockages, so no cell is
-  stranded there.
-- Passage, y 85.08 to 91.26. A placement and routing band that joins the four
-  bank channels to the middle band.
-- Middle band, y 91.26 to 138.06. From west to east: the descriptor macro with
-  the deferred-enqueue tracker to its east (x 36.49 to 80.46), the tail table,
-  a 16.0 um pointer channel (x 88.82 to 104.81) that holds the tail forward and
+  the core's west (2.16 um) and east (3.15 um) edges are hard placement
+  blockages, and their row pieces, narrower than 8 um, are dropped, so no
+  cell is stranded there without a tap.
+- Each bank channel is a soft placement blockage. The memories' read data pins
+  fill the lower 37 um of each macro's edge, and without the blockages the
+  placer gathered the read select of all four banks at the foot of one
+  channel, where global routing overflowed by 617 tracks (slice-g1). With them
+  the select stands above the banks, the read data rises in the channels and
+  crosses the banks on M6, and the overflow fell to 13 tracks (slice-g2, run
+  record Slice routing). The legalizer can still put single cells into a
+  channel.
+- Passage, y 86.16 to 118.80. A placement and routing band, 32.64 um tall
+  since the outline grew, that joins the four bank channels to the middle band
+  and holds the banks' read select.
+- Middle band, y 118.80 to 166.14. From west to east: the descriptor macro with
+  the deferred-enqueue tracker to its east (x 36.49 to 80.35), the tail table,
+  a 16.0 um pointer channel (x 88.71 to 104.71) that holds the tail forward and
   the table write stage, the head table, the dequeue scheduler and page reader
-  (x 113.17 to 150.12), the link macro, and logic east of it. The pointer
-  macros and the link macro are aligned to the top of the descriptor, so their
-  clock and enable pins face the logic band. The tail-forward cells are kept in
-  the pointer channel by a placement region, so they lie within 20 um of the
+  (x 113.07 to 150.12), the link macro, and logic east of it. The macros hang
+  from the bottom of the logic band on the 2.16 um grid, so their tops lie
+  0.54 um (descriptor), 0.78 um (pointer tables) and 1.02 um (links) below it,
+  and their clock and enable pins face the logic band.
+- The tail-forward cells (the registers ``u_pointers.s4_*`` and
+  ``u_pointers.s5_*`` and the logic that feeds them) are kept in the pointer
+  channel by an inclusive placement region (x 89.79 to 103.63, y 131.76 to
+  166.14, the channel less the macros' halos), so they lie within 20 um of the
   pins of both tables.
-- Logic band, y 138.06 to 163.08, under the pin edge. Input registers sit under
-  the ``in_*`` pins, the page writer's staging in the west half, the ring node,
-  the clock root and the slice's root clock gate at the centre, and the output
-  registers under the ``out_*`` pins.
+- The tables stand 0.108 um west of the plan's x of 80.460 and 104.814. Their
+  M4 pins are 0.144 um apart, and at the plan's x an M5 track crossed every pin
+  of the tail table, so the router put its vias inside the pins and left 330
+  violations (slice-r1). At x 80.352 no M5 track crosses a pin of either table
+  (run record Slice routing).
+- Logic band, y 166.14 to 191.16 (25.02 um), under the pin edge. Input
+  registers sit under the ``in_*`` pins, the page writer's staging in the west
+  half, the ring node, the clock root and the slice's root clock gate at the
+  centre, and the output registers under the ``out_*`` pins.
+- The placer leaves some port registers far inside, pulled by their other end
+  (the output registers by the banks' read data). Before the tree is built,
+  every port register more than 20 um from its pin is moved to the pin with the
+  buffers between them, and the gate that ``in_valid`` enables goes with its
+  register (80 ports in slice-r4, run record Slice clock tree and memory
+  clocks). Every output that has no buffer of its own gets a ``BUFx4`` at its
+  pin.
 
-Every macro has a placement halo of 1.08 um. Signals cross the macros on M5 and
-M6. The cell placement density inside the slice is low (about 19% of the area
-left by the macros), so the utilization figure is set by the macros, and
-routing rather than placement decides whether the slice closes.
+Every macro has a placement halo of 1.08 um. The slice routes on M2 to M6, and
+signals cross the macros on M5 and M6. The cells take about 28% of the core
+area left by the macros (6,841 of 24,273 um² at slice-p1's cell area), so the
+utilization figure is set by the macros, and routing rather than placement
+decides whether the slice closes. Global placement aims at a density of 0.62.
 
 Slice pins
 ~~~~~~~~~~
 
-All 680 signal pins of the slice are on its north edge (y = 164.16) on M5, one
-pin every fourth track (0.192 um). Groups run west to east:
+All 680 signal pins of the slice are on its north edge (y = 192.24) on M5, one
+pin every fourth track (0.192 um). Groups run west to east, and the x positions
+are pin centres in the routed slice's abstract:
 
 .. list-table::
    :header-rows: 1
@@ -680,31 +723,36 @@ pin every fourth track (0.192 um). Groups run west to east:
      - x to
    * - ``in_*``
      - 281
-     - 10.080
-     - 63.840
+     - 10.092
+     - 63.852
    * - ``clk``, ``ring_clk``, resets, ``scan_*``, ``ret_*``, ``ready``,
        ``in_hold``, ``req_*``, ``send[1:0]``, ``ring_*``
      - 118
-     - 89.760
-     - 112.224
+     - 89.772
+     - 112.236
    * - ``out_*``
      - 281
-     - 138.240
-     - 192.000
+     - 138.252
+     - 192.012
 
-The centre group holds the clock, reset and scan pins (9), the ring (86), the
-admission returns and ``ready`` (9), ``in_hold`` (1), the requests (11) and
-``send`` (2). ``clk`` is at x 101.088, with 59 pins of the group to its west
-and 58 to its east, so the group stays centred on the edge. The pins use
-130 um of the 202 um edge. The supply pins are the slice's M6 straps.
+The groups start at x 10.080, 89.760 and 138.240, and each pin centre lies on
+the M5 track 0.012 um east of its nominal position. The centre group holds the
+clock, reset and scan pins (9), the ring (86), the admission returns and
+``ready`` (9), ``in_hold`` (1), the requests (11) and ``send`` (2). ``clk`` is
+at x 101.100 (nominal 101.088), with 59 pins of the group to its west and 58
+to its east, so the group stays centred on the edge. The pins use 130 um of
+the 202 um edge. The supply pins are the slice's M6 straps (section Power
+grid).
 
 Top outline
 ~~~~~~~~~~~
 
-The top die is 847.80 x 423.36 um, with the core inset by 1.08 um. Slices stand
-in two rows of four. Slice ``u_slice_s`` is in column ``s % 4`` and in the south
-row for s = 0 to 3, the north row for s = 4 to 7. The south row is placed R0
-and the north row MX, so every slice's pin edge faces the spine.
+The top is sized from the slice. Its figures are those of run top-r3 and of
+the top's flow settings as they stand. The top die is 847.80 x 483.84 um, with
+the core inset by 1.08 um. Slices stand in two rows of four. Slice
+``u_slice_s`` is in column ``s % 4`` and in the south row for s = 0 to 3, the
+north row for s = 4 to 7. The south row is placed R0 and the north row MX, so
+every slice's pin edge faces the spine.
 
 .. list-table::
    :header-rows: 1
@@ -716,39 +764,47 @@ and the north row MX, so every slice's pin edge faces the spine.
    * - Column 0, 1, 2, 3 slices
      - 2.16, 216.00, 429.84, 643.68
      -
-     - 201.96 x 164.16 each, pitch 213.84
+     - 201.96 x 192.24 each, pitch 213.84
    * - South row (``u_slice_0`` to ``u_slice_3``), R0
      -
      - 2.16
-     - pin edge at y 166.32
+     - pin edge at y 194.40
    * - Spine
      - 1.08 to 846.72
-     - 166.32 to 222.48
-     - 56.16 um tall, a placement region for all top logic
+     - 194.40 to 250.56
+     - 56.16 um tall, the only rows of the top (206, y 194.67 to 250.29)
    * - North row (``u_slice_4`` to ``u_slice_7``), MX
      -
-     - 222.48
-     - pin edge at y 222.48, top at 386.64
+     - 250.56
+     - pin edge at y 250.56, top at 442.80
    * - Channels between slices in a row
      - 204.12, 417.96, 631.80 (west side)
      -
-     - 11.88 um wide, routing and repeaters only
+     - 11.88 um wide, hard placement blockages, routing only
    * - Reserved strip for revision B
      - full width
-     - 388.80 to 423.36
-     - 34.56 um, 8.2% of the height
+     - 444.96 to 483.84
+     - 38.88 um, 8.04% of the height
    * - Revision B die
      -
      -
-     - 847.80 x 388.80
+     - 847.80 x 444.96
 
 The width is four slices, three channels and two margins of 2.16 um
 (4 x 201.96 + 3 x 11.88 + 2 x 2.16 = 847.80). The channel is 11.88 um rather
 than 12 so that every slice origin stays on a common 0.432 um grid of sites and
 M5 tracks, and no channel can exceed the 12 um limit after snapping. The
 height is the south margin, two slices, the spine, a 2.16 um margin and the
-strip (2.16 + 2 x 164.16 + 56.16 + 2.16 + 34.56 = 423.36). Revision B needs
-8% of the height, 33.87 um, and the strip gives 34.56 um.
+strip (2.16 + 2 x 192.24 + 56.16 + 2.16 + 38.88 = 483.84). The strip is the
+least multiple of 2.16 um that is at least 8% of the whole height. Over a base
+of 444.96 um it must be at least 0.08 x 444.96 / 0.92 = 38.69 um, and 18 steps
+give 38.88 um (run record Slice outline after the first placement).
+
+The floorplan makes rows over the whole core, and all but the spine's are
+removed. The spine's first and last rows go too, because their outer rails lay
+on the slices' edges and touched the slices' corners where they crossed the
+channels (24 shorts on M1 and M2 in top-r1, run record Top routing). Every rail
+of the spine therefore lies a row inside it.
 
 The spine holds, from west to east: the two ``voq_ingress`` units with their
 input registers within 40 um of the west pins, ``voq_admit`` beside both skid
@@ -762,13 +818,21 @@ north half the north row.
 
 The channel between columns 1 and 2 of the south row (x 417.96 to 429.84)
 carries the clocks, resets, ring and test nets from the south pins to the
-spine. The other channels carry only repeaters and supply straps.
+spine. The M6 to M8 via stacks of the supply are split into single stacks every
+0.512 um there and everywhere else, which leaves seven M7 tracks in eight to
+these nets. As one array, each stack was an M7 bar across every vertical
+track, and global routing overflowed by 88 tracks (top-g1, none in top-g3,
+run record Top routing). No channel holds a top cell, so the other channels
+carry only wires and supply straps.
 
-The strip holds no slice, pin or standard cell in the base, and is a placement
-blockage. Only the top's M8 and M9 mesh crosses it.
+The strip holds no row, standard cell, signal pin or signal wire in the base,
+and is a placement blockage. The top's supply straps (M5, M6, M8 and the M9
+supply pins) run through it as over the rest of the die (top-r3).
 
 Top pins
 ~~~~~~~~
+
+Positions are pin centres as placed in top-r3.
 
 .. list-table::
    :header-rows: 1
@@ -786,28 +850,28 @@ Top pins
      - 285
      - 0.144 (3 tracks)
      - 40.90
-     - y 173.952 to 214.848
+     - y 202.044 to 242.940
    * - West
      - ``ing1_*``
      - M6
      - 285
      - 0.128 (2 tracks)
      - 36.35
-     - y 176.224 to 212.576
+     - y 204.304 to 240.656
    * - East
      - ``egr0_*``
      - M4
      - 285
      - 0.144
      - 40.90
-     - y 173.952 to 214.848
+     - y 202.044 to 242.940
    * - East
      - ``egr1_*``
      - M6
      - 285
      - 0.128
      - 36.35
-     - y 176.224 to 212.576
+     - y 204.304 to 240.656
    * - South
      - ``ring_in_*``, ``ring_out_*``
      - M5
@@ -822,7 +886,7 @@ Top pins
      - 24
      - 0.192 (3 tracks)
      - 4.42
-     - x 421.692 to 426.108
+     - x 421.712 to 426.128
    * - North
      - none
      -
@@ -831,21 +895,22 @@ Top pins
      -
      -
 
-Every group is centred, on the spine's centre line (y 194.40) on the west and
-east edges, and on the centre of the channel (x 423.90) on the south edge. The
-spine is 56.16 um tall and holds 1,170 M4 and 877 M6 tracks, so the densest
-group uses a third of the tracks of its layer. Pin centres snap to the nearest
-track of their layer. The south groups fit inside the 11.88 um
+Every group is centred, on the spine's centre line (y 222.48) on the west and
+east edges, and on the centre of the channel (x 423.90) on the south edge. Pin
+centres snap to the nearest track of their layer, which moves the M4 groups
+0.012 um and the M7 group 0.020 um from their nominal positions. The spine is
+56.16 um tall and holds 1,170 M4 and 877 M6 tracks, so the densest group uses
+a third of the tracks of its layer. The south groups fit inside the 11.88 um
 channel, which has 247 M5 and 185 M7 tracks. Within a west or east group the
 order from south to north is valid, ready or credit, sop, eop, queue, bytes,
-then data bit 0 to 255. ``clk`` and ``ring_clk`` take the middle of the M7
-group. The base places every pin outside the strip, so revision B keeps all
-of them in place.
+then data bit 0 to 255. ``clk`` (x 423.824) and ``ring_clk`` (x 424.016) take
+the middle of the M7 group. The base places every pin outside the strip, so
+revision B keeps all of them in place.
 
 The spine carries about 1,230 horizontal wires at its busiest point (two
 ingress broadcasts of about 283 bits, two gather buses of about 282 bits, and
 control), which is 60% of its M4 and M6 tracks. Vertical connections to the
-slice pins use M5 and M7.
+slice pins use M5 and M7, and the top routes on M2 to M7.
 
 Port budgets
 ------------
@@ -906,45 +971,94 @@ budgets for the pin-to-register wire.
 Clock tree
 ----------
 
-The ``clk`` root is at the spine's centre. The top's tree drives the eight
-slices' ``clk`` pins and the spine registers. Each slice has its own tree from
-its ``clk`` pin at the centre of its pin edge.
+``clk`` enters at its south pin in the channel between columns 1 and 2 and
+runs up the channel on M7 to a root buffer in the spine's bottom rows. The
+top's tree drives the spine registers, the top's clock gates and the eight
+slices' ``clk`` pins, which are sinks of the tree like the registers. Each
+slice has its own tree from its ``clk`` pin at the centre of its pin edge,
+through the slice's root gate and the group gates below it. Both levels build
+their trees from strong buffers of the lowest threshold (``BUFx12f`` to
+``BUFx4f``), estimated on M5, with a skew limit of 40 ps. ``ring_clk`` takes
+the same channel to a tree of its own.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target, SS corner
-     - ``clk``
-     - ``ring_clk``
+   * - Figure, SS corner
+     - ``clk`` target
+     - ``clk`` measured
+     - ``ring_clk`` target
+     - ``ring_clk`` measured
    * - Insertion inside a slice, pin to register
-     - 200 ps at most
+     - about 250 ps
+     - 237.8 to 264.2, mean 251.9 (slice-r4)
      - 400 ps at most
+     - 56.3 to 58.8 (slice-r4)
    * - Skew inside a slice
      - 30 ps
+     - 26.4 (slice-r4)
      - 100 ps
-   * - Insertion from the top pin to any register
-     - 450 ps at most
+     - 2.5 (slice-r4)
+   * - Insertion from the top pin to a top register
+     - about 460 ps
+     - 441.4 to 482.8, mean 457.4 (top-r3)
      - 800 ps at most
+     - 286.4 to 302.2 (top-r3)
    * - Skew between the two registers of a port path across a slice edge
      - 40 ps
+     - slice offsets -25 to -1 (top-r3, from the slice views)
      - 100 ps
+     - slice offsets -3.8 to +4.0 (top-r3, from the slice views)
 
-The top balances each slice's pin latency against the slice's own insertion,
-taken from the slice's timing model. The shift mode uses the same trees.
+Latencies are midway between the early and late arrival, on the extracted
+routed layout, one corner a session. At the fast corner the slice's ``clk``
+insertion is 141.0 to 156.5 ps (slice-r4) and the top's 283.0 to 314.0 ps
+(top-r3). The shift mode uses the same trees.
 
-The macros' clock pins are not balanced with the registers. They are taken off
-the register tree one level above the leaves so that they arrive about 50 ps
-before the registers that drive the macro inputs. The 50 ps hold check on each
-macro input is then met by that offset and the flop's clock-to-output, without
-rows of hold buffers (1,698 macro inputs a slice would otherwise take 5,000 to
-8,500 buffers). Setup into the macros loses 50 ps, and the paths from the
-channel registers to the macro pins are short. The read path gains the same
-50 ps.
+The slice's insertion is about 50 ps above the plan's 200 ps. The root gate
+and the group gates take about 90 ps of it, and the lowest-threshold buffers
+already took 45 ps off a tree of low-threshold ones (run record Slice clock
+tree and memory clocks). The top's tree delays its own registers to match each
+slice's insertion, which it reads from the clock tree paths of the slice's
+timing view, so the slice's delay becomes levels in every branch of the top's
+tree (17 levels and 512 buffers for ``clk`` in top-r3). The top's insertion
+therefore comes to about 460 ps, above the plan's 450 ps. Hanging the slices
+on taps of a buffered trunk kept that delay out of the register-to-register
+checks, but the outer slices came 84 ps late at the fast corner (top-c6, run
+record Top clock tree).
+
+The port skew above is the slice's pin arrival plus the view's insertion, less
+the mean of the top's registers. In top-r3 the view's insertion, the mean of
+its early and late clock tree paths at 20 ps of clock slew, was 201.7 ps at the
+slow corner and 128.0 ps at the fast one. The slice's registers see 251.9 ps
+and 149.3 ps on average (slice-r4). The port skew therefore rests on the
+views and has not been checked on the flat design.
+
+The memories' clock pins are not balanced with the registers. They are taken
+off the slice's tree before it is built and hung on it afterwards, each
+through two ``BUFx12f`` buffers, one beside the driver of a buffered net of
+the register tree and one halfway from there to the memory. Gate outputs are
+never taps. The net is chosen so that the memory's clock arrives 50 ps before
+the mean of the registers on its branch at the slow corner, with the delay
+from tap to memory fitted over all memories in up to four rounds. The 50 ps
+hold check on each macro input is then met by that offset and the flop's
+clock-to-output, without rows of hold buffers. Setup into the macros loses
+the same time, and the paths from the registers to the macro pins are short.
+The read path gains it. One buffer per memory fed straight from the best tree
+net loaded the root gate's net and took 6,001 hold buffers (slice-c1). In
+slice-r4 the memories are clocked 50 to 76 ps ahead of the register mean at
+the slow corner and 25 to 38 ps ahead at the fast one, and 7 of the slice's
+1,143 hold buffers sit on paths into macro inputs (run record Slice clock tree
+and memory clocks). These offsets are estimates, because the memories have
+typical-only timing models. The taps are chosen on placement estimates, which
+price the memory wires higher than extraction does, so the memories come
+somewhat earlier than the 50 ps aimed at.
 
 Clock gates sit near the root of their groups. Their clock arrives early by
-the insertion below them, up to about 150 ps, so their enables must settle
-early. Each enable comes straight from a flop placed within 30 um of its gate,
-which leaves about 750 ps for clock-to-output, wire and the gate's setup.
+the insertion below them, so their enables must settle early, and each enable
+comes straight from a flop. In top-r3 the top's 20 gates see the clock 80 to
+130 ps ahead of their registers, and the worst enable has 223.3 ps of setup
+slack at the slow corner.
 
 Power grid
 ----------
@@ -963,30 +1077,57 @@ carries the current of all eight slices and the spine.
      - Use
    * - Slice
      - M1, M2
-     - rails along the cell rows
+     - rails along the cell rows, 0.018 um wide
    * - Slice
      - M5
-     - vertical straps, 0.12 um wide, a VDD and VSS pair every 5.4 um,
-       also strapping the macros' M4 supply pins
+     - vertical straps, 0.12 um wide and 0.072 um apart, a VDD and VSS pair
+       every 5.4 um, which also take down the macros' M4 supply pins (halo
+       1.08 um)
    * - Slice
      - M6
-     - horizontal straps, 0.288 um wide, a pair every 5.4 um, which are the
-       slice's supply pins
+     - horizontal straps, 0.288 um wide and 0.096 um apart, a pair every
+       5.4 um, which are the slice's supply pins: 35 pairs across the core
+       width, the lowest with its lower edges at y 3.636 (VSS) and 4.020
+       (VDD)
+   * - Top
+     - M1, M2
+     - rails along the spine's rows
    * - Top
      - M5, M6
-     - straps as in the slice, in the spine and the channels
+     - straps as in the slice, outside the slices, the M6 straps in the phase
+       of the slices' M6 pins
    * - Top
      - M7
      - via stacks from M8 down to the slices' M6 pins and the top's M6 straps,
-       and no straps
+       split into single stacks every 0.512 um, and no straps
    * - Top
-     - M8, M9
-     - mesh over the whole die, M9 vertical under the bumps
+     - M8
+     - horizontal straps, 1.6 um wide, VDD and VSS in turn every 5.4 um,
+       each over the slices' M6 pins of its own net (VDD centred at
+       y 11.88 + 10.8k and VSS at y 17.28 + 10.8k in top-r3)
+   * - Top
+     - M9
+     - vertical straps, 1.6 um wide, VDD centred at x 25 + 50k and VSS at
+       x 50 + 50k (17 and 16 straps), over the whole height, which are the
+       top's supply pins
 
-The supply is fed on M9 at the bumps. Each rail's bumps lie on a 50 um grid:
-rows at y = 25, 75, ..., 375, with VDD at x = 25, 75, ..., 825 and VSS at
-x = 50, 100, ..., 800. No bump lies in the revision B strip, so the bump
-pattern is the same for both revisions.
+The slices' M6 pins repeat every 5.4 um, and the mirrored north row has them
+the other way round, so the pins of one net in the two rows lie at most 1.08 um
+apart, about a common centre. An M8 strap of each net every 10.8 um on that
+centre lies over a pin of its net under every slice. The flow measures the
+centres from the placed slices, so the straps follow a change of slice height.
+At the plan's 25 um pitch the M8 straps met the slices' pins only by chance
+(under 100 via stacks in top-p2, 640 at 10.8 um in top-p3, run record Top
+placement with the slice abstracts). Every other M6 strap of a slice has no via
+from M8, and those straps are joined inside the slice by its M5.
+
+The supply is fed on M9 at the bumps. Each rail's bumps lie on a 50 um grid
+over its M9 straps: rows at y = 25, 75, ..., 425, with VDD at x = 25, 75, ...,
+825 and VSS at x = 50, 100, ..., 800. No bump lies in the revision B strip, so
+the bump pattern is the same for both revisions. The flow places no bumps, and
+the drop at real bumps has not been analysed (run record Top routing). The
+platform gives M8 and M9 no resistance, so the flow's own drop analysis stops
+short of the top's mesh.
 
 The macro power used in the static analysis is 3 mW for each page-bank macro
 and 1.5 mW for every other macro, 30 mW a slice and 240 mW for the block. The
@@ -1027,10 +1168,13 @@ Revision B
 
 The egress traffic manager takes the north 8% of the height in the next
 stepping, and both revisions ship. Revision B is a script on the routed base.
-It moves the die's north edge down to y = 388.80, removes the rows, straps and
-fill in the strip, moves any top cell out of it and reroutes the affected nets.
-The slices, their placement and every pin on the west, east and south edges
-stay exactly where they are. The top netlist changes only by buffering and
-sizing. Revision B is signed off against the same limits, with a frozen table
-for what it must not change. Both revisions hand over GDS, LEF, Liberty,
-netlist, SPEF, SDC and pin placements.
+It moves the die's north edge down to y = 444.96 (die 847.80 x 444.96 um),
+removes the supply straps in the strip (M5, M6 and M8, and the north ends of
+the M9 straps) and reroutes any net that it touches. The base keeps the strip
+free of rows, cells, fill, signal pins and signal wires, so no top cell has to
+move. The slices, their placement and every pin on the west, east and south
+edges stay exactly where they are. The top netlist changes only by buffering
+and sizing. Revision B is signed off against the same limits, with a frozen
+table for what it must not change. Both revisions hand over GDS, LEF, Liberty,
+netlist, SPEF, SDC and pin placements. The flow does not produce revision B
+yet.
