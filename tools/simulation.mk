@@ -12,7 +12,8 @@ SIM_RUNS := \
   test=core_reset,seed=8 \
   test=ring_reset,seed=9 \
   test=ring_access,seed=10 \
-  test=idle,seed=11
+  test=idle,seed=11 \
+  test=queue_sweep,seed=12
 
 SIM_TOP    := voq_tb
 SIM_BENCH  := tb/voq_ref_model.sv tb/voq_agents.sv tb/voq_tb.sv
