@@ -87,7 +87,8 @@
       "+test=core_reset +seed=8",
       "+test=ring_reset +seed=9",
       "+test=ring_access +seed=10",
-      "+test=idle +seed=11"
+      "+test=idle +seed=11",
+      "+test=queue_sweep +seed=12"
     ]
   },
   "macros": [

@@ -773,7 +773,7 @@ cycles are named.
    * - L_init
      - ``rst_n`` high at the pin
      - ``ingN_ready`` can first be high
-     - 42 (bench run core_reset)
+     - 34 exactly, after a core reset alone (bench run core_reset); after power-on also the ring's first threshold copy
    * - L_ring
      - word on ``ring_in``
      - same word on ``ring_out`` (ring cycles)

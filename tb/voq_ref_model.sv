@@ -556,6 +556,13 @@ package voq_ref_pkg;
       mark_high[s] = slice_pages[s];
     endfunction
 
+    // Called when no packet of the slice can have left since its start beat, so that
+    // every page counted here was charged at once.
+    function void pages_held(int s);
+      if (slice_pages[s] > mark_low[s])
+        mark_low[s] = slice_pages[s];
+    endfunction
+
     // Expected read data of a slice register, as a range.
     function void slice_register(int s, int address, output longint low, output longint high);
       case (address)

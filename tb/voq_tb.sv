@@ -11,6 +11,7 @@ module voq_tb;
   localparam int  RESET_ENTRY      = 6;      // clk edges before a core reset must show at the ports
   localparam int  RING_RESET_ENTRY = 8;      // ring_clk edges before a ring reset must show at ring_out
   localparam int  READY_TIMEOUT    = 3000;
+  localparam int  CORE_INIT        = 34;     // clk cycles from rst_n rising to ingN_ready after a core reset alone
   localparam int  RING_TIMEOUT     = 2000;
   localparam int  WATCHDOG         = 20000;
   localparam int  QUIET_CYCLES     = 64;     // counter snapshots and thresholds settle within this
@@ -825,6 +826,34 @@ module voq_tb;
       void'(send(1, queue, 64 + 32 * (i % 3)));
     end
     drain(4000);
+
+    for (int s = 0; s < SLICES; s++)
+      deep_queues(s);
+    drain(4000);
+  endtask
+
+  // Short packets pile up in six queues of one slice while the receivers keep their
+  // credits. They are then read at the full rate of both ports, so that dequeues follow
+  // each other while the head of the queue before is still being fetched, and more
+  // packets of mixed length arrive at those queues during the reads.
+  task automatic deep_queues(int slice);
+    int queue;
+    receiver[0].withhold = 1;
+    receiver[1].withhold = 1;
+    for (int i = 0; i < 24; i++) begin
+      queue = queue_id(slice, (i % 2) * 128 + 60 + 3 * slice + (i / 2) % 3);
+      void'(send(i % 2, queue, i % 7 == 3 ? 160 : 64));
+    end
+    wait_sources(2000);
+    step(12);
+    receiver[0].normal();
+    receiver[1].normal();
+    for (int i = 0; i < 12; i++) begin
+      queue = queue_id(slice, (i % 2) * 128 + 60 + 3 * slice + (i / 2) % 3);
+      void'(send(1 - i % 2, queue, random.range(64, 640)));
+    end
+    wait_sources(2000);
+    step(40);
   endtask
 
   // RUN: FULL BUFFER
@@ -880,6 +909,12 @@ module voq_tb;
       receiver[p].withhold = 1;
     end
     stall_max = 0;
+    // slices 0 and 6 fill with single pages, and packets of several pages then wait for
+    // them ahead of and behind the traffic to slices 3 and 7, landing as pages come free
+    for (int i = 0; i < 512; i++)
+      void'(send(i % 2, queue_id(i % 4 < 2 ? 0 : 6, random.range(0, 255)), 64));
+    for (int i = 0; i < 24; i++)
+      void'(send(i % 2, queue_id(i % 4 < 2 ? 0 : 6, random.range(0, 255)), random.range(129, 640)));
     for (int i = 0; i < 300; i++)
       for (int s = 0; s < 2; s++) begin
         slice = random.chance(50) ? 3 : 7;
@@ -888,6 +923,8 @@ module voq_tb;
         else
           void'(send(s, queue_id(7, random.range(0, 255)), random.chance(80) ? 64 : 128));
       end
+    for (int i = 0; i < 40; i++)
+      void'(send(i % 2, queue_id(i % 4 < 2 ? 0 : 6, random.range(0, 255)), random.range(129, 640)));
     deadline = cycle + 3000;
     while (stall_max < 150) begin
       step(1);
@@ -905,7 +942,7 @@ module voq_tb;
     end
     step(800);
     drain(8000);
-    check_slices(8'h88);
+    check_slices(8'hc9);
     check_top();
     ring_write(4, 0, 256);
   endtask
@@ -933,6 +970,50 @@ module voq_tb;
     $display("FIGURE alternate_egress_gbps %0.3f", real'(window_out) * 256.0 / (240.0 * period_ns));
     drain(4000);
     check_top();
+
+    // every slice alone on each port after every slice, both ports at once
+    fork
+      lone_sequence(0);
+      lone_sequence(1);
+    join
+    drain(4000);
+    check_top();
+  endtask
+
+  // Packets to one port whose slices follow a sequence that holds every ordered pair of
+  // slices once. A packet is sent only when the one two places ahead of it has started
+  // leaving, so it is the only request of its port when the arbiter reaches it.
+  task automatic lone_sequence(int port);
+    bit        used[SLICES][SLICES];
+    int        order[$];
+    bit        found;
+    voq_packet sent[$];
+    longint    deadline;
+
+    order.push_back(0);
+    do begin
+      found = 0;
+      for (int next = SLICES - 1; next >= 0 && !found; next--)
+        if (!used[order[$]][next]) begin
+          used[order[$]][next] = 1;
+          order.push_back(next);
+          found = 1;
+        end
+    end while (found);
+
+    foreach (order[i]) begin
+      deadline = cycle + 1000;
+      while ((i >= 2 && sent[i - 2].state < PACKET_EGRESS) || (i >= 1 && sent[i - 1].state < PACKET_LANDED)) begin
+        step(1);
+        if (cycle > deadline) begin
+          model.error($sformatf("egress %0d: the packet to slice %0d after slice %0d did not start leaving", port, order[i - 1], i >= 2 ? order[i - 2] : 0));
+          return;
+        end
+      end
+      if (i >= 1)
+        step(10);
+      sent.push_back(send(port, queue_id(order[i], port * 128 + random.range(0, 127)), 64));
+    end
   endtask
 
   // RUN: CREDITS WITHHELD AND RETURNED IN BURSTS
@@ -1065,6 +1146,8 @@ module voq_tb;
     released = cycle;
     wait_ready("core reset");
     $display("FIGURE core_reset_init_cycles %0d", cycle - released);
+    if (cycle - released != CORE_INIT)
+      model.error($sformatf("ready rose %0d cycles after a core reset alone, the interface notes give %0d", cycle - released, CORE_INIT));
     step(4);
     if (first_take_cycle[1] != ready_up_cycle[1])
       model.error($sformatf("stream 1 start beat waiting at the reset was taken in cycle %0d, ready rose in cycle %0d",
@@ -1259,6 +1342,192 @@ module voq_tb;
     check_top();
   endtask
 
+  // RUN: EVERY QUEUE AGAINST A ONE-PAGE LIMIT
+  // Thresholds of several slices, written back to back.
+  task automatic set_thresholds(bit [7:0] slices, int address, int value);
+    int          seqs[$];
+    logic [41:0] word;
+    bit          ok;
+    for (int s = 0; s < SLICES; s++)
+      if (slices[s]) begin
+        model.threshold_write(s, address, value);
+        seqs.push_back(ring_issue(1, s + 1, address, value));
+      end
+    foreach (seqs[i])
+      ring_collect(seqs[i], word, ok);
+    settle_thresholds();
+  endtask
+
+  // The receivers keep their credits, and a packet of exactly B beats to slice 0 on each
+  // port spends the credits that the block holds, so the ports stop with nothing inside.
+  task automatic hold_ports();
+    voq_packet sink[2];
+    longint    deadline;
+    for (int p = 0; p < 2; p++) begin
+      receiver[p].withhold = 1;
+      sink[p] = send(p, queue_id(0, p * 128 + 127), RECEIVER_BEATS * 32, 0, FATE_PASS);
+    end
+    deadline = cycle + 2000;
+    while (model.credits_held(0) > 0 || model.credits_held(1) > 0
+           || sink[0].state != PACKET_DONE || sink[1].state != PACKET_DONE) begin
+      step(1);
+      if (cycle > deadline)
+        fail_now("egress did not use up its credits");
+    end
+  endtask
+
+  // One packet to each local queue of the chosen ports in every slice, in a random order.
+  // With twice set, a second packet follows each on its stream, and is dropped because the
+  // first is still charged to the queue when its start beat arrives.
+  task automatic sweep_queues(bit [1:0] ports, int low_bytes, int high_bytes, fate_t fate, bit twice = 0);
+    int targets[$];
+    for (int q = 0; q < QUEUES; q++)
+      if (ports[(q >> 10) & 1])
+        targets.push_back(q);
+    shuffle(targets);
+    foreach (targets[i]) begin
+      void'(send(i % 2, targets[i], random.range(low_bytes, high_bytes), 0, fate));
+      if (twice)
+        void'(send(i % 2, targets[i], random.range(low_bytes, high_bytes), 0, FATE_DROP));
+      while (source[0].pending.size() > 8 && source[1].pending.size() > 8)
+        step(1);
+    end
+    wait_sources(20000);
+  endtask
+
+  // The same over both ports, one slice at a time on each stream, so that start beats reach a
+  // slice back to back and each queue's count is read right after another queue's.
+  task automatic sweep_slices(int low_bytes, int high_bytes, fate_t fate);
+    int targets[2][$];
+    int block[$];
+    int slice;
+    for (int stream = 0; stream < 2; stream++)
+      for (int k = 0; k < SLICES; k++) begin
+        slice = (k + 4 * stream) % SLICES;
+        block.delete();
+        for (int local_queue = 0; local_queue < 128; local_queue++)
+          block.push_back(queue_id(slice, stream * 128 + local_queue));
+        shuffle(block);
+        foreach (block[i])
+          targets[stream].push_back(block[i]);
+      end
+    foreach (targets[0][i]) begin
+      for (int stream = 0; stream < 2; stream++)
+        void'(send(stream, targets[stream][i], random.range(low_bytes, high_bytes), 0, fate));
+      while (source[0].pending.size() > 8 && source[1].pending.size() > 8)
+        step(1);
+    end
+    wait_sources(20000);
+  endtask
+
+  function automatic void shuffle(ref int list[$]);
+    int pick;
+    int value;
+    for (int i = list.size() - 1; i > 0; i--) begin
+      pick       = random.range(0, i);
+      value      = list[i];
+      list[i]    = list[pick];
+      list[pick] = value;
+    end
+  endfunction
+
+  // Counters after some traffic, writes to unused addresses that must leave them, and then
+  // a clear through one counter address per slice, or a power-on.
+  task automatic counter_round(int round);
+    int          seqs[$];
+    logic [41:0] word;
+    bit          ok;
+    int          low_slice;
+    low_slice = (2 * round + 1) % SLICES;
+    set_thresholds(8'h01 << low_slice, 0, 4);
+    for (int s = 0; s < SLICES; s++) begin
+      void'(send(s % 2, queue_id(s, 30 + round * 40 + s), 64 + 40 * (s + round), 0, FATE_PASS));
+      void'(send(1 - s % 2, queue_id(s, 150 + round * 20 + s), 300, 0, FATE_PASS));
+    end
+    void'(send(0, queue_id(low_slice, 31 + round * 40 + low_slice), 1024, 0, FATE_DROP));
+    drain(4000);
+    for (int s = 0; s < SLICES; s++)
+      seqs.push_back(ring_issue(1, s + 1, 6 + (s + 3 * round) % 10, 'hffff));
+    foreach (seqs[i])
+      ring_collect(seqs[i], word, ok);
+    step(QUIET_CYCLES);
+    check_slices(8'hff);
+    seqs.delete();
+    if (round < 2) begin
+      for (int s = 0; s < SLICES; s++) begin
+        seqs.push_back(ring_issue(1, s + 1, 2 + (s + round + 1) % 4, round));
+        model.clear_counters(s);
+      end
+      foreach (seqs[i])
+        ring_collect(seqs[i], word, ok);
+      step(QUIET_CYCLES);
+      check_slices(8'hff);
+    end
+    else
+      power_cycle();
+  endtask
+
+  // Both resets together in a quiet block: counters, thresholds and credits return to zero.
+  task automatic power_cycle();
+    logic [31:0] value;
+    bit          ok;
+    longint      released;
+    ring_idle();
+    @(negedge clk);
+    rst_n      = 0;
+    ring_rst_n = 0;
+    step(64);
+    model.power_on();
+    rst_n      = 1;
+    ring_rst_n = 1;
+    released   = cycle;
+
+    // the ring serves from its fifth edge, while the slices are still initialising
+    repeat (5)
+      @(negedge ring_clk);
+    for (int a = 0; a < 3; a++) begin
+      ring_read(0, a, value, ok);
+      if (ok && ing0_ready !== 1'b1 && value !== 32'd0)
+        model.error($sformatf("ring: top register %0d reads 0x%0h just after power-on", a, value));
+    end
+    wait_ready("second power-on");
+    check_slices(8'hff);
+    check_top();
+    receiver[0].owed = RECEIVER_BEATS;
+    receiver[1].owed = RECEIVER_BEATS;
+    step(RECEIVER_BEATS + QUIET_CYCLES);
+    check_top();
+  endtask
+
+  task automatic run_queue_sweep();
+    // every queue: one page passes, a second page right behind it is dropped
+    set_thresholds(8'hff, 0, 1);
+    sweep_queues(2'b11, 64, 64, FATE_PASS, 1);
+    drain(4000);
+    check_slices(8'hff);
+
+    // both ports held: one page to every queue fills every slice exactly
+    set_thresholds(8'h01, 0, 256);
+    hold_ports();
+    set_thresholds(8'h01, 0, 1);
+    sweep_slices(64, 64, FATE_PASS);
+    step(40);
+    for (int s = 0; s < SLICES; s++)
+      model.pages_held(s);
+    receiver[0].normal();
+    receiver[1].normal();
+    drain(8000);
+    check_slices(8'hff);
+    set_thresholds(8'hff, 0, 256);
+    // clearing writes through every counter address, then a power-on
+    for (int round = 0; round < 3; round++)
+      counter_round(round);
+    feed(150, 2048, 0, 2, 8'hff, 2'b11);
+    drain(4000);
+    check_slices(8'hff);
+    check_top();
+  endtask
+
   // RUN: IDLE
   task automatic run_idle();
     feed(300, 2048, 0, 2, 8'hff, 2'b11);
@@ -1332,6 +1601,7 @@ module voq_tb;
       "ring_reset":       run_ring_reset();
       "ring_access":      run_ring_access();
       "idle":             run_idle();
+      "queue_sweep":      run_queue_sweep();
       default:            fail_now($sformatf("no run named %s", test_name));
     endcase
 
