@@ -268,6 +268,7 @@ check: check-function layout-ci equiv-slice-placed check-early
 # GDS waits for the routed slice's own.
 TOP_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,top_cts_prepare.tcl top_cts_finish.tcl)
 $(eval $(call content_stamp,$(BUILD)/top/cts.inputs,$(TOP_CTS_SCRIPTS)))
+$(eval $(call content_stamp,$(BUILD)/top/grt.inputs,$(ROOT)/flow/scripts/top_scan_enable.tcl))
 TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 
 # top_stage NAME TARGETS
@@ -282,7 +283,7 @@ endef
 $(BUILD)/top/cts.done: $(BUILD)/top/place.done $(BUILD)/top/cts.inputs
 	$(call top_stage,cts,do-cts)
 
-$(BUILD)/top/grt.done: $(BUILD)/top/cts.done
+$(BUILD)/top/grt.done: $(BUILD)/top/cts.done $(BUILD)/top/grt.inputs
 	$(call top_stage,grt,do-5_1_grt)
 
 $(BUILD)/top/route.done: $(BUILD)/top/grt.done

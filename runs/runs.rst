@@ -355,15 +355,37 @@ of its own netlist.
      - 410,201
      - 21,084, 41,310
      - :doc:`top_routing`
+   * - top-r4
+     - top
+     - GDS
+     - +28.0
+     - 0
+     - +9.6, 5,474 buffers
+     - 0
+     - 0
+     - 410,201
+     - 21,084, 41,325
+     - :doc:`top_clock_tree`
+   * - top-r5
+     - top
+     - GDS
+     - +28.0
+     - 0
+     - +9.6, 5,474 buffers
+     - 0
+     - 0
+     - 410,201
+     - 21,084, 41,323
+     - :doc:`top_routing`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the
 rest in the floorplan steps and in loading). From there to GDS slice-r4 took
 another 142 s: the tree 42 s, global route 27 s, detailed route and fill 41 s
 on eight threads, and the final report and GDS 32 s. The top takes about 80 s on eight
-threads to placement and peaks at 1.4 GB. Top-r3 went on from there to GDS
-in 165 s: the tree 36 s, global route 35 s, detailed route and fill 33 s,
-the final report 23 s and the GDS merge 38 s, at a peak of 2.5 GB.
+threads to placement and peaks at 1.4 GB. Top-r5 went on from there to GDS
+in 180 s: the tree 37 s, global route 37 s, detailed route and fill 35 s,
+the final report 28 s and the GDS merge 43 s, at a peak of 2.5 GB.
 
 Run top-c2 was timed against the placed slice's views, whose clock
 insertion is 0; every later top run has the routed slice's views and
@@ -383,4 +405,4 @@ registers, so the placer gathers them in the middle band and under the pins.
    :alt: Placed top of run top-p3, eight slices about the spine
 
 .. image:: top_routed.png
-   :alt: Routed top of run top-r3, signal wires without supply straps
+   :alt: Routed top of run top-r5, signal wires without supply straps

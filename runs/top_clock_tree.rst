@@ -73,7 +73,7 @@ early.
 Routed tree
 -----------
 
-The figures of run top-r3 come from ``make top-clocks``, which times each
+The figures of run top-r5 come from ``make top-clocks``, which times each
 corner in a session of its own on the flow's extracted parasitics, with
 clock arrivals taken midway between early and late. Skew here is the spread
 of the top's register clock pins, gated branches included.
@@ -89,27 +89,27 @@ of the top's register clock pins, gated branches included.
    * - ``clk`` insertion, mean (ps)
      - 484.1
      - 312.5
-     - 457.4
-     - 298.6
+     - 457.2
+     - 298.4
    * - ``clk`` skew (ps)
      - 26.0
      - 32.7
-     - 41.4
-     - 31.1
+     - 41.8
+     - 31.2
    * - ``ring_clk`` insertion, mean (ps)
      - 309.9
      - 205.5
-     - 299.4
+     - 299.5
      - 203.1
    * - ``ring_clk`` skew (ps)
      - 6.5
      - 8.6
-     - 15.8
-     - 11.3
+     - 16.0
+     - 11.7
    * - Slice ``clk`` offsets (ps)
      - -35 to -4
      - -23 to +4
-     - -25 to -1
+     - -25 to -2
      - -16 to +4
    * - Clock gates' clock (ps)
      - 351 to 405
@@ -119,8 +119,8 @@ of the top's register clock pins, gated branches included.
    * - Worst enable setup at a gate (ps)
      - +260.5
      - +613.2
-     - +223.3
-     - +585.7
+     - +209.5
+     - +585.6
 
 The clock gates see the clock 80 to 130 ps ahead of their registers, and
 their enables have over 200 ps in hand.
@@ -130,7 +130,7 @@ for as levels in every branch (17 levels, 512 buffers for ``clk``), so the
 top's insertion is about 460 ps at the slow corner, above the 450 ps of the
 plan, and most of it lies beyond the point where two registers' clocks part.
 The 5% derates on that part are what the hold repair pays for: 2,686 buffers
-after the tree and 2,789 more on global-route parasitics in top-r3. Putting
+after the tree and 2,789 more on global-route parasitics in top-r5. Putting
 the slices' delay into the common trunk instead (top-c6) would keep it out
 of the register-to-register checks, but needs a balance of the slices that
 holds at both corners, which our trunk did not give.
@@ -139,10 +139,16 @@ Scan enable
 -----------
 
 ``scan_en`` drives about 7,190 pins: every scan flop's enable, the clock
-gates' test enables and the slices' ``scan_en`` pins. The repairs for slew
-and capacitance build its buffer tree from the pin in the south channel, 14
-levels deep with at most 46 loads a net in top-r3. Its timing in shift mode,
-at 10 ns, was not looked at here.
+gates' test enables and the slices' ``scan_en`` pins. The repairs after
+placement build its buffer tree from the pin in the south channel, 14
+levels deep with at most 46 loads a net. The mission-mode constraints hold
+it at 0, so later repairs take it for constant, and sign-off found 71 of its
+pins over the 320 ps slew limit at the slow corner in top-r3. Lifting the
+case analysis for one more repair on the global routes
+(``top_scan_enable.tcl``) resized 9 cells and added 13 buffers, and the
+electrical check passed (top-r5). The router's own option for nets of ports
+under case analysis, tried first, buffers the port's net alone and left 68
+pins over (top-r4).
 
 Not checked: sign-off's own timing of these layouts, and flat timing through
 the slices. The slices' offsets rest on the views' clock tree paths, not on

@@ -239,6 +239,15 @@ proc drive_scan_output { block port net } {
   }
   if { $old_net ne "NULL" } {
     $target disconnect
+    # A tie net that keeps other loads must not keep the port's name, or the
+    # netlist written from the database ties the port as well.
+    if { [$old_net getName] eq [$port getName] } {
+      set count 0
+      while { [$block findNet "scan_out_tie_$count"] ne "NULL" } {
+        incr count
+      }
+      $old_net rename "scan_out_tie_$count"
+    }
     if { [llength [$old_net getITerms]] <= 1 && [llength [$old_net getBTerms]] == 0 } {
       foreach iterm [$old_net getITerms] {
         set inst [$iterm getInst]

@@ -7,6 +7,9 @@ export DESIGN_NICKNAME = voq_top
 export VERILOG_FILES = $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/voq_top.sdc
 
+# The reset pins are asynchronous: the placement check times them on their own clocks.
+export ASYNC_INPUTS = rst_n clk ring_rst_n ring_clk
+
 # LIBRARIES
 # The slices come in as abstracts, with a timing view for each corner.
 export ASAP7_USE_VT ?= RVT LVT SLVT
@@ -94,6 +97,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_report.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_enable.tcl
 
 # SCAN
 # Chains 0 to 7 on clk run through their slice, chain 8 on ring_clk through
