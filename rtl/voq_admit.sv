@@ -102,6 +102,19 @@ module voq_admit (
     end
   end
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // SLOTS, PAGES AND LOCKS
   // Both charged totals are formed before the launch is known, so the launch
   // only selects between them.
@@ -150,7 +163,7 @@ module voq_admit (
 
     // ASSERTIONS
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checks_on) begin
         assert (charge != 2'b11)
           else $error("slice %0d launched from both streams", s);
         assert (10'(free_pages[s]) + 10'(ret_pages[s]) <= 10'd256)
@@ -162,7 +175,7 @@ module voq_admit (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(claim_valid[0] && claim_valid[1] && claim_target[0] == claim_target[1]))
         else $error("both streams claim one slice");
       assert (!(pop[0] && (head_target[0] & slice_hold) != 8'd0))

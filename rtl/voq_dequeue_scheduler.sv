@@ -126,9 +126,22 @@ module voq_dequeue_scheduler (
 
   assign busy = chosen_valid || dequeue_valid;
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n && pick_valid)
+    if (reset_n && checks_on && pick_valid)
       assert (!dequeue_valid || dequeue_take)
         else $error("dequeue request overwritten");
   end

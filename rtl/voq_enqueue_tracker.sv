@@ -166,12 +166,25 @@ module voq_enqueue_tracker #(
 
   assign busy = slot_valid != '0;
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n && start_valid)
+    if (reset_n && checks_on && start_valid)
       assert (!slot_valid[free_slot])
         else $error("no free in-flight slot at a start beat");
-    if (reset_n && enqueue_take)
+    if (reset_n && checks_on && enqueue_take)
       assert (ready[enqueue_slot])
         else $error("enqueue of a slot that is not ready");
   end

@@ -84,12 +84,25 @@ module voq_free_pages (
     end
   end
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n && alloc_valid)
+    if (reset_n && checks_on && alloc_valid)
       assert (bitmap[alloc_page[7:6]][alloc_page[5:0]])
         else $error("page %0h allocated while not free", alloc_page);
-    if (reset_n && free_valid)
+    if (reset_n && checks_on && free_valid)
       assert (!bitmap[free_page[7:6]][free_page[5:0]])
         else $error("page %0h freed twice", free_page);
   end

@@ -53,6 +53,19 @@ module voq_gather #(
   assign north_beat = {north_out_bytes, north_out_eop, north_out_sop,
                        north_out_queue, 1'b1, 2'(COLUMN), north_out_data};
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // MERGE
   for (genvar p = 0; p < 2; p++) begin : g_port
     logic         south_select;
@@ -102,7 +115,7 @@ module voq_gather #(
 
     // ASSERTIONS
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checks_on) begin
         assert ($onehot0({west_valid[p], south_select, north_select}))
           else $error("column %0d: two beats for port %0d in one cycle", COLUMN, p);
         assert (!south_select || (south_out_valid && south_out_queue[7] == 1'(p)))
@@ -114,7 +127,7 @@ module voq_gather #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(south_send[0] && south_send[1]) && !(north_send[0] && north_send[1]))
         else $error("column %0d: one slice strobed for both ports", COLUMN);
     end

@@ -176,9 +176,22 @@ module voq_ingress (
   // inverse so that the flop's inverting output drives the pin directly.
   assign pin_ready = ~pin_busy_q;
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!pop || head_valid)
         else $error("ingress pop from an empty FIFO");
       assert ({1'b0, count} + 3'(accept) - 3'(pop) <= 3'(DEPTH))

@@ -150,9 +150,22 @@ module voq_page_links (
   assign pending_count = fifo_count;
   assign busy = fifo_count != 3'd0 || port_enable || return_fill || return_prefetch;
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n)
+    if (reset_n && checks_on)
       assert (fifo_count + pushes <= 3'd4 + 3'(pop))
         else $error("link write queue overflow");
   end

@@ -353,9 +353,22 @@ module voq_page_reader (
                 reserved[0] != 3'd0 || reserved[1] != 3'd0 || release_count != 3'd0 ||
                 link_waiting || tag_valid || out_valid || req_valid || free_valid;
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (send != 2'b11)
         else $error("send strobes for both ports in one cycle");
       if (read_valid)

@@ -167,10 +167,23 @@ module voq_page_staging #(
 
   assign busy = count != '0 || row_pending || beat_valid;
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // CHECKS
   // Rows in the entries, in the writer's stage and in the input registers never exceed the depth.
   always_ff @(posedge clk) begin
-    if (reset_n)
+    if (reset_n && checks_on)
       assert (count + (PW+1)'(row_pending) + (PW+1)'(beat_valid) <= (PW+1)'(DEPTH))
         else $error("page staging overflow");
   end

@@ -325,15 +325,28 @@ module voq_pointer_manager #(
 
   assign busy = s3_valid || s4_valid || fill_valid[0];
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n && push_fill)
+    if (reset_n && checks_on && push_fill)
       assert (!(fill_valid[1] && !fill_write))
         else $error("dequeue fill queue overflow");
-    if (reset_n && fill_return)
+    if (reset_n && checks_on && fill_return)
       assert (fill_valid[0] && !fill_have[0])
         else $error("link read returned to no fill");
-    if (reset_n && pick_valid)
+    if (reset_n && checks_on && pick_valid)
       assert (available[pick_queue])
         else $error("queue %0d picked while not available", pick_queue);
   end

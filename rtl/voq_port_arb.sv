@@ -16,6 +16,19 @@ module voq_port_arb (
   output logic [1:0][11:0]     credits_available
 );
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // REQUEST FIFOS
   // One FIFO of four requests per slice and port, which covers every request
   // a slice may have outstanding on that port.
@@ -55,7 +68,7 @@ module voq_port_arb (
       assign request_beats[s][p] = entry[read_ptr];
 
       always_ff @(posedge clk) begin
-        if (reset_n) begin
+        if (reset_n && checks_on) begin
           assert (!(push && count == 3'd4 && !request_pop[s][p]))
             else $error("slice %0d port %0d request FIFO overflow", s, p);
           assert (!request_pop[s][p] || count != 3'd0)
@@ -218,7 +231,7 @@ module voq_port_arb (
 
     // ASSERTIONS
     always_ff @(posedge clk) begin
-      if (reset_n && !power_on) begin
+      if (reset_n && checks_on && !power_on) begin
         assert (available[p] <= credit_count[p])
           else $error("port %0d: more credits available than held", p);
         assert (!(beat_leaving[p] && credit_count[p] == 12'd0))
@@ -232,7 +245,7 @@ module voq_port_arb (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(issue[0] && issue[1] && current_slice[0] == current_slice[1]))
         else $error("both ports strobe one slice");
       assert (!(issue[0] && !current_started[0] && same_current && current_started[1]))

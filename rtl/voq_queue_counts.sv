@@ -162,12 +162,25 @@ module voq_queue_counts (
 
   assign busy = pending_valid[0] || stage_release;
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n && release_valid && !apply_release)
+    if (reset_n && checks_on && release_valid && !apply_release)
       assert (!pending_valid[1] || pending_queue[1] == release_queue)
         else $error("release queue overflow");
-    if (reset_n && stage_release)
+    if (reset_n && checks_on && stage_release)
       assert (stage_value >= 9'(stage_amount))
         else $error("queue %0d page count below zero", stage_queue);
   end

@@ -495,6 +495,19 @@ module voq_slice #(
                      charged_pages != 9'd0 || slots_owed != 6'd0 || pages_owed != 9'd0 ||
                      ret_slot || ret_pages != 7'd0 || !ready;
 
+  // CHECK ENABLE
+  // Checks wait until reset has been low for eight cycles in a row, because a
+  // random start can leave a short false pulse on the reset registers. Only the
+  // checks read these two, which take their declared values after the
+  // simulator's random fill.
+  logic [7:0] reset_history = 8'd0;
+  logic       checks_on     = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], !reset_n};
+    checks_on     <= checks_on || reset_history == 8'hff;
+  end
+
   // ELIGIBILITY CHECK
   // A packet whose last row lands in cycle t must have its queue non-empty in cycle t+5,
   // unless its enqueue could not be taken in cycle t+2.
@@ -527,7 +540,7 @@ module voq_slice #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && check_valid[5] && !check_contended[5])
+    if (reset_n && checks_on && check_valid[5] && !check_contended[5])
       assert (nonempty[check_queue[5]])
         else $error("queue %0d not eligible five cycles after its last page landed", check_queue[5]);
   end
