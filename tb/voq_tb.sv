@@ -133,6 +133,7 @@ module voq_tb;
   longint       cycle;
   longint       first_error_cycle;
   bit           checks_on;
+  bit           reset_acted;     // the first core reset has reached the outputs
   int           reset_edges;
   bit           awaiting_ready[2];
   longint       ready_up_cycle[2];
@@ -152,6 +153,7 @@ module voq_tb;
   // ring
   longint       ring_cycle;
   int           ring_reset_edges;
+  bit           ring_reset_acted;  // the first ring reset has reached ring_out
   logic [41:0]  ring_send_word[$];
   int           ring_send_seq[$];
   logic [41:0]  ring_wait_word[$];
@@ -249,6 +251,8 @@ module voq_tb;
     if (reset_edges > 0 && reset_entry < 0 && ing0_ready === 1'b0 && ing1_ready === 1'b0
         && egr0_valid === 1'b0 && egr1_valid === 1'b0)
       reset_entry = reset_edges;
+    if (reset_edges > RESET_ENTRY)
+      reset_acted = 1;
     if (reset_edges > RESET_ENTRY) begin
       if (ing0_ready !== 1'b0 || ing1_ready !== 1'b0)
         model.error("ingress ready is not low during the core reset");
@@ -265,8 +269,9 @@ module voq_tb;
     end
 
     // ingress
-    ready[0] = ing0_ready === 1'b1;
-    ready[1] = ing1_ready === 1'b1;
+    // Outputs are judged only once the first reset has acted, since the block starts in any state.
+    ready[0] = reset_acted && ing0_ready === 1'b1;
+    ready[1] = reset_acted && ing1_ready === 1'b1;
     for (int s = 0; s < 2; s++) begin
       take[s] = source[s].valid && ready[s];
       if (ready[s] && awaiting_ready[s] && rst_n) begin
@@ -288,11 +293,11 @@ module voq_tb;
     end
 
     // egress
-    if (egr0_valid === 1'b1) begin
+    if (reset_acted && egr0_valid === 1'b1) begin
       receiver[0].clock(1);
       model.egress_beat(0, egr0_data, int'(egr0_queue), egr0_sop, egr0_eop, int'(egr0_bytes));
     end
-    if (egr1_valid === 1'b1) begin
+    if (reset_acted && egr1_valid === 1'b1) begin
       receiver[1].clock(1);
       model.egress_beat(1, egr1_data, int'(egr1_queue), egr1_sop, egr1_eop, int'(egr1_bytes));
     end
@@ -386,11 +391,13 @@ module voq_tb;
       ring_reset_edges = 0;
 
     // word leaving the ring
+    // The ring is judged only once its first reset has acted, since it starts in any state.
     if (ring_reset_edges > RING_RESET_ENTRY) begin
+      ring_reset_acted = 1;
       if (ring_out_valid !== 1'b0)
         model.error("ring_out_valid is not low during the ring reset");
     end
-    else if (ring_out_valid === 1'b1)
+    else if (ring_reset_acted && ring_out_valid === 1'b1)
       ring_response(ring_out_data);
     else if (checks_on && ring_rst_n && $isunknown(ring_out_valid))
       model.error("ring_out_valid is unknown");
@@ -1553,6 +1560,7 @@ module voq_tb;
     cycle             = 0;
     first_error_cycle = -1;
     checks_on         = 0;
+    reset_acted       = 0;
     reset_edges       = 0;
     stall_max         = 0;
     last_ingress      = 0;
@@ -1564,6 +1572,7 @@ module voq_tb;
     window_to_ns      = 0.0;
     ring_cycle        = 0;
     ring_reset_edges  = 0;
+    ring_reset_acted  = 0;
     ring_next_seq     = 0;
     ring_pin_seq      = -1;
     ring_pin_drop     = 0;
