@@ -257,8 +257,10 @@ check-function:
 	signoff run signoff/voq_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/voq_top.function
 	signoff run signoff/voq_slice.toml --only lock,design,bench --out $(CHECK_OUT)/voq_slice.function
 
-check-early: slice-place
+# The top's early run times its paths into the slices by the routed slice's views.
+check-early: slice-place slice-views synth-top
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CHECK_OUT)/voq_slice.early
+	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(CHECK_OUT)/voq_top.early
 
 check: check-function layout-ci equiv-slice-placed check-early
 

@@ -98,3 +98,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are put in after placement, and functional logic is compared with the scan enable off"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock-tree branch to another; they are transparent only in shift"
