@@ -179,6 +179,17 @@ of its own netlist.
      - 38,825
      - 28,158, 33,151
      - :doc:`slice_routing`
+   * - slice-r5
+     - slice
+     - GDS, whole sign-off
+     - +28.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 38,825
+     - 28,146, 34,809
+     - :doc:`signoff`
    * - top-p1
      - top
      - global placement, stopped
@@ -377,6 +388,17 @@ of its own netlist.
      - 410,201
      - 21,084, 41,323
      - :doc:`top_routing`
+   * - top-r6
+     - top
+     - GDS, whole sign-off
+     - +34.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 410,201
+     - about 21,100, about 41,300
+     - :doc:`signoff`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the

@@ -1,0 +1,130 @@
+Whole sign-off of both levels
+=============================
+
+The first whole runs of the sign-off command on both levels, on the layouts
+slice-r5 and top-r6. Slice-r5 is the slice of slice-r4 with the scan output's
+tie net renamed (see below); top-r6 is top-r5 rebuilt from the committed
+constraints, after the placement check learned to time the asynchronous
+reset pins on their own clocks. The slice run took 39 minutes and the top
+run about an hour, side by side on the machine.
+
+Slice
+-----
+
+The slice passes 26 checks. Two fail:
+
+- mutants: 24 of 30 caught in the slice's own draw, 26 needed. The control
+  draw passes. Survivors sit in the scheduler's port turn and the free-page
+  two-free flag.
+- record: ``runs/signoff.csv`` has no row yet.
+
+Figures: setup +28.3 ps at SS and hold +9.5 ps at FF in mission mode, shift
+setup +457 ps at SS, clock latency 249 ps and skew 26.1 ps, port skew
+13.4 ps, utilization 53.3%, 34,809 placed cells, power 69.4 mW (61.7 mW of it
+the macros' stated power), static IR drop 0.59%, no router or DRC violation.
+
+An earlier whole run on slice-r4 had failed structure, equiv and rtl as
+well. The scan stitch had moved the scan output off a tie net that also fed
+a descriptor address bit, but left that net with the port's name, so the
+netlist written from the database tied ``scan_out[0]`` and drove it from the
+chain at once (drivers that can fight), and the checkers saw the address bit
+change. The stitch now renames such a net. The same run also showed the lockup
+latches, which are now listed as allowed.
+
+Top
+---
+
+The top passes its bench, gate-level runs, coverage, mutants, timing,
+electrical, placement, grid, routing, LVS and IR drop. Open:
+
+- crossings: synthesis built the reset synchronizer's test bypass as an
+  OA222 with a consensus term, so the raw reset pin reaches the region reset
+  registers structurally, although ``test_mode`` = 0 cuts it logically. A
+  bypass built from one kit cell would keep the pin off the mission path.
+- equiv and rtl, item macros: the sixteen scan inputs of the slices differ,
+  because the top's chains put top flops and lockup latches ahead of each
+  slice's chain while the RTL wires the slices' scan inputs to the scan pins.
+- levels: the slice's run is not a PASS.
+- record, as at the slice.
+
+Figures: setup +34.8 ps at SS and hold +9.4 ps at FF in mission mode, static
+IR drop 0.69% on VDD and 1.15% on VSS against the top's share of 1.2%.
+
+Excerpts
+--------
+
+The slice's verdict lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  size         2 of 2 items passed, 77 s
+    PASS  grid         7 of 7 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  crossings    6 of 6 items passed, 246 s
+    PASS  coverage     3 of 3 items passed, 269 s
+    PASS  bench        16 of 16 items passed, 273 s
+    PASS  equiv        6 of 6 items passed, 412 s
+    PASS  macros       19 of 19 items passed, 423 s
+    PASS  rtl          6 of 6 items passed, 454 s
+    PASS  parasitics   3 of 3 items passed, 498 s
+    PASS  electrical   13 of 13 items passed, 500 s
+    PASS  corners      11 of 11 items passed, 511 s
+    PASS  slack        36 of 36 items passed, 511 s
+    PASS  lvs          7 of 7 items passed, 569 s
+    PASS  routing      6 of 6 items passed, 1304 s
+    PASS  exceptions   3 of 3 items passed, 1680 s
+    PASS  constrained  19 of 19 items passed, 1682 s
+    PASS  clocks       16 of 16 items passed, 1682 s
+    PASS  sdc          23 of 23 items passed, 1684 s
+    PASS  gatesim      24 of 24 items passed, 1709 s
+    PASS  drc          3 of 3 items passed, 1964 s
+    FAIL  mutants      1 of 2 items passed, 2086 s
+    PASS  power        4 of 4 items passed, 2097 s
+    PASS  ir           2 of 2 items passed, 2305 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL voq_slice (not signed off): 26 passed; failed: mutants, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see /var/cache/voq/build/signoff/voq_slice/mutants/mutants.csv
+            error run: runs/signoff.csv has no row for voq_slice: run once with --record, and commit it
+
+The top's verdict lines, with DRC still running when this was written::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 87 s
+    PASS  structure    7 of 7 items passed, 105 s
+    PASS  design       14 of 14 items passed, 126 s
+    PASS  placement    4 of 4 items passed, 158 s
+    FAIL  crossings    5 of 7 items passed, 240 s
+    PASS  bench        16 of 16 items passed, 260 s
+    PASS  coverage     3 of 3 items passed, 377 s
+    FAIL  equiv        5 of 6 items passed, 440 s
+    PASS  grid         7 of 7 items passed, 528 s
+    PASS  parasitics   3 of 3 items passed, 551 s
+    PASS  electrical   13 of 13 items passed, 552 s
+    PASS  slack        36 of 36 items passed, 557 s
+    PASS  corners      11 of 11 items passed, 559 s
+    PASS  macros       7 of 7 items passed, 732 s
+    PASS  gatesim      24 of 24 items passed, 842 s
+    PASS  power        4 of 4 items passed, 1624 s
+    FAIL  rtl          5 of 6 items passed, 1699 s
+    PASS  exceptions   3 of 3 items passed, 1765 s
+    PASS  clocks       16 of 16 items passed, 1767 s
+    PASS  constrained  19 of 19 items passed, 1767 s
+    PASS  sdc          23 of 23 items passed, 1790 s
+    PASS  routing      6 of 6 items passed, 2123 s
+    PASS  mutants      2 of 2 items passed, 2403 s
+    PASS  lvs          7 of 7 items passed, 2901 s
+    PASS  ir           2 of 2 items passed, 2917 s
+            fail synchroniser/rst_n: rst_n to reset_column_n[0]: stage 1 of 2 (reset_column_n[0]) must feed one flip-flop of its own clock and nothing else, and feeds g_gather[0].u_gather.east_valid[0], g_gather[0].u_gather.east_valid[1], g_gather[0].u_gather.g_po
+            fail other/rst_n: rst_n, ring_rst_n: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times as synchronous counts once from names it)
+            fail macros: 16 of 2664 macro inputs differ from the synthesised netlist: u_slice_7/scan_in[0], u_slice_7/scan_in[1], u_slice_6/scan_in[0], u_slice_6/scan_in[1], u_slice_5/scan_in[0] and 11 more
+            fail macros: 16 of 2664 macro inputs differ from the RTL: u_slice_7/scan_in[0], u_slice_7/scan_in[1], u_slice_6/scan_in[0], u_slice_6/scan_in[1], u_slice_5/scan_in[0] and 11 more
