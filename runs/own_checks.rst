@@ -92,6 +92,14 @@ Results
      - routed netlists and parasitics of both levels
      - the top was not yet routed
      - fails: no input
+   * - own-flat-final2
+     - ``check-own-flat-timing``
+     - routed netlists and parasitics of slice-r5 and top-r6, each slice's
+       parasitics read under its instance (the link keeps the hierarchy,
+       which reading a block's parasitics by path needs)
+     - func setup +8.9 ps at slow (an ingress head register of the top),
+       hold +9.6 ps at fast; shift setup +182.6 ps, hold +9.6 ps
+     - pass
 
 Four-state reset
 ----------------

@@ -59,7 +59,7 @@ if {[info commands read_lef] ne ""} {
 
 read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_SLICE_NETLIST)
-link_design voq_top
+link_design -hier voq_top
 
 # OpenROAD flattens the hierarchy as it links, so a slice is found by its cells.
 set slices {}
