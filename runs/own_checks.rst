@@ -35,6 +35,11 @@ Results
      - RTL after the gather fix (queue and length cleared by reset)
      - every control output known from the first cycle after release
      - pass
+   * - own-reset-synth2
+     - ``check-own-reset-x``
+     - synthesized top and slice netlists of slice-r5 and top-r6
+     - every control output known from the first cycle after release
+     - pass
    * - own-reset-bad
      - ``check-own-reset-x-bad``
      - RTL with the reset of ``pin_busy_q`` removed
