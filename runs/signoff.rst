@@ -93,7 +93,10 @@ The slice's verdict lines::
             fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent); see /var/cache/voq/build/signoff/voq_slice/mutants/mutants.csv
             error run: runs/signoff.csv has no row for voq_slice: run once with --record, and commit it
 
-The top's verdict lines, with DRC still running when this was written::
+The top's verdict lines. The top's DRC splits the die into 833 windows; it
+had finished 209 of them, in about 50 minutes, when this record was written
+and cannot finish within the session, so the top has no DRC verdict and no
+overall verdict from this run::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
