@@ -216,8 +216,8 @@ Credits:
   issued only while a credit is available, so the receiver's buffer never
   overflows.
 - After power-on, the receiver returns its whole buffer (B beats) as B credit
-  pulses, the first no earlier than 8 ``clk`` cycles after both resets have
-  risen. No credit limit is configured.
+  pulses, from the first cycle after both resets have risen at the pins. No
+  credit limit is configured.
 - The receiver must never have more than B credits outstanding, and B must be
   at most 4,095, the range of the 12-bit counts.
 - A credit pulse and a credit spend in one cycle are both applied.
@@ -499,8 +499,8 @@ Power-on:
 
 - Everything returns to its reset value: queues empty, every page free,
   thresholds at their defaults, counters and ``credit_count`` at zero.
-- Credit pulses that come earlier than the receiver may start returning
-  credits (section Egress and credits) can be lost.
+- Credit pulses that come while either reset pin is still low can be lost.
+  A pulse in the first cycle after both pins have risen is counted.
 - In the first cycle after both resets end, ``ingN_ready`` and ``egrN_valid``
   are low, both credits-available registers read 0, and the ring behaves as
   after a ring reset alone.
@@ -744,12 +744,12 @@ cycles are named.
    * - L_credit
      - ``egrN_credit`` high at the pin
      - first cycle in which that credit can be spent
-     - 2
+     - 6
    * - B_min at T_rx = 1
      - a receiver that pulses ``egrN_credit`` in the cycle after it takes a
        beat
      - smallest buffer, in beats, for a beat every cycle
-     - 11 (8 + 2 + 1)
+     - 15 (8 + 6 + 1)
    * - L_strobe
      - ``send[p]`` high at the slice pin
      - beat on ``out_*``

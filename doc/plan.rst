@@ -433,8 +433,10 @@ Resets:
   ``credit_count``. At any other time the two resets must not overlap,
   because an overlap is taken as power-on and clears the credits while the
   receiver, which is not reset, holds none back.
-- After power-on the receiver starts returning credits no earlier than 8
-  ``clk`` cycles after both resets have risen.
+- After power-on the receiver may start returning credits in the first cycle
+  after both resets have risen. Credit pulses pass five registers without
+  reset at the east edge, one more than power-on takes to end after a reset
+  pin rises, so no such pulse meets the clear.
 
 The interface specification (Esztergom-VOQ interface, section Resets) gives
 what is seen at the ports during and after each reset.
@@ -1161,7 +1163,7 @@ where B_min is in beats and T_rx is the receiver's own credit return time.
    * - L_credit
      - ``egrN_credit`` high at the pin to the first cycle in which that
        credit can be taken
-     - 2
+     - 6
 
 Revision B
 ----------

@@ -74,8 +74,15 @@ module voq_egress (
 
   // CREDIT INPUT
   // Outside the core reset, so that no pulse is lost while the core is reset.
+  // The pulses pass five registers, one more than power-on takes to end after
+  // a reset pin rises, so a credit returned in the first cycle after power-on
+  // is counted and not cleared.
+  logic [4:0][1:0] credit_delay;
+
   always_ff @(posedge clk) begin
-    credit <= pin_credit;
+    credit_delay <= {credit_delay[3:0], pin_credit};
   end
+
+  assign credit = credit_delay[4];
 
 endmodule

@@ -34,7 +34,19 @@ module voq_reset_sync #(
     held_n <= pin_sync_n & (hold_count == 5'd0);
   end
 
-  // test bypass
-  assign reset_n = test_mode ? reset_pin_n : held_n;
+  // TEST BYPASS
+  // The bypass is a kit cell, so that synthesis cannot fold the pin into the
+  // mission path, where the case analysis on test_mode must cut it.
+  logic test_mode_n;
+
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_pin_n),
+    .B1 (test_mode_n),
+    .B2 (held_n),
+    .Y  (reset_n)
+  );
 
 endmodule

@@ -47,7 +47,9 @@ module voq_top (
   output logic [41:0]  ring_out_data
 );
 
-  // Scan chains are stitched after synthesis.
+  // The slices' ring_clk chains are joined here in slice order, behind
+  // scan_in[8]. The top's own flops are stitched after synthesis, behind the
+  // slice chains, and each slice ends its chains on a lockup latch.
   assign scan_out = '0;
 
   // RESETS
@@ -491,7 +493,7 @@ module voq_top (
     .rst_n          (slice_reset_n[1]),
     .ring_rst_n     (slice_ring_reset_n[1]),
     .scan_en        (scan_en),
-    .scan_in        ({scan_in[8], scan_in[1]}),
+    .scan_in        ({slice_scan_out[0][1], scan_in[1]}),
     .scan_out       (slice_scan_out[1]),
     .in_valid       (slice_in_valid[1]),
     .in_data        (slice_in_data[1]),
@@ -525,7 +527,7 @@ module voq_top (
     .rst_n          (slice_reset_n[2]),
     .ring_rst_n     (slice_ring_reset_n[2]),
     .scan_en        (scan_en),
-    .scan_in        ({scan_in[8], scan_in[2]}),
+    .scan_in        ({slice_scan_out[1][1], scan_in[2]}),
     .scan_out       (slice_scan_out[2]),
     .in_valid       (slice_in_valid[2]),
     .in_data        (slice_in_data[2]),
@@ -559,7 +561,7 @@ module voq_top (
     .rst_n          (slice_reset_n[3]),
     .ring_rst_n     (slice_ring_reset_n[3]),
     .scan_en        (scan_en),
-    .scan_in        ({scan_in[8], scan_in[3]}),
+    .scan_in        ({slice_scan_out[2][1], scan_in[3]}),
     .scan_out       (slice_scan_out[3]),
     .in_valid       (slice_in_valid[3]),
     .in_data        (slice_in_data[3]),
@@ -593,7 +595,7 @@ module voq_top (
     .rst_n          (slice_reset_n[4]),
     .ring_rst_n     (slice_ring_reset_n[4]),
     .scan_en        (scan_en),
-    .scan_in        ({scan_in[8], scan_in[4]}),
+    .scan_in        ({slice_scan_out[3][1], scan_in[4]}),
     .scan_out       (slice_scan_out[4]),
     .in_valid       (slice_in_valid[4]),
     .in_data        (slice_in_data[4]),
@@ -627,7 +629,7 @@ module voq_top (
     .rst_n          (slice_reset_n[5]),
     .ring_rst_n     (slice_ring_reset_n[5]),
     .scan_en        (scan_en),
-    .scan_in        ({scan_in[8], scan_in[5]}),
+    .scan_in        ({slice_scan_out[4][1], scan_in[5]}),
     .scan_out       (slice_scan_out[5]),
     .in_valid       (slice_in_valid[5]),
     .in_data        (slice_in_data[5]),
@@ -661,7 +663,7 @@ module voq_top (
     .rst_n          (slice_reset_n[6]),
     .ring_rst_n     (slice_ring_reset_n[6]),
     .scan_en        (scan_en),
-    .scan_in        ({scan_in[8], scan_in[6]}),
+    .scan_in        ({slice_scan_out[5][1], scan_in[6]}),
     .scan_out       (slice_scan_out[6]),
     .in_valid       (slice_in_valid[6]),
     .in_data        (slice_in_data[6]),
@@ -695,7 +697,7 @@ module voq_top (
     .rst_n          (slice_reset_n[7]),
     .ring_rst_n     (slice_ring_reset_n[7]),
     .scan_en        (scan_en),
-    .scan_in        ({scan_in[8], scan_in[7]}),
+    .scan_in        ({slice_scan_out[6][1], scan_in[7]}),
     .scan_out       (slice_scan_out[7]),
     .in_valid       (slice_in_valid[7]),
     .in_data        (slice_in_data[7]),

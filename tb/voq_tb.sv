@@ -7,7 +7,7 @@ module voq_tb;
   import voq_agent_pkg::*;
 
   // The receiver buffer is the minimum that the interface notes state for the egress credit loop.
-  localparam int  RECEIVER_BEATS   = 11;     // minimum receiver buffer of the interface notes
+  localparam int  RECEIVER_BEATS   = 15;     // minimum receiver buffer of the interface notes
   localparam int  RESET_ENTRY      = 6;      // clk edges before a core reset must show at the ports
   localparam int  RING_RESET_ENTRY = 8;      // ring_clk edges before a ring reset must show at ring_out
   localparam int  READY_TIMEOUT    = 3000;

@@ -304,13 +304,15 @@ proc keep_off_first_stage { path first_stages chain } {
 
 # Chain elements are flops or chains of hardened blocks, each a list of
 # scan input pin, scan output pin, clock net and branch. A lockup latch
-# on the earlier element's clock goes wherever the branch changes.
+# on the earlier element's clock goes wherever the branch changes, and
+# after the last flop of a chain that leaves a hardened block. A block's
+# chain already ends on its own latch, so none follows a block.
 proc flop_element { flop } {
   set clock [[$flop findITerm CLK] getNet]
   return [list [$flop findITerm SI] [$flop findITerm QN] $clock [$clock getName]]
 }
 
-proc connect_chain { chain elements scan_in scan_out } {
+proc connect_chain { chain elements scan_in scan_out { end_latch 0 } } {
   set block [ord::get_db_block]
   set in_port [$block findBTerm $scan_in]
   set out_port [$block findBTerm $scan_out]
@@ -326,12 +328,9 @@ proc connect_chain { chain elements scan_in scan_out } {
   set count 0
   foreach element $elements {
     lassign $element input output clock branch
-    if { $previous ne "" && [lindex $previous 3] ne $branch } {
-      set anchor [[lindex $previous 1] getInst]
-      if { [[$anchor getMaster] isBlock] } {
-        set anchor [$input getInst]
-      }
-      set box [$anchor getBBox]
+    if { $previous ne "" && [lindex $previous 3] ne $branch \
+        && ![[[[lindex $previous 1] getInst] getMaster] isBlock] } {
+      set box [[[lindex $previous 1] getInst] getBBox]
       set data_net [lockup_latch $block $chain $latches [lindex $previous 2] $data_net \
         [list [$box xMin] [$box yMin]]]
       incr latches
@@ -347,6 +346,12 @@ proc connect_chain { chain elements scan_in scan_out } {
     }
     set previous $element
     incr count
+  }
+  if { $end_latch } {
+    set box [[[lindex $previous 1] getInst] getBBox]
+    set data_net [lockup_latch $block $chain $latches [lindex $previous 2] $data_net \
+      [list [$box xMin] [$box yMin]]]
+    incr latches
   }
   drive_scan_output $block $out_port $data_net
   return $latches
@@ -368,15 +373,16 @@ proc stitch_chain { chain root scan_in scan_out } {
       lappend elements [flop_element $flop]
     }
   }
-  set latches [connect_chain $chain $elements $scan_in $scan_out]
+  set latches [connect_chain $chain $elements $scan_in $scan_out 1]
   utl::info FLW 933 "scan.tcl: chain $chain on $root: [llength $elements] flops,\
     [dict size $branches] branches, $latches lockup latches, $scan_in to $scan_out"
 }
 
 # TOP CHAINS
-# Chains 0 to 7 take the top's clk flops nearest their slice, then that
-# slice's own clk chain. The ring chain takes the top's ring_clk flops, then
-# the ring chains of all eight slices in turn.
+# Chain k on clk enters slice k's own clk chain at scan_in[k], then takes
+# the top's clk flops nearest that slice. The ring chain takes the ring
+# chains of all eight slices in turn, as the RTL joins them, then the top's
+# ring_clk flops. The slice inputs then match the RTL.
 proc slice_element { slice clock_pin scan_in scan_out } {
   set clock [[$slice findITerm $clock_pin] getNet]
   return [list [$slice findITerm $scan_in] [$slice findITerm $scan_out] $clock \
@@ -427,35 +433,40 @@ proc stitch_top_chains { } {
         dict lappend share $branch $flop
       }
     }
-    set elements {}
+    set elements [list [slice_element $slice clk "scan_in\[0\]" "scan_out\[0\]"]]
     if { [dict size $share] > 0 } {
-      foreach {branch path} [order_branches $share [port_position [$block findBTerm $scan_in]]] {
+      set ordered [order_branches $share [pin_edge_centre $slice]]
+      lset ordered end [keep_off_first_stage [lindex $ordered end] $first_stages $index]
+      foreach {branch path} $ordered {
         foreach flop $path {
           lappend elements [flop_element $flop]
         }
       }
     }
-    lappend elements [slice_element $slice clk "scan_in\[0\]" "scan_out\[0\]"]
     set latches [connect_chain $index $elements $scan_in $scan_out]
-    utl::info FLW 935 "scan.tcl: chain $index on clk: [expr { [llength $elements] - 1 }] top\
-      flops, then [$slice getName], $latches lockup latches"
+    utl::info FLW 935 "scan.tcl: chain $index on clk: [$slice getName], then\
+      [expr { [llength $elements] - 1 }] top flops, $latches lockup latches"
   }
 
-  lassign [scan_flops ring_clk] branches first_stages
   set elements {}
-  if { [dict size $branches] > 0 } {
-    foreach {branch path} [order_branches $branches [port_position [$block findBTerm "scan_in\[8\]"]]] {
-      foreach flop $path {
-        lappend elements [flop_element $flop]
-      }
-    }
-  }
-  set top_flops [llength $elements]
   foreach index [lsort -integer [dict keys $slices]] {
     lappend elements [slice_element [dict get $slices $index] ring_clk "scan_in\[1\]" \
       "scan_out\[1\]"]
   }
+  lassign [scan_flops ring_clk] branches first_stages
+  set top_flops 0
+  if { [dict size $branches] > 0 } {
+    set last_slice [dict get $slices [lindex [lsort -integer [dict keys $slices]] end]]
+    set ordered [order_branches $branches [pin_edge_centre $last_slice]]
+    lset ordered end [keep_off_first_stage [lindex $ordered end] $first_stages 8]
+    foreach {branch path} $ordered {
+      foreach flop $path {
+        lappend elements [flop_element $flop]
+        incr top_flops
+      }
+    }
+  }
   set latches [connect_chain 8 $elements "scan_in\[8\]" "scan_out\[8\]"]
-  utl::info FLW 935 "scan.tcl: chain 8 on ring_clk: $top_flops top flops, then the eight\
-    slices, $latches lockup latches"
+  utl::info FLW 935 "scan.tcl: chain 8 on ring_clk: the eight slices, then $top_flops top\
+    flops, $latches lockup latches"
 }
