@@ -18,7 +18,8 @@ SIM_RUNS := \
 SIM_TOP    := voq_tb
 SIM_BENCH  := tb/voq_ref_model.sv tb/voq_agents.sv tb/voq_tb.sv
 SIM_RTL    ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.v))
-SIM_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 SIM_PERIOD := 1.0                  # clk period in ns, as sign-off appends it
 SIM_DIR    ?= build/tb
 SIM_JOBS   ?= 4
