@@ -34,7 +34,7 @@ set top_share 0.7
 # CORE PORTS
 set core [at_mean_arrival clk]
 set core_inputs [get_ports {rst_n in_* send scan_in[0]} -filter "direction == input"]
-set core_outputs [get_ports {in_* ret_* ready req_* out_* scan_out[0]} -filter "direction == output"]
+set core_outputs [get_ports {in_* ret_* ready req_* out_*} -filter "direction == output"]
 set_input_delay {*}$core -max [expr {$top_share * $core_period}] $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max [expr {$top_share * $core_period}] $core_outputs
@@ -43,11 +43,21 @@ set_output_delay {*}$core -min 0 $core_outputs
 # RING PORTS
 set ring [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_rst_n ring_in_* scan_in[1]}]
-set ring_outputs [get_ports {ring_out_* scan_out[1]}]
+set ring_outputs [get_ports {ring_out_*}]
 set_input_delay {*}$ring -max [expr {$top_share * $ring_period}] $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max [expr {$top_share * $ring_period}] $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# SCAN OUTPUTS
+# Each chain ends on a lockup latch that opens at the falling edge, and the
+# next element of the chain at the top sits beside the slice edge, so the top
+# takes only a fifth of the period here.
+set scan_share 0.2
+set_output_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$ring -max [expr {$scan_share * $ring_period}] [get_ports {scan_out[1]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # CLOCK CROSSINGS
 set crossing_delay 1000

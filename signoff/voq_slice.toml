@@ -30,6 +30,11 @@ sdc = ["constraints/voq_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/voq_slice.shift.sdc"]
 
+# Scan outputs leave a lockup latch that opens at the falling edge; the next chain element sits beside the slice edge
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 20]
+
 # Every slice port is registered at the slice edge; the top takes 70% of each period outside it
 [[timing.port]]
 name = "*"
