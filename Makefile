@@ -330,8 +330,9 @@ $(ROOT)/runs/top_routed.png: $(BUILD)/top/finish.done
 OWN_CHECKS = $(BUILD)/own_checks
 
 .PHONY: check-own check-own-bad check-own-reset-x check-own-reset-x-bad check-own-slvt check-own-slvt-bad \
-  check-own-floorplan-top-bad check-own-scan-shift check-own-scan-shift-bad check-own-idle-power \
-  check-own-idle-power-bad check-own-flat-timing check-own-flat-timing-placed
+  check-own-floorplan-top-bad check-own-scan-shift check-own-scan-shift-bad check-own-scan-shift-top \
+  check-own-scan-shift-top-bad check-own-idle-power check-own-idle-power-bad check-own-flat-timing \
+  check-own-flat-timing-placed
 
 # own_bad NAME COMMAND
 define own_bad
@@ -385,7 +386,24 @@ check-own-scan-shift: $(SCAN_NETLIST)
 
 check-own-scan-shift-bad: $(SCAN_NETLIST)
 	$(call own_bad,scan shift,SCAN_SHIFT_SIM='$(OWN_SIM)' $(PYTHON) $(ROOT)/scripts/check_scan_shift.py \
-	  $(SCAN_NETLIST) $(OWN_CHECKS)/scan_shift/bad --break-link)
+	  $(SCAN_NETLIST) $(OWN_CHECKS)/scan_shift/bad --break-link flop)
+
+# The nine chains of the routed top, with the routed slice bound to every
+# slice instance. The bad cases cut a link between two top flops, and make
+# the ring_clk chain skip one slice.
+SCAN_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+SCAN_SLICE_NETLIST ?= $(SLICE_RESULTS)/6_final.v
+SCAN_TOP_CHECK = SCAN_SHIFT_SIM='$(OWN_SIM)' $(PYTHON) $(ROOT)/scripts/check_scan_shift.py $(SCAN_TOP_NETLIST) \
+  --block $(SCAN_SLICE_NETLIST)
+
+check-own-scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	$(SCAN_TOP_CHECK) $(OWN_CHECKS)/scan_shift_top/good
+
+check-own-scan-shift-top-bad: $(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)
+	$(call own_bad,top scan shift (top link cut),$(SCAN_TOP_CHECK) $(OWN_CHECKS)/scan_shift_top/bad_flop \
+	  --break-link flop)
+	$(call own_bad,top scan shift (slice skipped),$(SCAN_TOP_CHECK) $(OWN_CHECKS)/scan_shift_top/bad_block \
+	  --break-link block)
 
 # IDLE POWER
 # On the routed netlists with their parasitics once both levels are routed
@@ -431,8 +449,8 @@ check-own-flat-timing:
 check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
 	$(call flat_timing,$(TOP_PLACED_NETLIST),$(SLICE_PLACED_NETLIST),,,0,$(OWN_CHECKS)/flat_placed)
 
-check-own: check-own-reset-x check-own-slvt check-floorplan-top check-own-scan-shift check-own-idle-power \
-  check-own-flat-timing
+check-own: check-own-reset-x check-own-slvt check-floorplan-top check-own-scan-shift check-own-scan-shift-top \
+  check-own-idle-power check-own-flat-timing
 
 check-own-bad: check-own-reset-x-bad check-own-slvt-bad check-own-floorplan-top-bad check-own-scan-shift-bad \
-  check-own-idle-power-bad
+  check-own-scan-shift-top-bad check-own-idle-power-bad

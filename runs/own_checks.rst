@@ -77,6 +77,27 @@ Results
      - routed slice with the link into stage 5,008 cut
      - 46 of 96 bits wrong
      - fails, as it must
+   * - own-scan-slice-latch
+     - ``check-own-scan-shift``
+     - routed slice whose chains end on a lockup latch
+     - the same lengths, with 278 and 1 latches, 96 bits each
+     - pass
+   * - own-scan-top
+     - ``check-own-scan-shift-top``
+     - routed top with the routed slice bound to its eight instances
+     - nine chains of 2,002 to 11,246 flops, 96 bits each
+     - pass
+   * - own-scan-top-cut
+     - ``check-own-scan-shift-top-bad``
+     - the same, with the link into top flop 617 of chain 2 cut
+     - 53 of 96 bits wrong on chain 2
+     - fails, as it must
+   * - own-scan-top-skip
+     - ``check-own-scan-shift-top-bad``
+     - the same, with ``u_slice_4``'s ring chain input taken from that of
+       ``u_slice_3``
+     - 49 of 96 bits wrong on chain 8
+     - fails, as it must
    * - own-power-synth
      - ``check-own-idle-power``
      - synthesized netlists, no parasitics
@@ -177,4 +198,92 @@ inversions. It fails when a chain misses a scan flop. It then shifts a
 pseudo-random pattern with ``scan_en`` high and checks 96 bits at
 ``scan_out`` after exactly the chain's length. The ``clk`` chain of the
 routed slice does not invert (an even count of inversions), the ``ring_clk``
-chain does. The top's chains through the slices are not simulated yet.
+chain does.
+
+The top's check reads the top's netlist with the slice's netlist bound to
+every slice instance, and the slices' memories as their models. A slice chain
+is traced once in the slice and taken as one stage wherever an instance of it
+lies on a top chain, so the order of slice and top segments on a chain does
+not matter. Every top flop and lockup latch, and each of the sixteen slice
+chains, must lie on exactly one chain. All nine chains shift at once, with
+``clk`` and ``ring_clk`` on one 10 ns waveform and ``test_mode`` and
+``scan_en`` high. Lockup latches add no cycle, because each opens on the
+falling edge and is closed again when the next stage samples. The run
+own-scan-top took 12 s, with four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Order
+     - Top flops, latches
+     - Slice flops, latches
+     - Length (flops)
+     - Inverting
+   * - 0
+     - ``clk``
+     - ``u_slice_0``, top
+     - 1,187, 8
+     - 10,014, 278
+     - 11,201
+     - yes
+   * - 1
+     - ``clk``
+     - ``u_slice_1``, top
+     - 907, 11
+     - 10,014, 278
+     - 10,921
+     - yes
+   * - 2
+     - ``clk``
+     - ``u_slice_2``, top
+     - 1,232, 7
+     - 10,014, 278
+     - 11,246
+     - no
+   * - 3
+     - ``clk``
+     - ``u_slice_3``, top
+     - 552, 4
+     - 10,014, 278
+     - 10,566
+     - no
+   * - 4
+     - ``clk``
+     - ``u_slice_4``, top
+     - 1,145, 8
+     - 10,014, 278
+     - 11,159
+     - yes
+   * - 5
+     - ``clk``
+     - ``u_slice_5``, top
+     - 600, 8
+     - 10,014, 278
+     - 10,614
+     - no
+   * - 6
+     - ``clk``
+     - ``u_slice_6``, top
+     - 853, 5
+     - 10,014, 278
+     - 10,867
+     - yes
+   * - 7
+     - ``clk``
+     - ``u_slice_7``, top
+     - 554, 4
+     - 10,014, 278
+     - 10,568
+     - no
+   * - 8
+     - ``ring_clk``
+     - ``u_slice_0`` to ``u_slice_7``, top
+     - 138, 0
+     - 233, 1 in each slice
+     - 2,002
+     - no
+
+The longest chain (2, 11,246 flops) sets the shift time, 112.5 us a load at
+10 ns.
