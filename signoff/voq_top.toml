@@ -28,6 +28,11 @@ model = ["models/fakeregfile_128x64.v"]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
+# Each slice draws its measured full-load power (run slice-r5: 69.4 mW, of which
+# 61.7 mW in its twelve memories) through the top's grid at its M6 supply pins
+[power]
+macro_mw.voq_slice = 69.4
+
 [[mode]]
 name = "func"
 sdc = ["constraints/voq_top.func.sdc"]
@@ -71,12 +76,6 @@ scheme = "synchroniser"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken through a two-flop synchronizer beside the pins"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode takes the reset pins past their synchronizers, and the tester moves them only while the clocks are stopped"
 
 [[crossing]]
 scheme = "synchroniser"
