@@ -9,6 +9,7 @@ package voq_ref_pkg;
   localparam int LIMIT_RESET   = 256;
   localparam int RESERVE_RESET = 0;
   localparam int MAX_REPORTS   = 20;
+  localparam int INGRESS_DEPTH = 2;       // beats that a stream's FIFO holds
 
   typedef enum int {FATE_AUTO, FATE_PASS, FATE_DROP} fate_t;
 
@@ -85,6 +86,8 @@ package voq_ref_pkg;
     fate_t         fate;
     packet_state_t state;
     longint        sop_cycle;
+    longint        launch_by;      // its start beat left the FIFO before this cycle
+    int            behind;         // beats taken on its stream after its start beat
     longint        eop_cycle;
     longint        out_sop_cycle;
     longint        out_eop_cycle;
@@ -107,6 +110,8 @@ package voq_ref_pkg;
       fate         = FATE_AUTO;
       state        = PACKET_NEW;
       sop_cycle    = -1;
+      launch_by    = -1;
+      behind       = 0;
       eop_cycle    = -1;
       out_sop_cycle = -1;
       out_eop_cycle = -1;
@@ -131,6 +136,7 @@ package voq_ref_pkg;
     voq_packet    packets[int unsigned];
     voq_packet    order[STREAMS][QUEUES][$];   // per stream and queue, in arrival order
     voq_packet    open[SLICES][$];             // fate not known yet
+    voq_packet    waiting[STREAMS][$];         // start beats that may still be in their FIFO
     int           unresolved;
 
     // upper bounds of the pages charged
@@ -200,6 +206,8 @@ package voq_ref_pkg;
     // POWER-ON
     function void power_on();
       core_reset = 0;
+      for (int n = 0; n < STREAMS; n++)
+        waiting[n].delete();
       for (int s = 0; s < SLICES; s++) begin
         limit[s]        = LIMIT_RESET;
         reserve[s]      = RESERVE_RESET;
@@ -297,11 +305,24 @@ package voq_ref_pkg;
         lose(p);
         return;
       end
-      if (index == 0)
+      for (int i = 0; i < waiting[p.stream].size(); i++)
+        waiting[p.stream][i].behind++;
+      if (index == 0) begin
         start(p);
+        waiting[p.stream].push_back(p);
+      end
       if (index == p.beats - 1) begin
         p.state     = PACKET_LANDED;
         p.eop_cycle = cycle;
+      end
+    endfunction
+
+    // A stream's ready is high only while its FIFO has room, so in a cycle with ready high
+    // every beat taken before it but the last has left the FIFO.
+    function void ingress_ready(int stream);
+      while (waiting[stream].size() > 0 && waiting[stream][0].behind >= INGRESS_DEPTH - 1) begin
+        waiting[stream][0].launch_by = cycle;
+        void'(waiting[stream].pop_front());
       end
     endfunction
 
@@ -414,6 +435,15 @@ package voq_ref_pkg;
       for (int i = 0; i < position; i++)
         resolve_drop(order[p.stream][p.queue][0], $sformatf("overtaken by packet %0d", p.uid));
 
+      // packets of the other stream whose start beat surely left its FIFO first were dropped
+      while (order[1 - p.stream][p.queue].size() > 0) begin
+        voq_packet r;
+        r = order[1 - p.stream][p.queue][0];
+        if (r.launch_by < 0 || r.launch_by > p.sop_cycle + 1)
+          break;
+        resolve_drop(r, $sformatf("launched before packet %0d of stream %0d, which left first", p.uid, p.stream));
+      end
+
       resolve_pass(p);
       p.state              = PACKET_EGRESS;
       p.out_sop_cycle      = cycle;
@@ -482,6 +512,8 @@ package voq_ref_pkg;
     function void core_reset_assert();
       voq_packet list[$];
       core_reset = 1;
+      for (int n = 0; n < STREAMS; n++)
+        waiting[n].delete();
       foreach (packets[uid])
         if (packets[uid].state inside {PACKET_INGRESS, PACKET_LANDED, PACKET_EGRESS})
           list.push_back(packets[uid]);

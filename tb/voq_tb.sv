@@ -289,6 +289,8 @@ module voq_tb;
         stall_run[s] = 0;
       if (stall_run[s] > stall_max)
         stall_max = stall_run[s];
+      if (ready[s])
+        model.ingress_ready(s);
       source[s].clock(ready[s]);
     end
 
@@ -609,6 +611,29 @@ module voq_tb;
       step(1);
       if (cycle > deadline) begin
         model.error($sformatf("%s did not leave within %0d cycles", p.name(), timeout));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_state(voq_packet p, packet_state_t state, int timeout);
+    longint deadline;
+    deadline = cycle + timeout;
+    while (p.state < state) begin
+      step(1);
+      if (cycle > deadline)
+        fail_now($sformatf("%s did not reach state %s within %0d cycles", p.name(), state.name(), timeout));
+    end
+  endtask
+
+  // Wait until a packet's start beat has surely left its ingress FIFO.
+  task automatic wait_launch(voq_packet p, int timeout);
+    longint deadline;
+    deadline = cycle + timeout;
+    while (p.launch_by < 0) begin
+      step(1);
+      if (cycle > deadline) begin
+        model.error($sformatf("%s did not leave its ingress FIFO within %0d cycles", p.name(), timeout));
         return;
       end
     end
@@ -952,6 +977,102 @@ module voq_tb;
     check_slices(8'hc9);
     check_top();
     ring_write(4, 0, 256);
+
+    bank_conflict();
+    claim_against_small();
+  endtask
+
+  // The reader holds a bank against the writer. A one-page packet for port 0 waits at the
+  // reader, whose bank the writer then avoids, so port-1 packets fill the other three banks
+  // of slice 5. A 32-beat packet for port 0 and a 40-page packet for port 1 are then written
+  // into that bank alone, and port 0 reads its packets while the 40-page one arrives.
+  task automatic bank_conflict();
+    localparam int SLICE = 5;
+    voq_packet marker;
+    voq_packet sent;
+    voq_packet incoming;
+    voq_packet last_fill;
+    longint    paused;
+
+    hold_ports();
+    marker = send(0, queue_id(SLICE, 3), 64, 0, FATE_PASS);
+    wait_state(marker, PACKET_LANDED, 500);
+    step(20);
+    for (int i = 0; i < 24; i++)
+      last_fill = send(i % 2, queue_id(SLICE, 128 + i), 1024, 0, FATE_PASS);
+    wait_state(last_fill, PACKET_LANDED, 3000);
+    step(20);
+    sent = send(0, queue_id(SLICE, 4), 1024, 0, FATE_PASS);
+    wait_state(sent, PACKET_LANDED, 500);
+    step(20);
+
+    // port 0 starts once the incoming packet is under way
+    incoming = send(1, queue_id(SLICE, 132), 40 * 128, 0, FATE_PASS);
+    wait_state(incoming, PACKET_INGRESS, 500);
+    while (source[1].current == incoming && source[1].index < 8)
+      step(1);
+    receiver[0].normal();
+    wait_done(sent, 1000);
+    wait_state(incoming, PACKET_LANDED, 2000);
+
+    // port 0 sends every beat back to back, and the incoming packet only pauses at ingress
+    paused = incoming.eop_cycle - incoming.sop_cycle - (incoming.beats - 1);
+    $display("FIGURE bank_conflict_ingress_pause_cycles %0d", paused);
+    $display("FIGURE bank_conflict_egress_cycles %0d", sent.out_eop_cycle - sent.out_sop_cycle + 1);
+    if (sent.out_eop_cycle - sent.out_sop_cycle != sent.beats - 1)
+      model.error($sformatf("%s took %0d cycles to leave with the bank contended", sent.name(), sent.out_eop_cycle - sent.out_sop_cycle + 1));
+    if (paused <= 0)
+      model.error($sformatf("%s never paused at ingress while port 0 read its bank", incoming.name()));
+    drain(4000);
+    check_slices(8'h01 << SLICE);
+    check_top();
+  endtask
+
+  // A 9,216-byte packet on stream 0 waits for pages of slice 0 while stream 1 sends 128-byte
+  // packets there. Its claim stops them, and pages come free one every four cycles as port 1
+  // drains, so it launches within four cycles a page plus the time for the first credits.
+  task automatic claim_against_small();
+    voq_packet jumbo;
+    voq_packet last_fill;
+    voq_packet behind[$];
+    longint    released;
+    longint    waited;
+    longint    bound;
+    longint    resumed;
+
+    hold_ports();
+    receiver[0].normal();
+    for (int i = 0; i < 31; i++)
+      last_fill = send(i % 2, queue_id(0, 128 + i), 1024, 0, FATE_PASS);
+    wait_state(last_fill, PACKET_LANDED, 3000);
+    step(20);
+    for (int i = 0; i < 100; i++)
+      void'(send(1, queue_id(0, 160 + i % 64), 128, 0, FATE_PASS));
+    step(20);
+    jumbo = send(0, queue_id(0, 7), 9216, 0, FATE_PASS);
+    for (int i = 0; i < 8; i++)
+      behind.push_back(send(0, queue_id(3, 20 + i), 256, 0, FATE_PASS));
+    wait_state(jumbo, PACKET_INGRESS, 500);
+    step(4);
+    released = cycle;
+    receiver[1].normal();
+
+    bound = 4 * jumbo.pages + 64;
+    wait_launch(jumbo, 2000);
+    waited = jumbo.launch_by - jumbo.sop_cycle;
+    $display("FIGURE claim_launch_cycles %0d", waited);
+    if (jumbo.launch_by - released > bound)
+      model.error($sformatf("%s launched %0d cycles after pages began to free, more than %0d", jumbo.name(), jumbo.launch_by - released, bound));
+
+    // stream 0 goes on to slice 3 once the jumbo packet is in
+    wait_state(behind[0], PACKET_INGRESS, 1000);
+    resumed = behind[0].sop_cycle - jumbo.eop_cycle;
+    $display("FIGURE claim_resume_cycles %0d", resumed);
+    if (resumed > 16)
+      model.error($sformatf("stream 0 started its next packet %0d cycles after the jumbo packet's end beat", resumed));
+    drain(6000);
+    check_slices(8'h09);
+    check_top();
   endtask
 
   // RUN: NEAR AND FAR COLUMNS ALTERNATING ON BOTH PORTS
@@ -1088,6 +1209,47 @@ module voq_tb;
       end
     end
     drain(2000);
+    launch_order();
+  endtask
+
+  // Slice 1 is full and stream 0's packet to it waits at the head of its FIFO. Packet A of
+  // stream 0 for queue 0 is offered behind it, ten cycles after the waiting packet's start
+  // beat, and packet B of stream 1 for queue 0 ten cycles after A. B launches at once and
+  // leaves first, and A follows once slice 1 has drained.
+  task automatic launch_order();
+    voq_packet head;
+    voq_packet early;
+    voq_packet late;
+    voq_packet last_fill;
+    longint    origin;
+    longint    offered;
+
+    hold_ports();
+    receiver[0].normal();
+    for (int i = 0; i < 32; i++)
+      last_fill = send(i % 2, queue_id(1, 128 + i), 1024, 0, FATE_PASS);
+    wait_state(last_fill, PACKET_LANDED, 3000);
+    step(20);
+    head  = send(0, queue_id(1, 200), 64, 0, FATE_PASS);
+    early = send(0, queue_id(0, 0), 64, 8, FATE_PASS);
+    wait_state(head, PACKET_INGRESS, 500);
+    origin  = head.sop_cycle;
+    offered = -1;
+    while (cycle < origin + 20) begin
+      step(1);
+      if (offered < 0 && source[0].current == early && source[0].valid)
+        offered = cycle + 1;
+    end
+    late = send(1, queue_id(0, 0), 64, 0, FATE_PASS);
+    wait_done(late, 500);
+    receiver[1].normal();
+    wait_done(early, 3000);
+    $display("launch order, cycles after the waiting packet's start beat: A offered %0d, taken %0d, left %0d; B taken %0d, left %0d",
+             offered - origin, early.sop_cycle - origin, early.out_sop_cycle - origin,
+             late.sop_cycle - origin, late.out_sop_cycle - origin);
+    if (late.out_sop_cycle < 0 || early.out_sop_cycle < late.out_sop_cycle)
+      model.error($sformatf("%s left before %s", early.name(), late.name()));
+    drain(4000);
   endtask
 
   // RUN: CORE RESET IN MID-TRAFFIC
@@ -1183,6 +1345,31 @@ module voq_tb;
     drain(8000);
     check_slices(8'hff);
     check_top();
+
+    limit_after_core_reset();
+  endtask
+
+  // The queue page limit of slice 5 is 40 pages. A core reset alone keeps the ring register,
+  // and the first packets after it still meet the limit.
+  task automatic limit_after_core_reset();
+    localparam int SLICE = 5;
+
+    ring_write(SLICE + 1, 0, 40);
+    settle_thresholds();
+    void'(send(0, queue_id(SLICE, 40), 41 * 128, 0, FATE_DROP));
+    void'(send(1, queue_id(SLICE, 41), 40 * 128, 0, FATE_PASS));
+    drain(3000);
+
+    rst_n = 0;
+    step(20);
+    rst_n = 1;
+    void'(send(0, queue_id(SLICE, 42), 41 * 128, 0, FATE_DROP));
+    void'(send(1, queue_id(SLICE, 43), 40 * 128, 0, FATE_PASS));
+    void'(send(1, queue_id(SLICE, 44), 128, 0, FATE_PASS));
+    wait_ready("core reset");
+    drain(3000);
+    check_slices(8'h01 << SLICE);
+    check_top();
   endtask
 
   // RUN: RING RESET IN MID-TRAFFIC
@@ -1242,6 +1429,98 @@ module voq_tb;
     drain(6000);
     check_slices(8'hff);
     check_top();
+
+    limit_after_ring_reset();
+    for (int offset = -2; offset <= 2; offset++)
+      power_on_credits(offset, 0);
+    power_on_credits(0, 1);
+  endtask
+
+  // The queue page limit of slice 4 is 40 pages. A ring reset alone returns the register
+  // and, after the handshake, the core's copy to the default of 256.
+  task automatic limit_after_ring_reset();
+    localparam int SLICE = 4;
+    logic [31:0] value;
+    bit          ok;
+
+    ring_write(SLICE + 1, 0, 40);
+    settle_thresholds();
+    void'(send(0, queue_id(SLICE, 30), 41 * 128, 0, FATE_DROP));
+    void'(send(1, queue_id(SLICE, 31), 40 * 128, 0, FATE_PASS));
+    drain(3000);
+
+    ring_idle();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    model.ring_reset_assert();
+    repeat (10)
+      @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (5)
+      @(negedge ring_clk);
+    settle_thresholds();
+    void'(send(0, queue_id(SLICE, 32), 41 * 128, 0, FATE_PASS));
+    void'(send(1, queue_id(SLICE, 33), 72 * 128, 0, FATE_PASS));
+    drain(3000);
+    ring_read(SLICE + 1, 0, value, ok);
+    if (ok && value !== 32'(LIMIT_RESET))
+      model.error($sformatf("slice %0d queue page limit reads %0d after a ring reset", SLICE, value));
+    check_slices(8'h01 << SLICE);
+  endtask
+
+  // Power-on with ring_rst_n released offset cycles after rst_n. The receivers return their
+  // whole buffers from the first cycle after both pins have risen, which must all count, and
+  // the ports then send a 128-beat packet each at one beat a cycle. With pulse_low set, both
+  // receivers also pulse their credit pins in every cycle while both pins are low, up to the
+  // last, and none of these pulses may count.
+  task automatic power_on_credits(int offset, bit pulse_low);
+    voq_packet   burst[2];
+    int          first;
+    logic [31:0] value;
+    bit          ok;
+
+    ring_idle();
+    @(negedge clk);
+    rst_n      = 0;
+    ring_rst_n = 0;
+    if (pulse_low)
+      for (int p = 0; p < 2; p++)
+        receiver[p].owed = 1 << 20;
+    step(47);
+    for (int p = 0; p < 2; p++)
+      receiver[p].owed = 0;
+    step(1);
+
+    // the receivers pulse from the cycle after the second pin rises
+    model.power_on();
+    first = offset < 0 ? -offset : offset;
+    if (offset < 0)
+      ring_rst_n = 1;
+    else
+      rst_n = 1;
+    step(first);
+    rst_n      = 1;
+    ring_rst_n = 1;
+    receiver[0].owed = RECEIVER_BEATS;
+    receiver[1].owed = RECEIVER_BEATS;
+    wait_ready("power-on");
+    step(RECEIVER_BEATS + QUIET_CYCLES);
+    for (int p = 0; p < 2; p++) begin
+      ring_read(0, p, value, ok);
+      if (ok && value !== 32'(RECEIVER_BEATS))
+        model.error($sformatf("power-on with ring_rst_n %0d cycles after rst_n%s: egress %0d has %0d credits available, the receiver returned %0d after both pins rose",
+                              offset, pulse_low ? " and credit pulses while both were low" : "", p, value, RECEIVER_BEATS));
+    end
+
+    for (int p = 0; p < 2; p++)
+      burst[p] = send(p, queue_id(2 + 3 * p, p * 128 + 9), 4096, 0, FATE_PASS);
+    for (int p = 0; p < 2; p++) begin
+      wait_done(burst[p], 2000);
+      if (burst[p].out_eop_cycle - burst[p].out_sop_cycle != burst[p].beats - 1)
+        model.error($sformatf("after power-on with ring_rst_n %0d cycles after rst_n, egress %0d took %0d cycles for %0d beats",
+                              offset, p, burst[p].out_eop_cycle - burst[p].out_sop_cycle + 1, burst[p].beats));
+    end
+    drain(2000);
   endtask
 
   // RUN: RING REGISTERS
