@@ -332,7 +332,7 @@ OWN_CHECKS = $(BUILD)/own_checks
 .PHONY: check-own check-own-bad check-own-reset-x check-own-reset-x-bad check-own-slvt check-own-slvt-bad \
   check-own-floorplan-top-bad check-own-scan-shift check-own-scan-shift-bad check-own-scan-shift-top \
   check-own-scan-shift-top-bad check-own-idle-power check-own-idle-power-bad check-own-flat-timing \
-  check-own-flat-timing-placed
+  check-own-flat-timing-placed check-own-probes check-own-probes-bad
 
 # own_bad NAME COMMAND
 define own_bad
@@ -449,8 +449,24 @@ check-own-flat-timing:
 check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
 	$(call flat_timing,$(TOP_PLACED_NETLIST),$(SLICE_PLACED_NETLIST),,,0,$(OWN_CHECKS)/flat_placed)
 
+# BENCH PROBES
+# Every bench run again with a module bound into the bench that looks inside the block. It
+# checks each start beat's launch against the window that the reference model infers at the
+# pins and the order of every queue by launch, and that full_buffer reaches the bank
+# contention, the hold and the claim that it sets up. The bad case places pages without
+# avoiding the reader's banks, so the contention is never reached.
+check-own-probes:
+	PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/rtl $(addprefix --run ,$(SIM_RUNS))
+
+comma := ,
+PROBES_BAD_RUN = $(filter test=full_buffer$(comma)%,$(SIM_RUNS))
+
+check-own-probes-bad:
+	$(call own_bad,probes,PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/bad \
+	  --case $(ROOT)/tests/cases/probes_bad --run $(PROBES_BAD_RUN))
+
 check-own: check-own-reset-x check-own-slvt check-floorplan-top check-own-scan-shift check-own-scan-shift-top \
-  check-own-idle-power check-own-flat-timing
+  check-own-idle-power check-own-flat-timing check-own-probes
 
 check-own-bad: check-own-reset-x-bad check-own-slvt-bad check-own-floorplan-top-bad check-own-scan-shift-bad \
-  check-own-scan-shift-top-bad check-own-idle-power-bad
+  check-own-scan-shift-top-bad check-own-idle-power-bad check-own-probes-bad
