@@ -193,9 +193,9 @@ merge in egress time and the receiver's minimum buffer.
      - high
      - Power-on is defined as both resets low together in one ``clk`` cycle
        after synchronization, and the specification forbids any other
-       overlap, stating that it clears the credits. The receiver starts
-       returning credits no earlier than 8 cycles after both resets have
-       risen.
+       overlap, stating that it clears the credits. Credit pulses pass
+       five registers without reset, so the receiver may return credits
+       from the first cycle after both resets have risen (R23).
      - power-on at the start of every bench run, and the runs core_reset and
        ring_reset, each with one reset alone and the credits checked after it
    * - R16
@@ -252,6 +252,57 @@ merge in egress time and the receiver's minimum buffer.
        pins.
      - setup on the ``in_*`` paths in the top's timing at SS, and the port
        budgets at sign-off
+
+Cases from a second review of the plan
+--------------------------------------
+
+A second reading of the plan against the requirements gave six more cases.
+Each was run on the design as a directed phase of a bench run, or as a
+sign-off setting. Three of them held and led to changes (rows R21 to R23).
+The other three were already handled: a read and a write of one bank (R8,
+R11), a large packet against small packets of the other stream (R17), and the
+thresholds after a reset of one domain, which the ring sends to the core again
+and again, so neither reset leaves the two copies apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The top's IR drop analysis saw only the top's cells. The eight slices
+       draw their memories' and cells' power through the top's M8 and M9
+       mesh, so a drop within the top's share did not show the real one.
+     - high
+     - The top's sign-off settings give each slice the full-load power of
+       its own sign-off run.
+     - the top's ir check
+   * - R22
+     - The plan gave the order within a queue as the order of arrival at the
+       block. A start beat that waits behind a packet held for its slice is
+       not yet taken, so a packet of the other stream to the same queue can
+       launch and leave first.
+     - medium
+     - The specification gives the order of launch from the admission.
+       Packets of one stream to one queue keep their order. The reference
+       model now also checks the order across the streams where the pins
+       decide it.
+     - bench run race, with a packet of each stream to one queue behind a
+       held slice, and the probe check of launch order in every run
+   * - R23
+     - The credit counters were cleared until power-on ended a few cycles
+       after the pins rose, so credits that the receiver returned at once
+       were lost for good and the port stayed slow.
+     - high
+     - Credit pulses pass five registers without reset, one more than
+       power-on takes to end, and the minimum receiver buffer grows by four
+       beats to 15.
+     - bench run ring_reset, with power-on at five offsets between the two
+       pins and credits returned from the first cycle
 
 Weaknesses that remain
 ----------------------

@@ -200,8 +200,11 @@ interleaving, and a packet's beats leave in order. ``egrN_sop`` marks the first
 beat and ``egrN_eop`` the last, and ``egrN_queue`` and ``egrN_bytes`` are valid
 on every beat. Idle cycles can appear between two beats of one packet when
 credits run short. Packets of one queue leave in the order in which their
-start beats left the ingress FIFOs. When two streams send to one queue, the
-admission's alternation between the streams sets that order. Packets of
+start beats left the ingress FIFOs. Packets of one stream to one queue
+therefore keep their order. When two streams send to one queue, launch from
+the admission sets the order between them, which need not be the order of
+arrival at the pins: a start beat that waits behind a packet held for its
+slice leaves after a packet of the other stream taken meanwhile. Packets of
 different queues leave in any order.
 
 Credits:
@@ -430,7 +433,9 @@ Where requests meet
    * - one bank
      - a read and a write
      - the read always goes first and the write waits in the staging buffer.
-       From the staging high mark the slice raises ``in_hold``
+       From the staging high mark the slice raises ``in_hold``, and the
+       packet being written pauses at ingress while reads hold the bank.
+       Egress is never delayed by writes.
    * - one bank
      - two writes
      - never in one cycle, the second waits
@@ -499,8 +504,10 @@ Power-on:
 
 - Everything returns to its reset value: queues empty, every page free,
   thresholds at their defaults, counters and ``credit_count`` at zero.
-- Credit pulses that come while either reset pin is still low can be lost.
-  A pulse in the first cycle after both pins have risen is counted.
+- The receiver must not pulse ``egrN_credit`` while either reset pin is low.
+  Pulses up to two cycles before the first pin rises are lost, a pulse in
+  the last cycle before it may be counted or lost, and a pulse in the first
+  cycle after both pins have risen is counted.
 - In the first cycle after both resets end, ``ingN_ready`` and ``egrN_valid``
   are low, both credits-available registers read 0, and the ring behaves as
   after a ring reset alone.
@@ -526,6 +533,9 @@ Core reset alone (``rst_n``):
 - Ring registers keep their values, and the ring serves words throughout. The
   slices-ready register reads 0 for a slice during its reset and
   initialisation.
+- The core's copy of the thresholds is kept through the core reset, so the
+  first start beat after the reset follows the values held in the ring
+  registers.
 - In the first cycle after ``rst_n`` rises, ``ingN_ready`` is still low, so a
   beat offered in that cycle waits, and it is taken in the first cycle in
   which ``ingN_ready`` is high.
@@ -533,8 +543,10 @@ Core reset alone (``rst_n``):
 Ring reset alone (``ring_rst_n``):
 
 - The ring nodes and thresholds return to their defaults. Counters and traffic
-  are not affected. Start beats that reach a slice before the default
-  thresholds have crossed to the core domain use the old values.
+  are not affected. The thresholds are sent to the core domain again and
+  again over a handshake, so the defaults reach the core within about
+  25 ``clk`` cycles after ``ring_rst_n`` rises (bench run ring_reset).
+  Start beats that reach a slice before then use the old values.
 - A word offered on ``ring_in`` is served only from the fifth ``ring_clk``
   edge after ``ring_rst_n`` rises at the pin. Words offered earlier, including
   words inside the ring when the reset is asserted, are dropped, and

@@ -1471,8 +1471,9 @@ module voq_tb;
   // Power-on with ring_rst_n released offset cycles after rst_n. The receivers return their
   // whole buffers from the first cycle after both pins have risen, which must all count, and
   // the ports then send a 128-beat packet each at one beat a cycle. With pulse_low set, both
-  // receivers also pulse their credit pins in every cycle while both pins are low, up to the
-  // last, and none of these pulses may count.
+  // receivers also pulse their credit pins in every cycle while both pins are low, up to two
+  // cycles before the first pin rises, and none of these pulses may count. A pulse in the last
+  // cycle before a pin rises may be counted or lost, because the synchronizers decide it.
   task automatic power_on_credits(int offset, bit pulse_low);
     voq_packet   burst[2];
     int          first;
@@ -1486,10 +1487,10 @@ module voq_tb;
     if (pulse_low)
       for (int p = 0; p < 2; p++)
         receiver[p].owed = 1 << 20;
-    step(47);
+    step(46);
     for (int p = 0; p < 2; p++)
       receiver[p].owed = 0;
-    step(1);
+    step(2);
 
     // the receivers pulse from the cycle after the second pin rises
     model.power_on();
