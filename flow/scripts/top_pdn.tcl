@@ -39,7 +39,8 @@ proc supply_phase { net period } {
 
 # TOP GRID
 # M8 and M9 form the mesh over the whole die, M9 vertical under the
-# bumps. M5 and M6 straps stand in the spine and channels, where the
+# bumps. Both stay under 1.805 um wide, where the technology wants two
+# cuts in every via from below. M5 and M6 straps stand in the spine and channels, where the
 # rows are; M7 carries nothing but the via stacks from M8 down to them
 # and to the slices' M6 pins.
 set block [ord::get_db_block]
@@ -68,9 +69,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $period -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $period \
   -offset [expr { fmod($vdd - $core_bottom + $period, $period) + $period }] -starts_with POWER
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr { $period - 1.6 }] \
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing [expr { $period - 1.8 }] \
   -pitch [expr { 2 * $period }] -offset $m8_offset -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr { $::env(BUMP_PITCH) / 2.0 - 1.6 }] \
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing [expr { $::env(BUMP_PITCH) / 2.0 - 1.8 }] \
   -pitch $::env(BUMP_PITCH) -offset [expr { $::env(BUMP_PITCH) / 2.0 - $core_left }] \
   -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
