@@ -252,9 +252,9 @@ CHECK_OUT = $(BUILD)/check
 
 .PHONY: check check-function check-early
 
-# Mutants are drawn at the top, whose RTL holds every module of both levels.
+# Coverage and mutants are taken at the top, whose RTL holds every module of both levels.
 check-function:
-	signoff run signoff/voq_top.toml --only lock,design,bench,mutants --out $(CHECK_OUT)/voq_top.function
+	signoff run signoff/voq_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/voq_top.function
 	signoff run signoff/voq_slice.toml --only lock,design,bench --out $(CHECK_OUT)/voq_slice.function
 
 # The top's early run times its paths into the slices by the routed slice's views.

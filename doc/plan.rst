@@ -456,14 +456,20 @@ come from flops one cycle ahead. The gates' test enable is ``scan_en``, so
 every gated clock pulses during shift.
 
 Scan uses mux-D flops, with separate chains for each clock. The top has nine
-chains. Chain k (``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7) holds a share
-of the top's ``clk`` flops and then the ``clk`` chain of ``u_slice_k``. Chain 8
-holds the top's ``ring_clk`` flops and then the ``ring_clk`` chains of
-``u_slice_0`` to ``u_slice_7`` in order. Each slice has two chains
-(``scan_in[0]`` for ``clk``, ``scan_in[1]`` for ``ring_clk``). Chains are
-stitched after synthesis, and a lockup latch is placed where a chain leaves one
-branch of a clock tree for another, which is at every crossing between the
-top's tree and a slice's tree.
+chains. Chain k (``scan_in[k]`` to ``scan_out[k]``, k = 0 to 7) holds the
+``clk`` chain of ``u_slice_k`` and then a share of the top's ``clk`` flops.
+Chain 8 holds the ``ring_clk`` chains of ``u_slice_0`` to ``u_slice_7`` in
+order, joined in the RTL, and then the top's ``ring_clk`` flops. Each slice has
+two chains (``scan_in[0]`` for ``clk``, ``scan_in[1]`` for ``ring_clk``), and
+each ends on a lockup latch inside the slice. The slices' scan inputs are
+therefore the same in the RTL and the layout. The top's flops are stitched
+after synthesis, with a lockup latch where a chain leaves one branch of the
+top's tree for another. The slice's scan outputs leave their latch at the
+falling edge, so their port budget gives the top a fifth of the period.
+
+The reset synchronizer's test bypass is one kit cell (``AO22x1``), so that
+synthesis cannot merge the reset pin into the mission-mode path, where the
+case analysis on ``test_mode`` must cut it.
 
 Floorplan
 ---------
@@ -1164,6 +1170,14 @@ where B_min is in beats and T_rx is the receiver's own credit return time.
      - ``egrN_credit`` high at the pin to the first cycle in which that
        credit can be taken
      - 6
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2f55633. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, recorded in the
+run records, and the bench's coverage (90% of lines and branches) is part of
+the test command.
 
 Revision B
 ----------
