@@ -13,7 +13,7 @@ module voq_tb;
   localparam int  READY_TIMEOUT    = 3000;
   localparam int  CORE_INIT        = 34;     // clk cycles from rst_n rising to ingN_ready after a core reset alone
   localparam int  RING_TIMEOUT     = 2000;
-  localparam int  WATCHDOG         = 20000;
+  localparam int  WATCHDOG         = 40000;
   localparam int  QUIET_CYCLES     = 64;     // counter snapshots and thresholds settle within this
   localparam real RING_HALF_NS     = 2.0;
 
@@ -113,10 +113,13 @@ module voq_tb;
   end
 
   // ring_clk starts off the clk grid, as the two are unrelated
+  real ring_half_ns;
+
   initial begin
-    ring_clk = 0;
+    ring_half_ns = RING_HALF_NS;
+    ring_clk     = 0;
     #1.3;
-    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+    forever #(ring_half_ns) ring_clk = ~ring_clk;
   end
 
   // BENCH STATE
@@ -980,6 +983,8 @@ module voq_tb;
 
     bank_conflict();
     claim_against_small();
+    last_pages(0);
+    last_pages(1);
   endtask
 
   // The reader holds a bank against the writer. A one-page packet for port 0 waits at the
@@ -1075,6 +1080,69 @@ module voq_tb;
     check_top();
   endtask
 
+  // Back-to-back page starts in the only bank with free pages. Spending the credits on port 1
+  // and then on port 0 leaves slice 0 empty with port 0 strobed last. Port 0 then holds the
+  // first of 256 single pages, so the writer fills banks 2 and 3 in turn before the banks of
+  // the held packets: page k of bank 2 goes to packet 2k + 6 and of bank 3 to packet 2k + 7.
+  // The packets of one aligned group of four pages go to a port 1 queue, and eight port 1
+  // credits free exactly that group. Two packets of five beats then take it, the second
+  // starting in the cycle after the first opens its second page. The parity picks the bank
+  // of each group, so the two calls cover every group of both banks.
+  task automatic last_pages(int parity);
+    voq_packet sink;
+    voq_packet freed[$];
+    bit        to_port1[256];
+    int        first;
+
+    to_port1 = '{default: 0};
+    for (int p = 1; p >= 0; p--) begin
+      receiver[p].withhold = 1;
+      sink = send(p, queue_id(0, p * 128 + 127), RECEIVER_BEATS * 32, 0, FATE_PASS);
+      wait_done(sink, 2000);
+    end
+    step(40);
+
+    for (int w = 1; w < 16; w++) begin
+      first = 8 * w + 6 + (w + parity) % 2;
+      for (int k = 0; k < 4; k++)
+        to_port1[first + 2 * k] = 1;
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (to_port1[i])
+        freed.push_back(send(0, queue_id(0, 128 + 9), 64, 0, FATE_PASS));
+      else
+        void'(send(0, queue_id(0, 9), 64, 0, FATE_PASS));
+    end
+    wait_sources(4000);
+    step(40);
+
+    for (int w = 1; w < 16; w++) begin
+      release_port1(freed, 4);
+      void'(send(0, queue_id(0, 9), 160, 0, FATE_PASS));
+      void'(send(0, queue_id(0, 9), 160, 0, FATE_PASS));
+      wait_sources(500);
+      step(12);
+    end
+
+    drain(8000);
+  endtask
+
+  // Port 1 credits for a number of held 64-byte packets, which then leave and free their pages.
+  task automatic release_port1(ref voq_packet held[$], input int count);
+    longint deadline;
+    receiver[1].forced = 2 * count;
+    deadline = cycle + 500;
+    for (int k = 0; k < count; k++) begin
+      while (held[0].state != PACKET_DONE) begin
+        step(1);
+        if (cycle > deadline)
+          fail_now("port 1 did not send its held packets");
+      end
+      void'(held.pop_front());
+    end
+    step(12);
+  endtask
+
   // RUN: NEAR AND FAR COLUMNS ALTERNATING ON BOTH PORTS
   task automatic run_egress_alternate();
     longint start;
@@ -1106,6 +1174,40 @@ module voq_tb;
     join
     drain(4000);
     check_top();
+
+    // a lone packet to the idle port, then to an idle queue of the busy group
+    take_turns("port", 0, 0, 3, 8, 16, 128 + 41, 12);
+    take_turns("queue", 1, 0, 32, 1, 15, 47, 32);
+  endtask
+
+  // Short packets pile up in some queues of one port of a slice while that port has no
+  // credits, and the port then runs at full rate. A packet to another queue of the slice,
+  // sent soon after, must start leaving within a few packets of the backlog, because the
+  // slice takes its two ports and the queues of a group in turn.
+  task automatic take_turns(string what, int slice, int port, int first, int spacing, int queues,
+                            int lone_queue, int most);
+    voq_packet backlog[$];
+    voq_packet lone;
+    int        ahead;
+    receiver[port].withhold = 1;
+    for (int i = 0; i < 96; i++)
+      backlog.push_back(send(i % 2, queue_id(slice, port * 128 + first + spacing * (i % queues)), 64));
+    wait_sources(2000);
+    step(20);
+
+    receiver[port].withhold = 0;
+    step(16);
+    lone = send(port, queue_id(slice, lone_queue), 64);
+    wait_done(lone, 2000);
+
+    ahead = 0;
+    foreach (backlog[i])
+      if (backlog[i].out_sop_cycle > lone.eop_cycle && backlog[i].out_sop_cycle < lone.out_sop_cycle)
+        ahead++;
+    $display("FIGURE %s_turn_ahead_packets %0d", what, ahead);
+    if (ahead > most)
+      model.error($sformatf("slice %0d sent %0d packets of its backlog between the end beat of %s and its start", slice, ahead, lone.name()));
+    drain(4000);
   endtask
 
   // Packets to one port whose slices follow a sequence that holds every ordered pair of
@@ -1626,6 +1728,24 @@ module voq_tb;
     settle_thresholds();
     drain(4000);
     check_slices(8'hff);
+    check_top();
+
+    // With the ring clock faster than the core clock, several ring edges pass while a
+    // threshold crosses, and the value loaded must still be the one written: a packet that
+    // exactly meets each limit passes and one page more is dropped.
+    ring_idle();
+    ring_half_ns = 0.875;
+    for (int s = 0; s < SLICES; s++)
+      ring_write(s + 1, 0, 2 + s);
+    settle_thresholds();
+    for (int s = 0; s < SLICES; s++) begin
+      void'(send(s % 2, queue_id(s, 70 + s), 128 * (2 + s), 0, FATE_PASS));
+      void'(send(1 - s % 2, queue_id(s, 80 + s), 128 * (2 + s) + 1, 0, FATE_DROP));
+    end
+    drain(4000);
+    check_slices(8'hff);
+    ring_idle();
+    ring_half_ns = RING_HALF_NS;
     check_top();
   endtask
 
