@@ -332,7 +332,7 @@ OWN_CHECKS = $(BUILD)/own_checks
 .PHONY: check-own check-own-bad check-own-reset-x check-own-reset-x-bad check-own-slvt check-own-slvt-bad \
   check-own-floorplan-top-bad check-own-scan-shift check-own-scan-shift-bad check-own-scan-shift-top \
   check-own-scan-shift-top-bad check-own-idle-power check-own-idle-power-bad check-own-flat-timing \
-  check-own-flat-timing-placed check-own-probes check-own-probes-bad
+  check-own-flat-timing-placed check-own-probes check-own-probes-bad check-own-top-ir check-own-top-ir-bad
 
 # own_bad NAME COMMAND
 define own_bad
@@ -465,8 +465,48 @@ check-own-probes-bad:
 	$(call own_bad,probes,PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/bad \
 	  --case $(ROOT)/tests/cases/probes_bad --run $(PROBES_BAD_RUN))
 
+# TOP STATIC DROP
+# Each rail of the routed top, in a session of its own, with every slice
+# drawing its full load along its M6 supply pins. The good run also notes
+# the drop with the pins as drawn, where the solver feeds each pin at its
+# centre as the sign-off does. The bad case judges that drop, and must fail
+# on a measured drop rather than on an error.
+TOP_IR_POWER ?= $(BUILD)/signoff/voq_top/power/instances.tsv
+TOP_IR_SEGMENT ?= 5.4
+TOP_IR_DIR ?= $(OWN_CHECKS)/top_ir
+TOP_IR_TIMEOUT ?= 900
+
+# top_ir SEGMENT COMPARE DIR
+top_ir = failed=0; pids=; \
+  for net in VDD VSS; do \
+    mkdir -p $(3)/$$net; \
+    TOP_IR_DEF=$(TOP_FINAL).def TOP_IR_SLICE_LEF=$(SLICE_VIEWS)/voq_slice.lef TOP_IR_POWER=$(TOP_IR_POWER) \
+      TOP_IR_CONFIG=$(ROOT)/signoff/voq_top.toml TOP_IR_LIMITS=$(ROOT)/signoff/voq_top.limits.toml \
+      TOP_IR_SEGMENT=$(1) TOP_IR_COMPARE=$(2) TOP_IR_NETS=$$net TOP_IR_DIR=$(3)/$$net \
+      timeout $(TOP_IR_TIMEOUT) $(OWN_GRID_SOLVER) $(ROOT)/scripts/top_ir.tcl > $(3)/$$net.log 2>&1 & \
+    pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || failed=1; done; \
+  for net in VDD VSS; do \
+    grep -E '^(PASS|FAIL|note):' $(3)/$$net.log; \
+    grep -qE '^(PASS|FAIL)' $(3)/$$net.log || { echo "FAIL: top IR $$net: no result, log $(3)/$$net.log"; failed=1; }; \
+  done; \
+  test $$failed = 0
+
+check-own-top-ir:
+	@$(call top_ir,$(TOP_IR_SEGMENT),1,$(TOP_IR_DIR)/segments)
+
+check-own-top-ir-bad:
+	@if $(call top_ir,0,0,$(TOP_IR_DIR)/drawn); then \
+	  echo "FAIL: the top IR check passed its bad case"; exit 1; \
+	elif ! grep -q '^FAIL: top IR [A-Z]*: worst drop' $(TOP_IR_DIR)/drawn/VDD.log $(TOP_IR_DIR)/drawn/VSS.log; then \
+	  echo "FAIL: the top IR check failed its bad case without a measured drop"; exit 1; \
+	else \
+	  echo "PASS: the top IR check failed its bad case on the drop, as it must"; \
+	fi
+
 check-own: check-own-reset-x check-own-slvt check-floorplan-top check-own-scan-shift check-own-scan-shift-top \
-  check-own-idle-power check-own-flat-timing check-own-probes
+  check-own-idle-power check-own-flat-timing check-own-probes check-own-top-ir
 
 check-own-bad: check-own-reset-x-bad check-own-slvt-bad check-own-floorplan-top-bad check-own-scan-shift-bad \
-  check-own-scan-shift-top-bad check-own-idle-power-bad check-own-probes-bad
+  check-own-scan-shift-top-bad check-own-idle-power-bad check-own-probes-bad check-own-top-ir-bad
