@@ -237,7 +237,11 @@ slows the port.
 Register ring
 -------------
 
-A ring word is 42 bits on ``ring_clk``.
+A ring word is 42 bits on ``ring_clk``. Every value that crosses between
+``ring_clk`` and ``clk`` is held while a toggle crosses through two-flop
+synchronizers, so the ring works whatever the ratio of the two clocks. The
+bench also runs the ring at 1.75 ns, faster than ``clk``, to check that the
+thresholds are taken only when the toggle has crossed.
 
 .. list-table::
    :header-rows: 1
