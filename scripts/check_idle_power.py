@@ -94,11 +94,12 @@ def main():
     # bad case holds each slice's root clock gate open in the simulated copy,
     # which keeps the function and loses the gating of idle slices.
     copies = []
-    for netlist in (arguments.top_netlist, arguments.slice_netlist):
+    for level, netlist in (("top", arguments.top_netlist), ("slice", arguments.slice_netlist)):
         text = re.sub(r"_ASAP7_75t_(L|SL)\b", "_ASAP7_75t_R", open(netlist).read())
         if arguments.open_root_gate:
             text = re.sub(r"(\bICG\w+\s+\\u_root_gate\.u_icg\s*\([^;]*?\.SE\s*\()[^)]*\)", r"\g<1>1'b1)", text)
-        copy = os.path.join(out, os.path.basename(netlist))
+        # The routed netlists of both levels share one file name
+        copy = os.path.join(out, f"{level}_{os.path.basename(netlist)}")
         with open(copy, "w") as file:
             file.write(text)
         copies.append(copy)

@@ -41,9 +41,10 @@ if {[info commands read_lef] ne ""} {
     }
 }
 
+# Each slice's parasitics are read under its instance, which needs the hierarchy kept
 read_verilog $::env(POWER_TOP_NETLIST)
 read_verilog $::env(POWER_SLICE_NETLIST)
-link_design voq_top
+link_design -hier voq_top
 if {[info exists ::env(POWER_TOP_SPEF)] && $::env(POWER_TOP_SPEF) ne ""} {
     read_spef $::env(POWER_TOP_SPEF)
     for {set index 0} {$index < 8} {incr index} {
