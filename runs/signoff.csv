@@ -1,0 +1,38 @@
+name,figure,value
+voq_slice,bench_alternate_egress_gbps,510.933
+voq_slice,bench_bank_conflict_egress_cycles,32
+voq_slice,bench_bank_conflict_ingress_pause_cycles,35
+voq_slice,bench_claim_launch_cycles,300
+voq_slice,bench_claim_resume_cycles,1
+voq_slice,bench_core_reset_cut_packets,1
+voq_slice,bench_core_reset_discarded_beats,243
+voq_slice,bench_core_reset_entry_cycles,6
+voq_slice,bench_core_reset_init_cycles,34
+voq_slice,bench_cycles,3005
+voq_slice,bench_egress_gbps,512
+voq_slice,bench_full_buffer_stall_cycles,150
+voq_slice,bench_idle_end_ns,2227
+voq_slice,bench_idle_start_ns,727
+voq_slice,bench_ingress_gbps,512
+voq_slice,bench_init_cycles,34
+voq_slice,bench_port_turn_ahead_packets,7
+voq_slice,bench_queue_turn_ahead_packets,20
+voq_slice,bench_ring_latency_cycles,18
+voq_slice,bench_same_queue_lone_latency_cycles,28
+voq_slice,bench_same_queue_pair_latency_cycles,36
+voq_slice,bench_same_queue_stream_latency_cycles,554
+voq_slice,bench_workload_end_ns,2778.5
+voq_slice,bench_workload_start_ns,778.5
+voq_slice,cell_area_um2,6380.35
+voq_slice,core_area_um2,37978
+voq_slice,die_area_um2,38824.8
+voq_slice,excepted_endpoints,1344
+voq_slice,exceptions,6
+voq_slice,hold_slack_ns,0.009361
+voq_slice,max_delays_ns,1
+voq_slice,period_ns,1
+voq_slice,power_mw,69.378
+voq_slice,setup_slack_ns,0.024859
+voq_slice,synth_cells,28146
+voq_slice,timed_endpoints,45652
+voq_slice,wire_length_um,482618
