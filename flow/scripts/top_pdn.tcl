@@ -84,10 +84,16 @@ add_pdn_connect -grid top -layers {M5 M6}
 # alike, and the ring and control nets found no way down the south channel.
 # Split into single stacks every 0.512 um (eight M7 tracks), it leaves seven
 # tracks in eight to the signals.
-add_pdn_connect -grid top -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 0.512}
+#
+# The kit's wide-power rule for 0.288 um M6 cuts V6 as a bar and leaves an M7
+# landing 32 nm tall, under the deck's 44 nm (M7.W.5), since M7 carries no
+# strap here. The default rule's square cuts give M7 a 54 nm landing.
+add_pdn_connect -grid top -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 0.512} \
+  -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
 define_pdn_grid -name slices -macro -cells voq_slice -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 0.512}
+add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 0.512} \
+  -dont_use_vias M7_M6widePWR1p152
