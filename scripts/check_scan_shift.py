@@ -95,7 +95,7 @@ def next_stages(netlist, net, blocks):
                 found.append(("block", name, int(block_pin.group(1)), parity, latches))
             elif master.startswith(("BUF", "HB")) and pin == "A":
                 frontier.append((pins["Y"], parity, latches))
-            elif master.startswith("INV") and pin == "A":
+            elif master.startswith(("INV", "CKINV")) and pin == "A":
                 frontier.append((pins["Y"], parity ^ 1, latches))
             elif master.startswith(("DLL", "DHL")) and pin == "D":
                 frontier.append((pins["Q"], parity, latches + 1))
