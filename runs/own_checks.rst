@@ -126,6 +126,71 @@ Results
      - func setup +8.9 ps at slow (an ingress head register of the top),
        hold +9.6 ps at fast; shift setup +182.6 ps, hold +9.6 ps
      - pass
+   * - own-reset-r9
+     - ``check-own-reset-x``
+     - RTL, and the synthesized netlists of slice-r7 and top-r9 with the
+       kit-cell reset bypass
+     - every control output known from the first cycle after release
+     - pass
+   * - own-slvt-r10
+     - ``check-own-slvt``
+     - routed top-r10, routed slice-r7 (eight copies)
+     - 5.2% top, 6.5% slice, 6.3% together
+     - pass
+   * - own-floorplan-top-r10
+     - ``check-floorplan-top``
+     - placed top-r10
+     - widest channel 11.88 um, strip 38.88 of 483.84 um, no cell, slice or
+       pin in it
+     - pass
+   * - own-scan-top-r10
+     - ``check-own-scan-shift-top``
+     - routed top-r10 with the routed slice-r7 bound to its eight instances
+     - nine chains of 2,002 to 11,268 flops, 96 bits each; the first try
+       stopped on chain 4 at a clock inverter that timing repair had put in
+       the chain, which the check now passes through
+     - pass
+   * - own-scan-top-r9-bad
+     - ``check-own-scan-shift-top-bad``
+     - top-r9 with a top link cut, and with ``u_slice_4`` skipped on chain 8
+     - 53 and 49 of 96 bits wrong
+     - fails, as it must
+   * - own-power-final
+     - ``check-own-idle-power`` with ``POWER_STAGE=final``
+     - routed netlists and parasitics of slice-r7 and top-r9
+     - idle 8.19 mW, full load 94.69 mW, 8.6%; the first two tries failed in
+       the script (the two routed netlists share a file name, and the
+       slices' parasitics need the hierarchy kept in the link)
+     - pass
+   * - own-power-final-bad
+     - ``check-own-idle-power-bad``
+     - the same, with the slices' root clock gates held open
+     - idle 56.03 mW, full load 102.82 mW, 54.5%
+     - fails, as it must
+   * - own-flat-r10
+     - ``check-own-flat-timing``
+     - routed netlists and parasitics of slice-r7 and top-r10
+     - func setup +21.5 ps at slow, hold +9.7 ps at fast; shift setup
+       +138.9 ps, hold +9.7 ps (top-r9: func setup +9.3 ps)
+     - pass
+   * - own-probes
+     - ``check-own-probes``
+     - RTL, all twelve bench runs with a probe module bound inside the block
+     - every start beat launched inside the window that the reference model
+       infers at the pins, every queue in launch order, and full_buffer
+       reaches its bank contention, hold and claim
+     - pass
+   * - own-probes-bad
+     - ``check-own-probes-bad``
+     - a page writer that ignores the reader's banks
+     - the contention is never reached
+     - fails, as it must
+   * - own-top-ir-r9
+     - ``check-own-top-ir``
+     - routed top-r9, power of the sign-off's power check, slice pins cut
+       into 5.4 um pieces
+     - 0.72% on VDD, 1.17% on VSS (as drawn: 2.76% and 2.64%)
+     - pass
 
 Four-state reset
 ----------------
@@ -171,8 +236,12 @@ less the macro group.
 
 These are estimates. The synthesized netlists have no wires and no clock
 tree, so clock buffer power is missing from both windows, and more so from
-the idle one, where the free-running clock is most of what remains. The run
-should be repeated on the routed levels (``POWER_STAGE=final``).
+the idle one, where the free-running clock is most of what remains.
+
+On the routed levels with their parasitics (run own-power-final, slice-r7
+and top-r9) the standard cells draw 94.69 mW over the workload window and
+8.19 mW over the idle one, 8.6% of full load. The split of the rise between clock trees and wires
+was not measured.
 
 The timer matters here. The bare open timer read the 1.2 GB workload dump in
 13 minutes and gave 14.7 mW for the registers and 28 mW for the macros,
@@ -285,5 +354,8 @@ own-scan-top took 12 s, with four threads.
      - 2,002
      - no
 
-The longest chain (2, 11,246 flops) sets the shift time, 112.5 us a load at
-10 ns.
+The table is of run own-scan-top, on the first top with the slice-first
+order. In top-r10 the shares of top flops moved with placement, and the
+chains hold 11,194, 10,919, 11,268, 10,562, 11,165, 10,608, 10,854, 10,572
+and 2,002 flops (run own-scan-top-r10). The longest chain (2, 11,268 flops in
+top-r10) sets the shift time, 112.7 us a load at 10 ns.

@@ -399,6 +399,72 @@ of its own netlist.
      - 410,201
      - about 21,100, about 41,300
      - :doc:`signoff`
+   * - slice-r6
+     - slice
+     - GDS
+     - -903.9 (scan outputs from their new lockup latches; every functional path met)
+     - -1,245.4
+     -
+     - 0
+     - 0
+     - 38,825
+     - 28,146, not counted
+     - :doc:`top_scan_order`
+   * - slice-r7
+     - slice
+     - GDS, whole sign-off
+     - +24.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 38,825
+     - 28,146, 35,184
+     - :doc:`signoff`
+   * - top-r7
+     - top
+     - GDS
+     - +31.5 (flow)
+     - 0
+     -
+     - 0
+     - 0
+     - 410,201
+     - not counted
+     - :doc:`top_power_grid`
+   * - top-r8
+     - top
+     - global route, failed; then GDS
+     - not reported
+     -
+     -
+     - 363 M7 edges with stacks every 0.256 um
+     - 143,611 minimum-cut markers with 2.0 um straps
+     - 410,201
+     - not counted
+     - :doc:`top_power_grid`
+   * - top-r9
+     - top
+     - GDS, whole sign-off
+     - +30.0
+     - 0
+     - +10.8
+     - 0
+     - 0 (router); 58,866 M7.W.5 at sign-off
+     - 410,201
+     - 21,497, 44,993
+     - :doc:`signoff`
+   * - top-r10
+     - top
+     - GDS, whole sign-off
+     - +21.1 (flow)
+     - 0
+     - TOP_R10_HOLD
+     - 0
+     - 0 (router)
+     - 410,201
+     - 21,497, 44,480
+     - :doc:`signoff`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the
@@ -421,10 +487,10 @@ registers, so the placer gathers them in the middle band and under the pins.
    :alt: Placed slice of run slice-p5, page banks along the south edge
 
 .. image:: slice_routed.png
-   :alt: Routed slice of run slice-r4, signal wires without supply straps
+   :alt: Routed slice of run slice-r7, signal wires without supply straps
 
 .. image:: top_placed.png
    :alt: Placed top of run top-p3, eight slices about the spine
 
 .. image:: top_routed.png
-   :alt: Routed top of run top-r5, signal wires without supply straps
+   :alt: Routed top of run top-r10, signal wires without supply straps

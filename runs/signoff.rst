@@ -1,6 +1,49 @@
 Whole sign-off of both levels
 =============================
 
+Second round: slice-r7, top-r9 and top-r10
+------------------------------------------
+
+The slice was rebuilt with each scan chain ending on its own lockup latch
+(slice-r7), and the top with the chains in slice-first order, the kit-cell
+reset bypass, the credit input delay and the slices' power in its drop
+analysis (top-r9). Both whole runs went with ``--record``.
+
+Slice-r7 is signed off::
+
+    SIGNOFF PASS voq_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its own mutant draw caught 27 of 30 (85% needed). Figures: setup +24.9 ps at
+SS and hold +9.4 ps at FF in mission mode, shift setup +523 ps at SS, clock
+latency 248 ps and skew 26.8 ps, port skew 15.8 ps, utilization 53.3%,
+28,146 synthesized and 35,184 placed cells, power 69.4 mW (61.6 mW in the
+memories), static IR drop 0.59%. The run took 62 minutes beside the top's.
+
+Top-r9 passed 26 checks, crossings, equiv and rtl among them, and failed
+DRC::
+
+    FAIL  drc          3 of 4 items passed, 8726 s
+            fail rule/M7.W.5: 58866 of 'Min. vertical width of M7 : 44nm' at (476.64, 212.05) in voq_top, ...
+    OPEN  ir           0 of 2 items passed, 2397 s
+            fail drop/VDD: 2.7589 % (at most 1.2), 19.3 mV at u_slice_4 (103.14, 346.836)
+            fail drop/VSS: 2.6456 % (at most 1.2), 18.5 mV at u_slice_2 (530.82, 97.74)
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF FAIL voq_top (not signed off): 26 passed; failed: drc; open: ir, levels; ...
+
+The markers are the M7 landings of the M6 to M8 via stacks. The kit's
+wide-power via rule for 0.288 um M6 cuts V6 as a 288 x 32 nm bar with no M7
+enclosure, so each landing is 32 nm tall where the deck wants 44 nm. Top-r10
+uses the default rule's square cuts, whose M7 landing is 54 nm tall. The
+levels item was open because the slice's run had not ended when the top's
+began. Top-r9's figures: setup +30.0 ps at SS and hold +10.8 ps at FF,
+21,497 synthesized cells, power 580.8 mW with the slices. The run took
+146 minutes, 145 of them in DRC's 833 windows on eight cores.
+
+The drop item is discussed in :doc:`top_power_grid`.
+
+First round: slice-r5 and top-r6
+--------------------------------
+
 The first whole runs of the sign-off command on both levels, on the layouts
 slice-r5 and top-r6. Slice-r5 is the slice of slice-r4 with the scan output's
 tie net renamed (see below); top-r6 is top-r5 rebuilt from the committed
@@ -9,7 +52,7 @@ reset pins on their own clocks. The slice run took 39 minutes and the top
 run about an hour, side by side on the machine.
 
 Slice
------
+~~~~~
 
 The slice passes 26 checks. Two fail:
 
@@ -32,7 +75,7 @@ change. The stitch now renames such a net. The same run also showed the lockup
 latches, which are now listed as allowed.
 
 Top
----
+~~~
 
 The top passes its bench, gate-level runs, coverage, mutants, timing,
 electrical, placement, grid, routing, LVS and IR drop. Open:
@@ -51,7 +94,7 @@ Figures: setup +34.8 ps at SS and hold +9.4 ps at FF in mission mode, static
 IR drop 0.69% on VDD and 1.15% on VSS against the top's share of 1.2%.
 
 Excerpts
---------
+~~~~~~~~
 
 The slice's verdict lines::
 
