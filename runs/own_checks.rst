@@ -191,6 +191,16 @@ Results
        into 5.4 um pieces
      - 0.72% on VDD, 1.17% on VSS (as drawn: 2.76% and 2.64%)
      - pass
+   * - own-top-ir-r10
+     - ``check-own-top-ir``
+     - routed top-r10, the same way
+     - 0.71% on VDD, 1.12% on VSS
+     - pass
+   * - own-top-ir-r10-bad
+     - ``check-own-top-ir-bad``
+     - routed top-r10 with the slice pins as drawn
+     - 3.04% on VDD, 2.93% on VSS
+     - fails, as it must
 
 Four-state reset
 ----------------

@@ -50,6 +50,11 @@ Runs
      - M8 and M9 straps 1.8 um
      - 2.76%, 2.65%
      - 0.72%, 1.17%
+   * - top-r10
+     - M6 to M8 stacks with square V6 cuts (the wide-power rule's bar cut
+       left M7 landings under the deck's minimum, run record Whole sign-off)
+     - TOP_R10_IR
+     - 0.71%, 1.12%
 
 The technology wants two cuts in every via from below into M8 or M9 wider
 than 1.805 um, which the single stacks under 2.0 um straps broke, so the
@@ -70,8 +75,7 @@ Open
 
 - The sign-off's ir check stays open at the top, listed with the reason
   that the point feed cannot represent the slice's straps.
-- VSS passes the own check by 0.2 mV. The worst point is in u_slice_2, whose
-  centre is 19 and 31 um from the nearest VSS M9 straps.
+- VSS passes the own check by 0.6 mV in top-r10 (0.2 mV in top-r9).
 - Both the sign-off and the own check feed each rail over all its M9 straps.
   The drop from real bumps on the 50 um grid of the plan has not been
   analysed.
