@@ -279,8 +279,11 @@ and again, so neither reset leaves the two copies apart.
        mesh, so a drop within the top's share did not show the real one.
      - high
      - The top's sign-off settings give each slice the full-load power of
-       its own sign-off run.
-     - the top's ir check
+       its own sign-off run, and the M8 and M9 straps widen to 1.8 um.
+     - the project's own drop check with the slices' current along their
+       pins (0.71% and 1.12% in top-r10); the sign-off's ir check, which
+       feeds each slice pin at one point, stays open (run record Top power
+       grid)
    * - R22
      - The plan gave the order within a queue as the order of arrival at the
        block. A start beat that waits behind a packet held for its slice is
