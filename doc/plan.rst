@@ -1107,15 +1107,16 @@ carries the current of all eight slices and the spine.
    * - Top
      - M7
      - via stacks from M8 down to the slices' M6 pins and the top's M6 straps,
-       split into single stacks every 0.512 um, and no straps
+       split into single stacks every 0.512 um, with square V6 cuts so that
+       each M7 landing is 54 nm tall, and no straps
    * - Top
      - M8
-     - horizontal straps, 1.6 um wide, VDD and VSS in turn every 5.4 um,
+     - horizontal straps, 1.8 um wide, VDD and VSS in turn every 5.4 um,
        each over the slices' M6 pins of its own net (VDD centred at
        y 11.88 + 10.8k and VSS at y 17.28 + 10.8k in top-r3)
    * - Top
      - M9
-     - vertical straps, 1.6 um wide, VDD centred at x 25 + 50k and VSS at
+     - vertical straps, 1.8 um wide, VDD centred at x 25 + 50k and VSS at
        x 50 + 50k (17 and 16 straps), over the whole height, which are the
        top's supply pins
 

@@ -457,9 +457,9 @@ of its own netlist.
    * - top-r10
      - top
      - GDS, whole sign-off
-     - +21.1 (flow)
+     - +32.0
      - 0
-     - TOP_R10_HOLD
+     - +10.7
      - 0
      - 0 (router)
      - 410,201

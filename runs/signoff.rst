@@ -7,7 +7,9 @@ Second round: slice-r7, top-r9 and top-r10
 The slice was rebuilt with each scan chain ending on its own lockup latch
 (slice-r7), and the top with the chains in slice-first order, the kit-cell
 reset bypass, the credit input delay and the slices' power in its drop
-analysis (top-r9). Both whole runs went with ``--record``.
+analysis (top-r9), then with square V6 cuts under its M8 straps (top-r10).
+The whole runs went with ``--record``; ``runs/signoff.csv`` holds slice-r7
+and top-r10.
 
 Slice-r7 is signed off::
 
@@ -38,6 +40,24 @@ levels item was open because the slice's run had not ended when the top's
 began. Top-r9's figures: setup +30.0 ps at SS and hold +10.8 ps at FF,
 21,497 synthesized cells, power 580.8 mW with the slices. The run took
 146 minutes, 145 of them in DRC's 833 windows on eight cores.
+
+Top-r10 passes 28 checks, DRC and levels among them, and is open on the
+drop item alone::
+
+    PASS  lvs          7 of 7 items passed, 2350 s
+    PASS  drc          3 of 3 items passed, 6708 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  ir           0 of 2 items passed, 2330 s
+            fail drop/VDD: 3.0391 % (at most 1.2), 21.3 mV at u_slice_4 (103.14, 346.836)
+            fail drop/VSS: 2.926 % (at most 1.2), 20.5 mV at u_slice_2 (530.82, 97.74)
+    SIGNOFF OPEN voq_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +32.0 ps at SS and hold +10.7 ps at FF, clock latency
+471 ps and skew 59.5 ps at the top's registers, 21,497 synthesized and 44,480
+placed cells (246,607 with the eight slices), power 580.9 mW. The run took
+112 minutes on 14 cores, 92 of them in DRC. The square V6 cuts raise the
+sign-off's point-fed drop from 2.76% to 3.04% on VDD, and lower the own
+check's from 0.72% to 0.71% on VDD and from 1.17% to 1.12% on VSS.
 
 The drop item is discussed in :doc:`top_power_grid`.
 

@@ -53,7 +53,7 @@ Runs
    * - top-r10
      - M6 to M8 stacks with square V6 cuts (the wide-power rule's bar cut
        left M7 landings under the deck's minimum, run record Whole sign-off)
-     - TOP_R10_IR
+     - 3.04%, 2.93%
      - 0.71%, 1.12%
 
 The technology wants two cuts in every via from below into M8 or M9 wider
