@@ -35,3 +35,7 @@ macro_mw.fakeram_256x128 = 3.0     # page banks
 macro_mw.fakeram7_256x32 = 1.5     # page links
 macro_mw.fakeregfile_128x64 = 1.5  # queue pointers
 macro_mw.fakeram7_64x256 = 1.5     # packet descriptors
+
+[[goal]]
+figure = "die_area_um2"            # outline at 54% utilization, at most one 2.16 um row pair above it
+max = 38830

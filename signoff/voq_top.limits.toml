@@ -67,3 +67,7 @@ min = 512
 [[goal]]
 figure = "bench_egress_gbps"       # FIGURE egress_gbps of the sustained workload
 min = 512
+
+[[goal]]
+figure = "die_area_um2"            # two rows of four slices, 12 um channels, the spine and the north strip
+max = 410300
