@@ -18,6 +18,7 @@ TOOL_MAKEFILES = $(ROOT)/tools/synthesis.mk \
   $(filter-out $(ROOT)/tools/synthesis.mk,$(sort $(wildcard $(ROOT)/tools/*.mk)))
 include $(TOOL_MAKEFILES)
 -include $(ROOT)/model/model.mk
+include $(ROOT)/mk/handoff.mk
 
 # SYNTHESIZED NETLISTS
 # The synthesis rules write each netlist with a self-contained copy of its
