@@ -314,7 +314,7 @@ OpenROAD. Nothing of them is kept in the repository.
      - Files
      - Corners or modes
    * - Layout
-     - ``voq_top.gds``, slices included
+     - ``voq_top.gds``, slices included, memories as empty cells
      -
    * - Abstract
      - ``voq_top.lef``
@@ -351,7 +351,10 @@ OpenROAD. Nothing of them is kept in the repository.
 - The kit has one set of extraction rules, so the three parasitic files hold
   the same wires, each extracted on its own.
 - The top's netlist and parasitics name ``voq_slice``, so the slice's netlist
-  and views go with them. The slices need nothing else from the chip team.
+  and views go with them.
+- The GDS holds the four memory masters (``fakeram_256x128``,
+  ``fakeram7_256x32``, ``fakeregfile_128x64``, ``fakeram7_64x256``) as empty
+  cells, because the kit's memories are abstracts without layout.
 
 Estimates
 ---------

@@ -6,6 +6,7 @@
 HANDOFF = $(BUILD)/handoff
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_READER = openroad -no_splash -no_init -exit -threads 1
+HANDOFF_LAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 
 # Each revision waits for its own GDS. The stamps may name another build
 # whose results are read in place.
@@ -66,10 +67,14 @@ $(HANDOFF)/$(1)/logs/copies.done: $(2)
 
 # Every view read back, the physical ones and then each corner
 $(HANDOFF)/$(1)/logs/read.done: $(HANDOFF_CORNERS:%=$(HANDOFF)/$(1)/logs/model_%.done) \
-    $(HANDOFF)/$(1)/logs/abstract.done $(HANDOFF)/$(1)/logs/copies.done $(ROOT)/scripts/handoff_read.tcl
+    $(HANDOFF)/$(1)/logs/abstract.done $(HANDOFF)/$(1)/logs/copies.done \
+    $(ROOT)/scripts/handoff_read.tcl $(ROOT)/scripts/handoff_gds.py
 	@failed=0; for step in physical $(HANDOFF_CORNERS); do \
 	  ( $$(call handoff_read,$(HANDOFF)/$(1),$$$$step,$$(@D)/read_$$$$step.log) ) || failed=1; \
-	done; test $$$$failed = 0
+	done; \
+	$$(HANDOFF_LAYOUT_PYTHON) $$(ROOT)/scripts/handoff_gds.py $(HANDOFF)/$(1)/voq_top.gds --lef $(HANDOFF)/$(1)/voq_top.lef \
+	  || failed=1; \
+	test $$$$failed = 0
 	touch $$@
 
 handoff-$(subst _,-,$(1)): $(HANDOFF)/$(1)/logs/read.done
@@ -100,11 +105,13 @@ handoff: handoff-base handoff-rev-b
 # BAD VIEWS
 # A small block whose abstract and timing view are cut short, whose
 # parasitics leave out a loaded net, whose constraints compute their
-# delays, and whose pin file misses a port. Every check must fail on it,
-# and the port timing must fail on a view that leaves a hold check out.
+# delays, whose pin file misses a port, and whose GDS is larger than its
+# abstract, holds a cell without layout and a second top cell. Every check
+# must fail on it, and the port timing must fail on a view that leaves a
+# hold check out.
 HANDOFF_BAD = $(ROOT)/tests/cases/handoff_bad
 HANDOFF_BAD_CHECKS = 'voq_top.lef does not read' 'voq_top_slow.lib does not read' 'unannotated' 'computes a value' \
-  'has no row for'
+  'has no row for' 'top cells' 'the abstract 0 0' 'have no layout'
 
 check-handoff-bad:
 	@mkdir -p $(HANDOFF)/bad
@@ -113,6 +120,10 @@ check-handoff-bad:
 	    > $(HANDOFF)/bad/$$step.log 2>&1 && { echo "FAIL: the hand-off views' $$step read passed its bad case"; exit 1; }; \
 	  grep '^FAIL' $(HANDOFF)/bad/$$step.log; \
 	done; \
+	$(HANDOFF_LAYOUT_PYTHON) $(HANDOFF_BAD)/make_gds.py $(HANDOFF)/bad/voq_top.gds; \
+	$(HANDOFF_LAYOUT_PYTHON) $(ROOT)/scripts/handoff_gds.py $(HANDOFF)/bad/voq_top.gds --lef $(HANDOFF_BAD)/voq_top.lef \
+	  > $(HANDOFF)/bad/gds.log 2>&1 && { echo "FAIL: the hand-off views' GDS check passed its bad case"; exit 1; }; \
+	grep '^FAIL' $(HANDOFF)/bad/gds.log; \
 	for check in $(HANDOFF_BAD_CHECKS); do \
 	  grep -q "^FAIL: .*$$check" $(HANDOFF)/bad/*.log \
 	    || { echo "FAIL: the hand-off views' check '$$check' passed its bad case"; exit 1; }; \

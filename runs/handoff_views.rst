@@ -165,10 +165,14 @@ netlist linked with the slice's views, each corner's parasitics on it and
 both modes' constraints. The parasitics leave 17 drivers unannotated, all of
 them without a load: the ``out_valid`` pin of each slice, which the top does
 not use, eight unused carry outputs of full adders, and the repair buffer
-``rebuffer5483``, which drives nothing. ``make check-handoff-bad`` fails on
-each fault of its small block (abstract and timing view cut short, a loaded
-net without parasitics, constraints that compute a delay, a port missing in
-the pin file) and on a view that leaves a hold check out.
+``rebuffer5483``, which drives nothing. The GDS, read in KLayout, has the
+one top cell ``voq_top`` over exactly the abstract's outline, and holds the
+four memory masters as empty cells, because the kit's memories have no
+layout. ``make check-handoff-bad`` fails on each fault of its small block
+(abstract and timing view cut short, a loaded net without parasitics,
+constraints that compute a delay, a port missing in the pin file, and a GDS
+larger than its abstract with a second top cell and a cell without layout)
+and on a view that leaves a hold check out.
 
 Two things changed on the way:
 
@@ -184,7 +188,9 @@ Not checked
 
 - Revision B has no views yet. Its half of ``make handoff`` waits for its
   GDS.
-- The GDS is a copy of the signed-off one and is not read back.
+- The GDS is a copy of the signed-off one. Its read back checks the top
+  cell, the outline and the empty cells, and leaves DRC and LVS to the
+  sign-off of the same file.
 - The kit has one set of extraction rules, so the three parasitic files hold
   the same wires. The typical corner is timed here and not at sign-off.
 - The port comparison runs in mission mode. The shift figures above were
