@@ -131,3 +131,6 @@ check-handoff-bad:
 	echo "PASS: the hand-off views' checks failed their bad case, as they must"
 	$(call own_bad,hand-off port timing,$(PYTHON) $(ROOT)/scripts/handoff_compare.py --out $(HANDOFF)/bad/port_timing.txt \
 	  --corner slow $(ROOT)/tests/cases/handoff_ports_bad/flat_slow.tsv $(ROOT)/tests/cases/handoff_ports_bad/model_slow.tsv)
+
+clean::
+	rm -rf $(HANDOFF)
