@@ -159,10 +159,8 @@ if {$step eq "physical"} {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
         }
     }
-    foreach block [split [expr {[info exists ::env(HANDOFF_BLOCKS)] ? $::env(HANDOFF_BLOCKS) : ""}]] {
-        if {$block eq ""} {
-            continue
-        }
+    set blocks [expr {[info exists ::env(HANDOFF_BLOCKS)] ? $::env(HANDOFF_BLOCKS) : ""}]
+    foreach block $blocks {
         if {[need $views/$block.lef] && [need $views/${block}_$corner.lib]} {
             read_lef $views/$block.lef
             read_liberty $views/${block}_$corner.lib
