@@ -19,6 +19,7 @@ TOOL_MAKEFILES = $(ROOT)/tools/synthesis.mk \
 include $(TOOL_MAKEFILES)
 -include $(ROOT)/model/model.mk
 include $(ROOT)/mk/handoff.mk
+include $(ROOT)/mk/signoff.mk
 
 # SYNTHESIZED NETLISTS
 # The synthesis rules write each netlist with a self-contained copy of its
