@@ -64,11 +64,10 @@ Queues, packets and pages
 Top level
 ---------
 
-The top holds its logic in the spine between the two slice rows. The plan
-allowed about 14,000 cells. Run top-r3 has 21,084 at synthesis and 41,310 after
-routing without taps and fill, 13,023 of them repeaters of the repairs on the
-spine's long nets and 5,474 hold buffers (run records Repeaters on the spine's
-nets and Top routing).
+The top holds its logic in the spine between the two slice rows. It has
+21,497 cells at synthesis and 44,480 in the routed layout of run top-r10,
+against the 14,000 of the first estimate, most of the rise being repeaters
+on the spine's long nets and hold buffers (section Cell counts).
 
 - ``voq_ingress``, one per stream, registers the west pins, holds a skid FIFO
   whose registered ``ingN_ready`` covers the ready round trip at the pins, and
@@ -133,10 +132,9 @@ nets and Top routing).
 Slice
 -----
 
-A slice holds twelve macros and, against the plan's 24,000 cells, 28,158 cells
-at synthesis and 34,809 after routing without taps and fill (slice-r4 with
-INFLIGHT = 8, run record Slice routing). Every input is registered at the slice
-edge and every output is a flop.
+A slice holds twelve macros, 28,146 cells at synthesis and 35,184 in the
+routed layout of run slice-r7, with INFLIGHT = 8 (section Cell counts). Every
+input is registered at the slice edge and every output is a flop.
 ``in_valid`` also enables the clock gate of the input registers (section
 Clocks, resets and test).
 
@@ -470,6 +468,100 @@ falling edge, so their port budget gives the top a fifth of the period.
 The reset synchronizer's test bypass is one kit cell (``AO22x1``), so that
 synthesis cannot merge the reset pin into the mission-mode path, where the
 case analysis on ``test_mode`` must cut it.
+
+Cell counts
+-----------
+
+The specification estimates a slice at 24,000 cells and twelve macros,
+placed eight times, and the top at 14,000 cells, about 206,000 cells and 96
+macros in all. The routed layouts are larger, and the plan now takes their
+counts as the sizes of both levels. Counts are of standard cells without
+taps, fill and macros, and no logic was added or removed to come nearer the
+estimate. The synthesized counts are those of the sign-off's size check,
+which leaves out the memories and the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Routed layout
+     - Run
+   * - Slice
+     - 24,000
+     - 28,146
+     - 35,184
+     - slice-r7
+   * - Top, without the slices
+     - 14,000
+     - 21,497
+     - 44,480
+     - top-r10
+   * - Block, eight slices and the top
+     - 206,000
+     - 246,665
+     - 325,952
+     - slice-r7, top-r10
+
+The routed block is 1.58 times the estimate. The sign-off's count over all
+levels in run top-r10, 246,607 cells, is a count of the synthesized
+netlists without their buffers and ties (8 x 28,140 + 21,487), so it leaves
+out everything that placement, the clock trees and the repairs add.
+
+The table sorts the layouts' cells by the instance names that the flow
+gives the cells it adds: ``rebuffer`` and ``load_slew`` for the repairs'
+repeaters, ``input`` and ``output`` for port buffers, ``hold``, ``clkbuf``
+and ``macro_clock`` for the trees, and ``scan_lockup``. They were counted in
+the DEF of each level rebuilt from the frozen RTL, whose totals equal those
+of slice-r7 and top-r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Slice, slice-r7
+     - Top, top-r10
+   * - Synthesized cells that remain
+     - 28,091
+     - 21,406
+   * - Repeaters of the repairs
+     - 3,528
+     - 12,778
+   * - Port buffers
+     - 670
+     - 1,127
+   * - Hold buffers
+     - 1,342
+     - 8,490
+   * - Clock tree buffers
+     - 1,006
+     - 624
+   * - Lockup latches
+     - 279
+     - 55
+   * - Tie cells split by the flow
+     - 268
+     - 0
+   * - Total
+     - 35,184
+     - 44,480
+
+The causes are known:
+
+- The slice's logic. INFLIGHT is 8, the lowest setting allowed, and the
+  slice still synthesizes to 28,146 cells, because its size is set by the
+  page staging and the per-queue counts rather than by the slot table (run
+  record Slice cell count and INFLIGHT).
+- Repeaters on the spine. The gather stages, the ingress broadcast and the
+  slices' outputs run on point-to-point nets of 150 to 300 um, and the
+  repairs put about two repeaters on each to meet the 320 ps slew limit of
+  the slow corner (run records Repeaters on the spine's nets and Top
+  routing). They are 29% of the top's cells.
+- Hold buffers at the top. The top's tree delays its own registers by about
+  200 ps to match the slices' insertion, and the 5% derates on that
+  unshared part of the tree are paid for with hold buffers (run record Top
+  clock tree). They are 19% of the top's cells.
 
 Floorplan
 ---------
