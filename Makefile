@@ -264,7 +264,7 @@ check-early: slice-place slice-views synth-top
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CHECK_OUT)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(CHECK_OUT)/voq_top.early
 
-check: check-function layout-ci equiv-slice-placed check-early
+check: check-function layout-ci equiv-slice-placed check-early check-bump-sources check-bump-sources-bad
 
 # TOP FROM PLACEMENT TO GDS
 # Each stage goes on from the database that the stage before it saved. The
@@ -467,9 +467,43 @@ check-own-probes-bad:
 	$(call own_bad,probes,PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/bad \
 	  --case $(ROOT)/tests/cases/probes_bad --run $(PROBES_BAD_RUN))
 
+# BUMP FEED POINTS
+# The sign-off's static drop check and the own one feed each rail at its
+# bumps, as points on the M9 straps under each pad. The points follow the
+# bump settings of the top's flow, and check-bump-sources holds the
+# committed list to them.
+BUMP_SOURCES = $(ROOT)/signoff/voq_top.bumps.toml
+BUMP_FEED_STEP = 2
+top_setting = $(shell $(MAKE) -s -f $(ROOT)/flow/top/config.mk PROJECT_ROOT=$(ROOT) \
+  --eval 'top-setting: ; @echo $$($(1))' top-setting)
+bump_sources = $(PYTHON) $(ROOT)/scripts/bump_sources.py \
+  --die $(wordlist 3,4,$(call top_setting,DIE_AREA)) --strip $(call top_setting,NORTH_STRIP_HEIGHT) \
+  --pitch $(call top_setting,BUMP_PITCH) --pad $(1) --pairs $(call top_setting,M9_PAIRS_PER_BUMP) \
+  --strap-pitch $(call top_setting,M9_STRAP_PITCH) --step $(BUMP_FEED_STEP) --output $(2)
+
+.PHONY: bump-sources check-bump-sources check-bump-sources-bad
+bump-sources:
+	$(call bump_sources,$(call top_setting,BUMP_PAD),$(BUMP_SOURCES))
+
+check-bump-sources:
+	@mkdir -p $(OWN_CHECKS)/bump_sources
+	@$(call bump_sources,$(call top_setting,BUMP_PAD),$(OWN_CHECKS)/bump_sources/good.toml)
+	@if cmp -s $(OWN_CHECKS)/bump_sources/good.toml $(BUMP_SOURCES); then \
+	  echo "PASS: bump feed points equal the top's bump settings"; \
+	else \
+	  echo "FAIL: $(BUMP_SOURCES) differs from the top's bump settings (make bump-sources)"; exit 1; \
+	fi
+
+# The bad case writes the points for a pad 4 um narrower.
+check-bump-sources-bad:
+	@mkdir -p $(OWN_CHECKS)/bump_sources
+	@$(call bump_sources,$$(( $(call top_setting,BUMP_PAD) - 4 )),$(OWN_CHECKS)/bump_sources/bad.toml)
+	$(call own_bad,bump feed points,cmp -s $(OWN_CHECKS)/bump_sources/bad.toml $(BUMP_SOURCES))
+
 # TOP STATIC DROP
-# Each rail of the routed top, in a session of its own, with every slice
-# drawing its full load along its M6 supply pins. The good run also notes
+# Each rail of the routed top, in a session of its own, fed at the bump
+# points of the sign-off settings, with every slice drawing its full load
+# along its M6 supply pins. The good run also notes
 # the drop with the pins as drawn, where the solver feeds each pin at its
 # centre as the sign-off does. The bad case judges that drop, and must fail
 # on a measured drop rather than on an error.
@@ -477,6 +511,7 @@ TOP_IR_POWER ?= $(BUILD)/signoff/voq_top/power/instances.tsv
 TOP_IR_SEGMENT ?= 5.4
 TOP_IR_DIR ?= $(OWN_CHECKS)/top_ir
 TOP_IR_TIMEOUT ?= 900
+TOP_IR_SOURCES ?= $(BUMP_SOURCES)
 
 # top_ir SEGMENT COMPARE DIR
 top_ir = failed=0; pids=; \
@@ -484,6 +519,7 @@ top_ir = failed=0; pids=; \
     mkdir -p $(3)/$$net; \
     TOP_IR_DEF=$(TOP_FINAL).def TOP_IR_SLICE_LEF=$(SLICE_VIEWS)/voq_slice.lef TOP_IR_POWER=$(TOP_IR_POWER) \
       TOP_IR_CONFIG=$(ROOT)/signoff/voq_top.toml TOP_IR_LIMITS=$(ROOT)/signoff/voq_top.limits.toml \
+      TOP_IR_SOURCES=$(TOP_IR_SOURCES) TOP_IR_SOURCE_SPAN=$(BUMP_FEED_STEP) \
       TOP_IR_SEGMENT=$(1) TOP_IR_COMPARE=$(2) TOP_IR_NETS=$$net TOP_IR_DIR=$(3)/$$net \
       timeout $(TOP_IR_TIMEOUT) $(OWN_GRID_SOLVER) $(ROOT)/scripts/top_ir.tcl > $(3)/$$net.log 2>&1 & \
     pids="$$pids $$!"; \
@@ -508,7 +544,7 @@ check-own-top-ir-bad:
 	fi
 
 check-own: check-own-reset-x check-own-slvt check-floorplan-top check-own-scan-shift check-own-scan-shift-top \
-  check-own-idle-power check-own-flat-timing check-own-probes check-own-top-ir
+  check-own-idle-power check-own-flat-timing check-own-probes check-own-top-ir check-bump-sources
 
 check-own-bad: check-own-reset-x-bad check-own-slvt-bad check-own-floorplan-top-bad check-own-scan-shift-bad \
-  check-own-scan-shift-top-bad check-own-idle-power-bad check-own-probes-bad check-own-top-ir-bad
+  check-own-scan-shift-top-bad check-own-idle-power-bad check-own-probes-bad check-own-top-ir-bad check-bump-sources-bad

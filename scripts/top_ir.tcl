@@ -4,13 +4,13 @@ proc fail {message} {
 }
 
 foreach name {TOP_IR_DEF TOP_IR_SLICE_LEF TOP_IR_POWER TOP_IR_CONFIG TOP_IR_LIMITS TOP_IR_SEGMENT TOP_IR_NETS TOP_IR_COMPARE
-              TOP_IR_DIR} {
+              TOP_IR_DIR TOP_IR_SOURCES TOP_IR_SOURCE_SPAN} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
 }
 foreach file [list $::env(TOP_IR_DEF) $::env(TOP_IR_SLICE_LEF) $::env(TOP_IR_POWER) $::env(TOP_IR_CONFIG) \
-                  $::env(TOP_IR_LIMITS)] {
+                  $::env(TOP_IR_LIMITS) $::env(TOP_IR_SOURCES)] {
     if {![file exists $file] || [file size $file] == 0} {
         fail "no $file"
     }
@@ -179,41 +179,86 @@ foreach net [$block getNets] {
 }
 
 # FEED
-# The solver feeds a net at every block pin. The bumps reach only the M9
-# straps, so the pin shapes on lower layers become plain wires.
+# The bumps reach only the M9 straps under their pads. Every block pin
+# becomes a plain wire, and each feed point of the sign-off settings becomes
+# a pin on the M9 strap under it, TOP_IR_SOURCE_SPAN um long.
+proc feed_points {file net} {
+    set stream [open $file]
+    set points {}
+    set inside 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp "^\\s*sources\\.$net\\s*=\\s*\\\[" $line]} {
+            set inside 1
+            continue
+        }
+        if {!$inside} {
+            continue
+        }
+        if {[regexp {^\s*\]} $line]} {
+            break
+        }
+        if {![regexp {^\s*\[\s*"M9"\s*,\s*([-0-9.eE]+)\s*,\s*([-0-9.eE]+)\s*\],?\s*$} $line -> x y]} {
+            fail "$file: unread line in sources.$net: $line"
+        }
+        lappend points [list $x $y]
+    }
+    close $stream
+    return $points
+}
+
 set m9 [$tech findLayer M9]
+set span [expr {round($::env(TOP_IR_SOURCE_SPAN) * $dbu)}]
 foreach name $::env(TOP_IR_NETS) {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         fail "no net $name"
     }
-    set feeds 0
     foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
-            set kept {}
             foreach box [$bpin getBoxes] {
-                if {[$box getTechLayer] eq $m9} {
-                    lappend kept [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                } else {
-                    odb::dbSBox_create [odb::dbSWire_create $net ROUTED] [$box getTechLayer] \
-                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
-                }
+                odb::dbSBox_create [odb::dbSWire_create $net ROUTED] [$box getTechLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] STRIPE
             }
             odb::dbBPin_destroy $bpin
-            if {[llength $kept] > 0} {
-                set bpin [odb::dbBPin_create $bterm]
-                foreach box $kept {
-                    odb::dbBox_create $bpin $m9 {*}$box
-                }
-                $bpin setPlacementStatus FIRM
-                incr feeds [llength $kept]
+        }
+    }
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9} {
+                lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
-    if {$feeds == 0} {
-        fail "$name has no pin on M9"
+    set bterm [lindex [$net getBTerms] 0]
+    if {$bterm eq ""} {
+        fail "$name has no block terminal"
     }
-    puts "feed: $name at $feeds M9 pin shapes"
+    set points [feed_points $::env(TOP_IR_SOURCES) $name]
+    if {[llength $points] == 0} {
+        fail "no feed point of $name in $::env(TOP_IR_SOURCES)"
+    }
+    foreach point $points {
+        lassign $point x y
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        set strap ""
+        foreach box $straps {
+            lassign $box left bottom right top
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                set strap $box
+                break
+            }
+        }
+        if {$strap eq ""} {
+            fail "$name feed point ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) is on no M9 wire of the net"
+        }
+        lassign $strap left bottom right top
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m9 $left [expr {max($bottom, $y - $span / 2)}] $right [expr {min($top, $y + $span / 2)}]
+        $bpin setPlacementStatus FIRM
+    }
+    puts "feed: $name at [llength $points] points on [llength $straps] M9 wires"
 }
 
 # STATIC DROP
@@ -222,7 +267,8 @@ proc static_drop {nets pins judge} {
     set failed 0
     foreach name $nets {
         utl::teeStringBegin
-        set stopped [catch {analyze_power_grid -net $name} message]
+        set voltages $::env(TOP_IR_DIR)/$name.[lindex $pins end].voltage.csv
+        set stopped [catch {analyze_power_grid -net $name -voltage_file $voltages} message]
         set report [utl::teeStringEnd]
         if {$stopped} {
             fail "$name: analysis stopped: $message"

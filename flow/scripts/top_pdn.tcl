@@ -66,14 +66,31 @@ set m8_offset [expr { fmod($vdd - $core_bottom + 2 * $period, 2 * $period) }]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $period -offset 2.7
+
+# A pair of M5 straps every 2.7 um. In the spine the current of the rows
+# runs up M5 to the next M6 strap with a stack to M8 of its net, up to
+# 5.4 um away, and at the ingress end the spine draws three times the
+# block's mean power density.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch [expr { $period / 2 }] -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $period \
   -offset [expr { fmod($vdd - $core_bottom + $period, $period) + $period }] -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing [expr { $period - 1.8 }] \
   -pitch [expr { 2 * $period }] -offset $m8_offset -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing [expr { $::env(BUMP_PITCH) / 2.0 - 1.8 }] \
-  -pitch $::env(BUMP_PITCH) -offset [expr { $::env(BUMP_PITCH) / 2.0 - $core_left }] \
-  -starts_with POWER -extend_to_boundary
+
+# Both rails' bumps stand in the same columns. Each column has
+# M9_PAIRS_PER_BUMP pairs of straps, VDD and VSS in turn, all under its
+# pads, so that each rail reaches within half a bump pitch of either end of
+# the spine, where the ingress and egress logic draws the most.
+set bump_pitch $::env(BUMP_PITCH)
+set strap_pitch $::env(M9_STRAP_PITCH)
+set pairs $::env(M9_PAIRS_PER_BUMP)
+for {set index 0} {$index < $pairs} {incr index} {
+  set centre [expr { ($index - ($pairs - 1) / 2.0) * 2 * $strap_pitch }]
+  foreach net {VDD VSS} side {-0.5 0.5} {
+    add_pdn_stripe -grid top -layer M9 -width 1.8 -pitch $bump_pitch -nets $net -extend_to_boundary \
+      -offset [expr { $bump_pitch / 2.0 + $centre + $side * $strap_pitch - $core_left }]
+  }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -57,7 +57,14 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
 export PRE_TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/top_rows.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_pdn.tcl
+# Supply bumps of each rail on a square grid, both rails in the same
+# columns and their rows half a pitch apart. Each column has VDD and VSS
+# M9 straps in turn under its pads. The bump pattern also sets the static
+# drop feed points.
 export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export M9_PAIRS_PER_BUMP = 2
+export M9_STRAP_PITCH = 4.0
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/check_power.tcl
 
 # PLACEMENT
