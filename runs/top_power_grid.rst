@@ -79,3 +79,92 @@ Open
 - Both the sign-off and the own check feed each rail over all its M9 straps.
   The drop from real bumps on the 50 um grid of the plan has not been
   analysed.
+
+Fed from the bumps
+==================
+
+Every figure above feeds each rail over the whole length of all its M9
+straps, which hides the drop along M9 between bumps. The sign-off settings
+and the own check now take the same feed points: each bump's 16 um pad, as
+points every 2 um along each M9 strap of its net under the pad
+(``signoff/voq_top.bumps.toml``, written by ``make bump-sources`` from the
+bump settings of the top's flow and held to them by ``make
+check-bump-sources``). A point that lies on no M9 wire of its net stops both
+checks.
+
+Fed so, top-r10 read::
+
+    own check, slice pins in 5.4 um pieces:
+      PASS: top IR VDD: worst drop 5.53 mV, 0.79 % of 0.7 V, limit 1.2 %
+      FAIL: top IR VSS: worst drop 8.95 mV, 1.28 % of 0.7 V, limit 1.2 %
+    sign-off ir (point feed of the slices):
+      fail drop/VDD: 3.5153 % (at most 1.2), 24.6 mV at u_slice_0 (103.14, 98.124)
+      fail drop/VSS: 3.3734 % (at most 1.2), 23.6 mV at u_slice_2 (530.82, 97.74)
+
+Cause of the VSS figure
+-----------------------
+
+The worst VSS points were top cells at the west end of the spine (x 10 to
+50 um, y 216 to 236 um), not the slices, whose pins dropped 2.1 mV at most.
+The voltage maps of both rails, binned by 20 x 7 um over the spine, showed
+VSS 7 to 9 mV at both ends of the spine and VDD 2 to 5 mV there. Two causes
+add:
+
+- The bump columns alternated, VDD at x = 25 + 50k and VSS at 50 + 50k, so
+  the last VSS column stood 50 um from the west end and 47.8 um from the
+  east end, against 25 and 22.8 um for VDD. The current at the ends ran
+  along the 1.8 um M8 straps from one side only.
+- The ingress end of the spine draws 5.3 of the top's 25.7 mW in its first
+  60 um, up to 0.6 mW in a 20 x 7 um bin, three times the block's mean
+  density. There the rows' current climbs the 0.12 um M5 straps up to
+  5.4 um to the next M6 strap that has a stack to M8 of its net (M5 is
+  3.9 ohm/um, and a strap there carries about 0.4 mA). By hand that is
+  about 4 mV at the hottest point on either rail; it was not isolated in a
+  run of its own.
+
+Strap order, stack counts and the south row's mirroring were checked and are
+not the cause: each rail has the same M6 to M8 stacks over the slices
+(53,040 and 54,600), in the spine (five rows of each net) and at M5 (3,431
+and 3,432).
+
+Fix
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Own check (VDD, VSS)
+     - Sign-off ir (VDD, VSS)
+   * - top-r10
+     - bumps fed as above, no change to the grid
+     - 0.79%, 1.28%
+     - 3.52%, 3.37%
+   * - top-g1
+     - both rails' bumps in the same columns (x = 25 + 50k), VDD rows at
+       y = 25 + 50k and VSS rows at 50 + 50k; two VDD and two VSS M9 straps
+       in turn under each column, 2.88 um apart
+     - VDD not run, 0.93%
+     - VDD stopped, 3.34%
+   * - top-r11
+     - as top-g1 with the M9 straps 4.0 um apart, and M5 straps in pairs
+       every 2.7 um in place of 5.4 um
+     - 0.51%, 0.61%
+     - 3.03%, 3.28%
+
+In top-g1 the grid generator left out the second VDD strap of every column
+without a message (it dropped straps at 1.08 and 1.8 um spacing and kept
+them at 2.2 um), so VDD's feed points at x = 26.44 + 50k lay on no wire and
+both checks stopped there, as they must. The VSS figure already showed the
+end effect gone, with the hottest point moved to the ingress logic at
+x = 48 um. The M5 pairs every 2.7 um halve the current of each strap.
+top-r11 routed with no violation and met timing in the flow (worst setup
++29.2 ps at the slow corner, hold met at the fast one); its worst points are
+again in the ingress logic, 3.60 mV on VDD at (45.1, 235.2) and 4.30 mV on
+VSS at (43.0, 227.9), and the slices' pins drop 1.27 and 1.49 mV at most.
+
+The sign-off's own check with the same bumps reads 3.03% and 3.28% on
+top-r11, and the own check with the slice pins whole gives the same figures
+(3.03% and 3.27%). The whole difference is the point feed of each slice's
+current, which stays listed as open with that reason.
