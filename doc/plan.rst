@@ -1193,9 +1193,13 @@ carries the current of all eight slices and the spine.
      - M1, M2
      - rails along the spine's rows
    * - Top
-     - M5, M6
-     - straps as in the slice, outside the slices, the M6 straps in the phase
-       of the slices' M6 pins
+     - M5
+     - vertical straps as in the slice but a pair every 2.7 um, outside the
+       slices
+   * - Top
+     - M6
+     - straps as in the slice, outside the slices, in the phase of the
+       slices' M6 pins
    * - Top
      - M7
      - via stacks from M8 down to the slices' M6 pins and the top's M6 straps,
@@ -1208,9 +1212,10 @@ carries the current of all eight slices and the spine.
        y 11.88 + 10.8k and VSS at y 17.28 + 10.8k in top-r3)
    * - Top
      - M9
-     - vertical straps, 1.8 um wide, VDD centred at x 25 + 50k and VSS at
-       x 50 + 50k (17 and 16 straps), over the whole height, which are the
-       top's supply pins
+     - vertical straps, 1.8 um wide, four under each bump column at
+       x = 25 + 50k, 4.0 um apart and VDD and VSS in turn (VDD centred at
+       x - 6 and x + 2, VSS at x - 2 and x + 6), over the whole height,
+       which are the top's supply pins
 
 The slices' M6 pins repeat every 5.4 um, and the mirrored north row has them
 the other way round, so the pins of one net in the two rows lie at most 1.08 um
@@ -1222,13 +1227,26 @@ At the plan's 25 um pitch the M8 straps met the slices' pins only by chance
 placement with the slice abstracts). Every other M6 strap of a slice has no via
 from M8, and those straps are joined inside the slice by its M5.
 
-The supply is fed on M9 at the bumps. Each rail's bumps lie on a 50 um grid
-over its M9 straps: rows at y = 25, 75, ..., 425, with VDD at x = 25, 75, ...,
-825 and VSS at x = 50, 100, ..., 800. No bump lies in the revision B strip, so
-the bump pattern is the same for both revisions. The flow places no bumps, and
-the drop at real bumps has not been analysed (run record Top routing). The
+The supply is fed on M9 at the bumps. Each rail's bumps lie on a 50 um grid,
+and both rails share the columns at x = 25, 75, ..., 825, with VDD rows at
+y = 25, 75, ..., 425 and VSS rows at y = 50, 100, ..., 400. Each pad is
+16 um square and covers the four M9 straps of its column, of which it joins
+the two of its own net. Sharing the columns brings each rail within 25 um of
+both ends of the spine, where the ingress and egress logic draws three times
+the block's mean power density. With the VSS columns between the VDD ones,
+as first planned, the last VSS column stood 50 um from the west end and VSS
+dropped 1.28% against 0.79% on VDD (run record Top power grid). No bump lies
+in the revision B strip, so the bump pattern is the same for both revisions.
+The flow places no bumps or pads.
+
+Both levels' drops are measured as the specification shares them. The top's
+analysis feeds each rail at its bumps, as points every 2 um along each M9
+strap of its net under each pad (``signoff/voq_top.bumps.toml``, written
+from the flow's bump settings), and draws each slice's measured full-load
+power into its M6 pins. The slice's analysis feeds its M6 pins. The
 platform gives M8 and M9 no resistance, so the flow's own drop analysis stops
-short of the top's mesh.
+short of the top's mesh, and the project's own check and the sign-off take
+the kit's resistance of M7 for both.
 
 The macro power used in the static analysis is 3 mW for each page-bank macro
 and 1.5 mW for every other macro, 30 mW a slice and 240 mW for the block. The
