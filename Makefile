@@ -20,6 +20,7 @@ include $(TOOL_MAKEFILES)
 -include $(ROOT)/model/model.mk
 include $(ROOT)/mk/handoff.mk
 include $(ROOT)/mk/signoff.mk
+include $(ROOT)/mk/slice_feed.mk
 
 # SYNTHESIZED NETLISTS
 # The synthesis rules write each netlist with a self-contained copy of its
