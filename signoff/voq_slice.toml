@@ -1,4 +1,4 @@
-include = "signoff/voq_slice.limits.toml"
+include = ["signoff/voq_slice.limits.toml", "signoff/voq_slice.feed.toml"]
 design = "designs/voq_slice.json"
 
 [files]
