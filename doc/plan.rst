@@ -1243,7 +1243,11 @@ Both levels' drops are measured as the specification shares them. The top's
 analysis feeds each rail at its bumps, as points every 2 um along each M9
 strap of its net under each pad (``signoff/voq_top.bumps.toml``, written
 from the flow's bump settings), and draws each slice's measured full-load
-power into its M6 pins. The slice's analysis feeds its M6 pins. The
+power into its M6 pins. The slice's analysis feeds its M6 pins only where
+the routed top's via stacks land on them, one point for the stacks on each
+5.4 um of a reached strap, taken from the slice with the fewest stacks
+(``signoff/voq_slice.feed.toml``, ``make slice-feed``), and an own check
+fails when these points differ from those of the current routed top. The
 platform gives M8 and M9 no resistance, so the flow's own drop analysis stops
 short of the top's mesh, and the project's own check and the sign-off take
 the kit's resistance of M7 for both.

@@ -201,6 +201,17 @@ Results
      - routed top-r10 with the slice pins as drawn
      - 3.04% on VDD, 2.93% on VSS
      - fails, as it must
+   * - own-slice-feed-r10
+     - ``check-own-slice-feed``
+     - committed slice feed against routed top-r10
+     - 17 of 35 straps a rail, 629 points each, equal to the generator's
+     - pass
+   * - own-slice-feed-bad
+     - ``check-own-slice-feed-bad``
+     - two-slice test top: a feed one point short, and stacks that miss the
+       pins
+     - the feed differs from the generator's, and no stack lands
+     - fails, as it must
 
 Four-state reset
 ----------------
