@@ -133,7 +133,7 @@ class SpecialWiring:
         self.wiring = False
 
     def read(self, line):
-        tokens = re.findall(r'\([^)]*\)|[^\s()]+', line)
+        tokens = re.findall(r'\([^)]*\)|[^\s();]+|;', line)
         if tokens[:1] == ['-']:
             self.net = tokens[1] if tokens[1] in self.vias else None
             self.last = None
@@ -145,10 +145,14 @@ class SpecialWiring:
         index = 0
         while index < len(tokens):
             token = tokens[index]
+            after_point = self.previous is not None and self.previous.startswith('(')
             if token == '+':
                 self.wiring = True
             if not self.wiring:
                 pass
+            elif token == 'MASK':
+                index += 2
+                continue
             elif token.startswith('('):
                 match = POINT.match(token)
                 if match is None:
@@ -177,6 +181,8 @@ class SpecialWiring:
                     for row in range(count_y):
                         self.vias[self.net].append((token, self.last[0] + column * step_x,
                                                     self.last[1] + row * step_y))
+            elif after_point and token != ';':
+                raise FeedError(f'{self.net}: {token} after a point is no known via')
             self.previous = token
             index += 1
         if line.endswith(';'):
