@@ -110,7 +110,14 @@ add_pdn_connect -grid top -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SLICES
+# The M8 straps of a net lie over every second M6 pin of that net, so M7
+# straps over the slices take the current down to every pin: one strap of
+# each net every 1.024 um, on the M7 tracks that the via stacks took before.
+# Fed only where M8 meets its pins, the slice dropped 0.89% against its
+# 0.8%, because its own M5 then carries half of its current between pins.
 define_pdn_grid -name slices -macro -cells voq_slice -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_connect -grid slices -layers {M6 M8} -cut_pitch {0.078 0.078} -split_cuts {M7 0.512} \
-  -dont_use_vias M7_M6widePWR1p152
+add_pdn_stripe -grid slices -layer M7 -width 0.032 -spacing 0.48 -pitch 1.024 -offset 0.256 \
+  -starts_with POWER -snap_to_grid
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078} -dont_use_vias M7_M6widePWR1p152
+add_pdn_connect -grid slices -layers {M7 M8} -cut_pitch {0.078 0.078}
