@@ -251,8 +251,10 @@ def inside(x, y, box, tolerance):
     return box[0] - tolerance <= x <= box[2] + tolerance and box[1] - tolerance <= y <= box[3] + tolerance
 
 
-# Stacks from the feed layer two layers up that land on a slice pin of
-# their own net, by slice and strap
+# Vias from the feed layer that land on a slice pin of their own net, by
+# slice and strap. A via counts when a via from the layer above to the one
+# above that stands on it, or on the same vertical strap of the layer above
+# within the slice.
 def landings(slices, vias, layers, pins, nets, feed_layer, routing, units, size):
     above = routing[routing.index(feed_layer) + 1]
     two_above = routing[routing.index(feed_layer) + 2]
@@ -275,13 +277,14 @@ def landings(slices, vias, layers, pins, nets, feed_layer, routing, units, size)
             width, height = size
             box = (slice_x, slice_y, slice_x + round(width * units), slice_y + round(height * units))
             per_strap = defaultdict(list)
+            strap_columns = {x for x, y in upper if box[0] <= x <= box[2] and box[1] <= y <= box[3]}
             for x, y in lower:
                 if not (box[0] <= x <= box[2] and box[1] <= y <= box[3]):
                     continue
                 local = to_slice(x / units, y / units, slice_x / units, slice_y / units, orient, size)
                 for strap, shape in enumerate(straps):
                     if inside(local[0], local[1], shape, tolerance):
-                        if (x, y) in upper:
+                        if (x, y) in upper or x in strap_columns:
                             per_strap[strap].append((round(local[0], 3), round(local[1], 3)))
                         else:
                             open_stacks[(instance, net)] = open_stacks.get((instance, net), 0) + 1
