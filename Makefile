@@ -549,3 +549,6 @@ check-own: check-own-reset-x check-own-slvt check-floorplan-top check-own-scan-s
 
 check-own-bad: check-own-reset-x-bad check-own-slvt-bad check-own-floorplan-top-bad check-own-scan-shift-bad \
   check-own-scan-shift-top-bad check-own-idle-power-bad check-own-probes-bad check-own-top-ir-bad check-bump-sources-bad
+
+# STAGES ON THE ROUTED BASE
+include $(ROOT)/mk/rev_b.mk
