@@ -7,7 +7,7 @@ REV_B_RESULTS = $(REV_B)/results
 REV_B_START = $(TOP_RESULTS)/6_final
 REV_B_CORES = 4
 
-.PHONY: rev-b
+.PHONY: rev-b check-own-rev-b check-own-floorplan-rev-b check-own-floorplan-rev-b-bad
 
 REV_B_INPUTS = $(REV_B_START).odb $(REV_B_START).sdc $(TOP_SLICE_GDS) \
   $(addprefix $(SLICE_VIEWS)/,voq_slice.lef voq_slice_slow.lib voq_slice_fast.lib) \
@@ -35,3 +35,45 @@ $(REV_B)/rev_b.done: $(REV_B)/rev_b.inputs
 	touch $@
 
 rev-b: $(REV_B)/rev_b.done
+
+# OWN CHECKS ON REVISION B
+# The base's own checks, run again on revision B's results. The drop check
+# takes the power of revision B's own sign-off run (REV_B_POWER).
+REV_B_POWER ?= $(BUILD)/signoff/voq_top_rev_b/power/instances.tsv
+REV_B_OWN = $(MAKE) --no-print-directory TOP_RESULTS=$(REV_B_RESULTS) OWN_CHECKS=$(OWN_CHECKS)/rev_b
+
+check-own-floorplan-rev-b: $(REV_B)/rev_b.done
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --config $(ROOT)/flow/top/config.mk \
+	  --def $(REV_B_RESULTS)/6_final.def --base $(REV_B_START).def \
+	  --limits $(ROOT)/signoff/voq_top.limits.toml --lef $(SLICE_VIEWS)/voq_slice.lef
+
+# The bad case moves one west pin by a track, and must fail on the pins.
+REV_B_BAD = $(ROOT)/tests/cases/rev_b_pins_bad
+
+check-own-floorplan-rev-b-bad:
+	@mkdir -p $(OWN_CHECKS)
+	@if $(PYTHON) $(ROOT)/scripts/check_floorplan.py --config $(REV_B_BAD)/config.mk \
+	    --def $(REV_B_BAD)/rev_b.def --base $(REV_B_BAD)/base.def \
+	    --limits $(ROOT)/signoff/voq_top.limits.toml --lef $(REV_B_BAD)/voq_slice.lef \
+	    > $(OWN_CHECKS)/rev_b_pins_bad.log 2>&1; then \
+	  cat $(OWN_CHECKS)/rev_b_pins_bad.log; \
+	  echo "FAIL: the revision B floorplan check passed its bad case"; exit 1; \
+	elif ! grep '^FAIL: pins as in the base' $(OWN_CHECKS)/rev_b_pins_bad.log; then \
+	  cat $(OWN_CHECKS)/rev_b_pins_bad.log; \
+	  echo "FAIL: the revision B floorplan check failed its bad case, but not on the pins"; exit 1; \
+	else \
+	  echo "PASS: the revision B floorplan check failed its bad case on the pins, as it must"; \
+	fi
+
+REV_B_OWN_CHECKS = check-own-flat-timing check-own-scan-shift-top check-own-idle-power check-own-slvt \
+  check-own-top-ir
+
+check-own-rev-b: $(REV_B)/rev_b.done
+	@failed=0; \
+	for check in check-own-floorplan-rev-b check-own-floorplan-rev-b-bad; do \
+	  $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	for check in $(REV_B_OWN_CHECKS); do \
+	  $(REV_B_OWN) POWER_STAGE=final TOP_IR_POWER=$(REV_B_POWER) $$check || failed=1; \
+	done; \
+	test $$failed = 0

@@ -84,13 +84,15 @@ def read_def(path):
                 pin["use"] = use.group(1)
             layer = re.search(r"\+ LAYER (\w+)", statement)
             place = re.search(PLACEMENT, statement)
+            pin["shape"] = " ".join(re.findall(r"\+ (?:PORT|LAYER|POLYGON|VIA|PLACED|FIXED|COVER)[^+]*",
+                                               " ".join(statement.split())))
             if layer and place:
                 pin["layer"] = layer.group(1)
                 pin["x"] = int(place.group(1)) / design["dbu"]
                 pin["y"] = int(place.group(2)) / design["dbu"]
             design["pins"][words[1]] = pin
         elif section == "NETS" and words[0] == "-":
-            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement)
+            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
     return design
 
 
@@ -291,8 +293,44 @@ def slice_checks(report, design, sizes, settings, arguments):
     check_pins(report, design, [("on the spine edge", r".*", pin_side, span, layers)])
 
 
+# REVISION B
+# The base's outline less the north strip, every slice where the base has
+# it, and every signal pin of the base with its exact shapes and place.
+def revision_b_checks(report, design, base, sizes, strip_height):
+    die, base_die = design["die"], base["die"]
+    expected = base_die[:3] + [base_die[3] - strip_height]
+    report.item("outline", all(abs(a - b) < 0.0005 for a, b in zip(die, expected)),
+                f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, the base's"
+                f" {base_die[2] - base_die[0]:.2f} x {base_die[3] - base_die[1]:.2f} less {strip_height:.2f} um")
+
+    outside = [name for name, c in design["components"].items() if c["x"] is not None
+               and not (die[0] <= box_of(c, sizes)[0] and box_of(c, sizes)[2] <= die[2]
+                        and die[1] <= box_of(c, sizes)[1] and box_of(c, sizes)[3] <= die[3])]
+    report.item("cells inside the die", not outside, f"{len(outside)} cells reach out of the die"
+                + (f", such as {outside[0]}" if outside else ""))
+
+    slices = {name: c for name, c in base["components"].items() if c["master"] == "voq_slice"}
+    moved = [name for name, c in slices.items()
+             if {k: design["components"].get(name, {}).get(k) for k in ("x", "y", "orient")}
+             != {k: c[k] for k in ("x", "y", "orient")}]
+    report.item("slices as in the base", slices and not moved,
+                f"{len(slices) - len(moved)} of {len(slices)} slices at the base's place and orientation"
+                + (f", not {moved[0]}" if moved else ""))
+
+    def signal(pins):
+        return {name: pin for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    pins, base_pins = signal(design["pins"]), signal(base["pins"])
+    changed = sorted(name for name in base_pins if pins.get(name, {}).get("shape") != base_pins[name]["shape"]
+                     or pins[name]["net"] != base_pins[name]["net"])
+    added = sorted(set(pins) - set(base_pins))
+    report.item("pins as in the base", base_pins and not changed and not added,
+                f"{len(base_pins) - len(changed)} of {len(base_pins)} signal pins with the base's shapes and"
+                f" places, {len(added)} added" + (f", not {changed[0]}" if changed else "")
+                + (f", such as {added[0]}" if added else ""))
+
+
 # TOP
-def top_checks(report, design, sizes, settings, arguments):
+def top_checks(report, design, sizes, settings, arguments, base):
     die = design["die"]
     slice_width = float(settings["SLICE_WIDTH"])
     slice_height = float(settings["SLICE_HEIGHT"])
@@ -326,15 +364,19 @@ def top_checks(report, design, sizes, settings, arguments):
                 f"widest channel between slices {max(gaps) if gaps else 0:.3f} um, setting {channel:g},"
                 f" limit {CHANNEL_LIMIT_UM:g}")
 
-    report.item("north strip", die[3] - strip_bottom >= NORTH_STRIP_SHARE * (die[3] - die[1]) - TOLERANCE_UM,
-                f"{die[3] - strip_bottom:.2f} um of {die[3] - die[1]:.2f} um kept for revision B,"
-                f" at least {100 * NORTH_STRIP_SHARE:g}%")
-    strip = (die[0], strip_bottom, die[2], die[3])
-    in_strip = [name for name, c in design["components"].items()
-                if c["x"] is not None and is_macro(c["master"]) and overlaps(box_of(c, sizes), strip)]
-    report.item("north strip macros", not in_strip, f"{len(in_strip)} slices or macros reach into the strip"
-                + (f", such as {in_strip[0]}" if in_strip else ""))
-    keepouts = [("north strip", strip)]
+    keepouts = []
+    if base:
+        revision_b_checks(report, design, base, sizes, float(settings["NORTH_STRIP_HEIGHT"]))
+    else:
+        report.item("north strip", die[3] - strip_bottom >= NORTH_STRIP_SHARE * (die[3] - die[1]) - TOLERANCE_UM,
+                    f"{die[3] - strip_bottom:.2f} um of {die[3] - die[1]:.2f} um kept for revision B,"
+                    f" at least {100 * NORTH_STRIP_SHARE:g}%")
+        strip = (die[0], strip_bottom, die[2], die[3])
+        in_strip = [name for name, c in design["components"].items()
+                    if c["x"] is not None and is_macro(c["master"]) and overlaps(box_of(c, sizes), strip)]
+        report.item("north strip macros", not in_strip, f"{len(in_strip)} slices or macros reach into the strip"
+                    + (f", such as {in_strip[0]}" if in_strip else ""))
+        keepouts.append(("north strip", strip))
     for column in range(3):
         left = origin_x + column * (slice_width + channel) + slice_width
         keepouts.append((f"south channel {column}", (left, spine_bottom - slice_height,
@@ -342,11 +384,12 @@ def top_checks(report, design, sizes, settings, arguments):
         keepouts.append((f"north channel {column}", (left, spine_top, left + channel,
                                                      spine_top + slice_height)))
     check_keepouts(report, design, sizes, keepouts)
-    in_strip = [name for name, pin in design["pins"].items()
-                if "y" in pin and pin["y"] > strip_bottom + TOLERANCE_UM
-                and pin["use"] not in ("POWER", "GROUND")]
-    report.item("north strip pins", not in_strip, f"{len(in_strip)} signal pins in the north strip"
-                + (f", such as {in_strip[0]}" if in_strip else ""))
+    if not base:
+        in_strip = [name for name, pin in design["pins"].items()
+                    if "y" in pin and pin["y"] > strip_bottom + TOLERANCE_UM
+                    and pin["use"] not in ("POWER", "GROUND")]
+        report.item("north strip pins", not in_strip, f"{len(in_strip)} signal pins in the north strip"
+                    + (f", such as {in_strip[0]}" if in_strip else ""))
 
     centre = origin_x + 2 * slice_width + 1.5 * channel
     half = float(settings["SOUTH_PIN_SPAN"]) / 2
@@ -363,6 +406,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the placed design")
     parser.add_argument("--limits", required=True, help="the level's limits, for the routing layer")
     parser.add_argument("--lef", action="append", default=[], help="LEFs besides the platform's")
+    parser.add_argument("--base", help="the base top, which makes the design its revision B")
     parser.add_argument("--utilization", type=float, default=54.0)
     parser.add_argument("--tolerance", type=float, default=3.0)
     arguments = parser.parse_args()
@@ -371,6 +415,7 @@ def main():
     try:
         settings = read_config(arguments.config)
         design = read_def(arguments.def_file)
+        base = read_def(arguments.base) if arguments.base else None
         sizes = read_lef_sizes(sorted(glob.glob(os.path.join(LEF_FOLDER, "*.lef"))) + arguments.lef)
         limits = tomllib.load(open(arguments.limits, "rb"))
     except (OSError, AttributeError, ValueError, KeyError, subprocess.CalledProcessError) as error:
@@ -387,10 +432,14 @@ def main():
         return 1
     try:
         if settings.get("DESIGN_NAME") == "voq_top":
-            top_checks(report, design, sizes, settings, arguments)
+            top_checks(report, design, sizes, settings, arguments, base)
         else:
             slice_checks(report, design, sizes, settings, arguments)
-        check_scan(report, design, settings.get("SCAN_CHAINS", ""))
+        # The routed top has the repair's inverter pairs on its chains, which
+        # this trace does not follow, so revision B's chains are left to the
+        # scan shift simulation.
+        if not base:
+            check_scan(report, design, settings.get("SCAN_CHAINS", ""))
     except (KeyError, ValueError, AttributeError) as error:
         report.item("settings", False, f"missing or unreadable: {error}")
 

@@ -1,0 +1,11 @@
+export DESIGN_NAME = voq_top
+export MAX_ROUTING_LAYER = M7
+export SLICE_WIDTH = 200
+export SLICE_HEIGHT = 160
+export SLICE_CHANNEL_WIDTH = 12
+export SLICE_ORIGIN_X = 2
+export SPINE_BOTTOM = 162
+export SPINE_HEIGHT = 56
+export NORTH_STRIP_HEIGHT = 20
+export SOUTH_PIN_SPAN = 14
+export SCAN_CHAINS =
