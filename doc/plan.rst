@@ -22,7 +22,8 @@ The sign-off limits use these names, so they do not change.
    * - Hardened partition, eight copies
      - ``voq_slice``, instances ``u_slice_0`` to ``u_slice_7``
    * - Late revision of the top
-     - variant ``rev_b`` of the ``voq_top`` configuration
+     - ``voq_top_rev_b`` (signoff/voq_top_rev_b.toml), with the ``voq_top``
+       limits
    * - Clocks, at both levels
      - ``clk`` (core), ``ring_clk`` (register ring)
    * - Modes
@@ -1298,14 +1299,39 @@ Revision B
 ----------
 
 The egress traffic manager takes the north 8% of the height in the next
-stepping, and both revisions ship. Revision B is a script on the routed base.
-It moves the die's north edge down to y = 444.96 (die 847.80 x 444.96 um),
-removes the supply straps in the strip (M5, M6 and M8, and the north ends of
-the M9 straps) and reroutes any net that it touches. The base keeps the strip
-free of rows, cells, fill, signal pins and signal wires, so no top cell has to
-move. The slices, their placement and every pin on the west, east and south
-edges stay exactly where they are. The top netlist changes only by buffering
-and sizing. Revision B is signed off against the same limits, with a frozen
-table for what it must not change. Both revisions hand over GDS, LEF, Liberty,
-netlist, SPEF, SDC and pin placements. The flow does not produce revision B
-yet.
+stepping, and both revisions ship. Revision B is a stage on the routed base
+(``make rev-b``). It reads the base's final database and writes its own
+results in ``build/rev_b/results`` under the base's file names. The base's RTL
+and scripts are not changed by it, so the base still builds as before.
+
+The stage does the following:
+
+- It moves the die's north edge from y = 483.84 down to y = 444.96 (die
+  847.80 x 444.96 um) and the core's from 482.76 to 443.88, and makes the
+  routing tracks again for the new outline.
+- It removes the rows, blockages, fill and routing obstructions in the strip,
+  moves any top cell out of it into the highest row, and reroutes every net
+  that had wire in it. The base keeps the strip free of rows, cells, fill,
+  signal pins and signal wires, so in practice only the strip's placement
+  blockage goes.
+- It removes the whole supply grid with its pins and lays it again with the
+  top's grid script on the new outline. The straps are placed from the core's
+  south-west corner and from the slices' pins, so below the strip they stay
+  where they were, and the bumps meet the same M9 straps. Only the M6 pair
+  over the 2.16 um margin above the north row falls outside the new core and
+  goes.
+- It extracts the routed design and repairs setup or hold only if a corner
+  fails, by sizing and buffering alone. The flow's own final step and GDS
+  merge then write the results.
+
+The slices, their placement and every pin on the west, east and south edges
+stay exactly where they are, and the top netlist changes only by buffering
+and sizing. The sign-off configuration ``signoff/voq_top_rev_b.toml`` includes
+the same locked limits as the base and otherwise mirrors
+``signoff/voq_top.toml``. Its frozen table compares the result with the base's
+routed DEF and keeps the logic, the pins and their order. The outline is not
+kept, because the north edge moves. The die area has a goal of its own,
+377,300 um² at most (847.80 x 444.96 = 377,237 um²). ``make check-own-rev-b``
+runs the project's own checks on the revision. Its floorplan check compares
+the outline, the slices and every signal pin with the base. Both revisions
+hand over GDS, LEF, Liberty, netlist, SPEF, SDC and pin placements.
