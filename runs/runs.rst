@@ -465,6 +465,17 @@ of its own netlist.
      - 410,201
      - 21,497, 44,480
      - :doc:`signoff`
+   * - rev-b-r1
+     - top, revision B
+     - GDS, sign-off of layout and timing
+     - +32.0
+     - 0
+     - +10.7
+     - n/a
+     - 0 (router)
+     - 377,237
+     - 21,497, 44,480
+     - :doc:`rev_b`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the
