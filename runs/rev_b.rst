@@ -120,7 +120,8 @@ figures and at the same places::
 
 This is the same point-fed reading of the slices' current as on the base
 (run record Top power grid with the slices' current), so revision B gets the
-base's pending row, and the own drop check stands in. An earlier run with
+base's pending row, and the own drop check stands in. With that row, a run
+with ``--only ir`` reads the same figures as open. An earlier run with
 ``--only lock,frozen,goals`` passed lock and frozen.
 
 ``make check-own-rev-b`` passed every check: the floorplan against the base
