@@ -11,7 +11,7 @@ HANDOFF_LAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
 # Each revision waits for its own GDS. The stamps may name another build
 # whose results are read in place.
 HANDOFF_BASE_DONE ?= $(BUILD)/top/gds.done
-HANDOFF_REV_B_DONE ?= $(BUILD)/rev_b/gds.done
+HANDOFF_REV_B_DONE ?= $(BUILD)/rev_b/rev_b.done
 handoff_results_base = $(TOP_RESULTS)
 handoff_results_rev_b = $(BUILD)/rev_b/results
 

@@ -1,4 +1,4 @@
-include = "signoff/voq_top.limits.toml"
+include = ["signoff/voq_top.limits.toml", "signoff/voq_top.bumps.toml"]
 design = "design.json"
 
 [files]
