@@ -1203,9 +1203,11 @@ carries the current of all eight slices and the spine.
        slices' M6 pins
    * - Top
      - M7
-     - via stacks from M8 down to the slices' M6 pins and the top's M6 straps,
-       split into single stacks every 0.512 um, with square V6 cuts so that
-       each M7 landing is 54 nm tall, and no straps
+     - over the slices, vertical straps 0.032 um wide, one of each net every
+       1.024 um, with vias to every slice M6 pin and M8 strap of their net;
+       elsewhere via stacks from M8 down to the top's M6 straps, split into
+       single stacks every 0.512 um, with square V6 cuts so that each M7
+       landing is 54 nm tall
    * - Top
      - M8
      - horizontal straps, 1.8 um wide, VDD and VSS in turn every 5.4 um,
@@ -1225,8 +1227,13 @@ centre lies over a pin of its net under every slice. The flow measures the
 centres from the placed slices, so the straps follow a change of slice height.
 At the plan's 25 um pitch the M8 straps met the slices' pins only by chance
 (under 100 via stacks in top-p2, 640 at 10.8 um in top-p3, run record Top
-placement with the slice abstracts). Every other M6 strap of a slice has no via
-from M8, and those straps are joined inside the slice by its M5.
+placement with the slice abstracts). An M8 strap meets only every second M6
+pin of its net, because a slice's VDD and VSS pins stand in pairs 0.384 um
+apart. With stacks only there, the slice's own M5 carried half of its current
+between pins, and the slice, fed where the stacks land, dropped 0.89% against
+its 0.8% (run record Slice power feed). The M7 straps over the slices take
+M8's current down to every pin of their net, on the tracks that the stacks
+took before, so a vertical signal wire still finds seven tracks in eight.
 
 The supply is fed on M9 at the bumps. Each rail's bumps lie on a 50 um grid,
 and both rails share the columns at x = 25, 75, ..., 825, with VDD rows at

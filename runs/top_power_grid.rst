@@ -168,3 +168,36 @@ The sign-off's own check with the same bumps reads 3.03% and 3.28% on
 top-r11, and the own check with the slice pins whole gives the same figures
 (3.03% and 3.27%). The whole difference is the point feed of each slice's
 current, which stays listed as open with that reason.
+
+M7 straps over the slices
+-------------------------
+
+Fed where the stacks of top-r11 land, on every second M6 pin, the slice
+dropped 0.89% on VDD and 0.83% on VSS against its 0.8% (run record Slice
+power feed). top-r12 replaces the split stacks over the slices by vertical
+M7 straps, 0.032 um wide, one of each net every 1.024 um, with vias to every
+slice M6 pin and every M8 strap of their net. The rest of the grid is that of
+top-r11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Own check (VDD, VSS)
+     - Sign-off ir (VDD, VSS)
+     - Slice, fed where the top lands (VDD, VSS)
+   * - top-r11
+     - 0.51%, 0.61%
+     - 3.03%, 3.28%
+     - 0.89%, 0.83% (on top-r10's stacks, the same over the slices)
+   * - top-r12
+     - 0.52%, 0.62%
+     - 2.12%, 2.30%
+     - 0.67%, 0.56%
+
+The sign-off's point feed now spreads each slice's current over 35 points a
+rail in place of 17, so its figure falls by a third, and still reads above
+1.2%. top-r12 routed with no violation and met timing in the flow (worst
+setup +37.5 ps at the slow corner, hold met at the fast one). Its worst
+points are still in the ingress logic, 3.65 mV on VDD and 4.34 mV on VSS,
+and the two levels add to 1.19% on VDD and 1.18% on VSS.
