@@ -982,6 +982,7 @@ module voq_tb;
     ring_write(4, 0, 256);
 
     bank_conflict();
+    in_flight_most();
     claim_against_small();
     last_pages(0);
     last_pages(1);
@@ -1028,6 +1029,61 @@ module voq_tb;
       model.error($sformatf("%s took %0d cycles to leave with the bank contended", sent.name(), sent.out_eop_cycle - sent.out_sop_cycle + 1));
     if (paused <= 0)
       model.error($sformatf("%s never paused at ingress while port 0 read its bank", incoming.name()));
+    drain(4000);
+    check_slices(8'h01 << SLICE);
+    check_top();
+  endtask
+
+  // The most packets in flight that slice 7 can hold. It stands in column 3, the farthest from
+  // admission, so the most beats reach it after its hold rises. Port 1 packets fill three
+  // banks as in bank_conflict, so every free page lies in the bank that port 0 then reads for
+  // 32 strobes. Short packets of both streams arrive meanwhile, and their rows wait in staging
+  // behind the reads until the hold stops admission. Their arrival moves against the reads by
+  // one cycle a round. They are all for port 0, so each is read from that bank as soon as it
+  // is enqueued.
+  task automatic in_flight_most();
+    localparam int SLICE = 7;
+    voq_packet marker;
+    voq_packet sent;
+    voq_packet last_fill;
+    voq_packet sink;
+    voq_packet burst[$];
+    longint    deadline;
+
+    // the slice's last strobe is for port 0, whose marker the writer then avoids
+    wait_done(send(0, queue_id(SLICE, 2), 64, 0, FATE_PASS), 1000);
+    hold_ports();
+    marker = send(0, queue_id(SLICE, 3), 64, 0, FATE_PASS);
+    wait_state(marker, PACKET_LANDED, 500);
+    step(20);
+    for (int i = 0; i < 24; i++)
+      last_fill = send(i % 2, queue_id(SLICE, 128 + i), 1024, 0, FATE_PASS);
+    wait_state(last_fill, PACKET_LANDED, 3000);
+    step(20);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      sent = send(0, queue_id(SLICE, 4), 1024, 0, FATE_PASS);
+      wait_state(sent, PACKET_LANDED, 500);
+      step(20);
+      receiver[0].withhold = 0;
+      step(offset);
+      burst.delete();
+      for (int i = 0; i < 24; i++)
+        burst.push_back(send(i % 2, queue_id(SLICE, 8 + i % 6), 64, 0, FATE_PASS));
+      foreach (burst[i])
+        wait_done(burst[i], 2000);
+      step(20);
+
+      // port 0 spends its credits again
+      receiver[0].withhold = 1;
+      sink = send(0, queue_id(0, 127), RECEIVER_BEATS * 32, 0, FATE_PASS);
+      deadline = cycle + 2000;
+      while (model.credits_held(0) > 0 || sink.state != PACKET_DONE) begin
+        step(1);
+        if (cycle > deadline)
+          fail_now("egress 0 did not use up its credits");
+      end
+    end
     drain(4000);
     check_slices(8'h01 << SLICE);
     check_top();
@@ -1449,6 +1505,29 @@ module voq_tb;
     check_top();
 
     limit_after_core_reset();
+    reset_in_enqueues();
+  endtask
+
+  // Core resets that reach slice 3 while packets of one queue are enqueued every other cycle,
+  // at four offsets so that an enqueue is in each stage of the pointer pipeline at one of
+  // them. The queue's next packets wait at the pins for ready and must leave whole.
+  task automatic reset_in_enqueues();
+    int queue;
+    queue = queue_id(3, 33);
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int i = 0; i < 12; i++)
+        void'(send(0, queue, 64));
+      step(16 + offset);
+      rst_n = 0;
+      step(20);
+      void'(send(1, queue, 64, 0, FATE_PASS));
+      void'(send(1, queue, 192, 0, FATE_PASS));
+      rst_n = 1;
+      wait_ready("core reset");
+      drain(3000);
+    end
+    check_slices(8'h08);
+    check_top();
   endtask
 
   // The queue page limit of slice 5 is 40 pages. A core reset alone keeps the ring register,
@@ -1950,6 +2029,45 @@ module voq_tb;
       void'(send(i % 2, queue_id(i % 8, random.range(0, 255)), 64 * (i + 1)));
     drain(3000);
     check_top();
+
+    resume_after_idle();
+  endtask
+
+  // A slice's clock stops while it is idle, so it resumes in the state in which it stopped,
+  // whatever the length of the pause. The same six 64-byte packets to one queue go five times
+  // from an idle block, on a grid of PERIOD cycles with the last two one cycle late. The first
+  // time sets the state that the others start from. A queue of short packets drains at the
+  // pace of its link reads, which are made in every other cycle, so a slice clock that ran on
+  // through the pauses would shift the fourth sequence against the second or the fifth
+  // against the third.
+  task automatic resume_after_idle();
+    localparam int PERIOD = 200;
+    localparam int COUNT  = 6;
+    longint    start;
+    longint    leave[5][COUNT];
+    voq_packet list[COUNT];
+
+    start = cycle + 50;
+    for (int k = 0; k < 5; k++) begin
+      if (cycle >= start + k * PERIOD + (k >= 3))
+        fail_now($sformatf("idle sequence %0d ran past its place on the grid", k - 1));
+      step(int'(start + k * PERIOD + (k >= 3) - cycle));
+      for (int i = 0; i < COUNT; i++)
+        list[i] = send(0, queue_id(2, 21), 64, 0, FATE_PASS);
+      for (int i = 0; i < COUNT; i++) begin
+        wait_done(list[i], 1000);
+        leave[k][i] = list[i].out_sop_cycle - list[0].sop_cycle;
+      end
+    end
+    $display("FIGURE idle_resume_cycles %0d", leave[1][COUNT - 1]);
+    for (int k = 1; k < 3; k++)
+      for (int i = 0; i < COUNT; i++)
+        if (leave[k + 2][i] != leave[k][i]) begin
+          model.error($sformatf("after idle, packet %0d of sequence %0d left %0d cycles after its first start beat, in sequence %0d %0d",
+                                i, k + 2, leave[k + 2][i], k, leave[k][i]));
+          break;
+        end
+    drain(2000);
   endtask
 
   // MAIN
