@@ -456,8 +456,12 @@ check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
 # Every bench run again with a module bound into the bench that looks inside the block. It
 # checks each start beat's launch against the window that the reference model infers at the
 # pins and the order of every queue by launch, and that full_buffer reaches the bank
-# contention, the hold and the claim that it sets up. The bad case places pages without
-# avoiding the reader's banks, so the contention is never reached.
+# contention, the hold and the claim that it sets up. It also holds every slice to the
+# seven busy tracker slots of the interface notes, and checks that full_buffer reaches them in
+# slice 7 and that core_reset cuts an enqueue in slice 3's last pointer stage. The first bad
+# case places pages without avoiding the reader's banks, so the contention is never reached.
+# The second raises the staging high mark by one row, which lets an eighth packet into the
+# tracker of slice 7, and must fail on that count.
 check-own-probes:
 	PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/rtl $(addprefix --run ,$(SIM_RUNS))
 
@@ -467,6 +471,14 @@ PROBES_BAD_RUN = $(filter test=full_buffer$(comma)%,$(SIM_RUNS))
 check-own-probes-bad:
 	$(call own_bad,probes,PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/bad \
 	  --case $(ROOT)/tests/cases/probes_bad --run $(PROBES_BAD_RUN))
+	@if PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/tracker_bad \
+	    --case $(ROOT)/tests/cases/probes_tracker_bad --run $(PROBES_BAD_RUN); then \
+	  echo "FAIL: the probes check passed its tracker bad case"; exit 1; \
+	elif ! grep -q '^PROBE FAIL slice 7 had 8 tracker slots busy' $(OWN_CHECKS)/probes/tracker_bad/*.log; then \
+	  echo "FAIL: the probes check failed its tracker bad case without eight busy slots"; exit 1; \
+	else \
+	  echo "PASS: the probes check failed its tracker bad case on eight busy slots, as it must"; \
+	fi
 
 # BUMP FEED POINTS
 # The sign-off's static drop check and the own one feed each rail at its

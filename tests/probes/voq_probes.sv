@@ -6,6 +6,7 @@ module voq_probes;
   import voq_ref_pkg::*;
 
   localparam int CONTENTION_LEAST = 24;   // read cycles against a waiting write in slice 5
+  localparam int TRACKER_MOST     = 7;    // tracker slots busy at once, from the interface notes
 
   string  test_name;
   int     failures;
@@ -147,6 +148,49 @@ module voq_probes;
     end
   end
 
+  // TRACKER SLOTS
+  // Slots of the deferred-enqueue tracker busy at once, the most in each slice, and the rows
+  // staged in slice 7 meanwhile.
+  int tracker_most[SLICES];
+  int staging_rows_7;
+
+  initial begin
+    foreach (tracker_most[s])
+      tracker_most[s] = 0;
+    staging_rows_7 = 0;
+  end
+
+  always @(negedge voq_tb.clk) begin
+    int busy[SLICES];
+    if (voq_tb.checks_on && voq_tb.rst_n) begin
+      busy[0] = $countones(voq_tb.dut.u_slice_0.u_tracker.slot_valid);
+      busy[1] = $countones(voq_tb.dut.u_slice_1.u_tracker.slot_valid);
+      busy[2] = $countones(voq_tb.dut.u_slice_2.u_tracker.slot_valid);
+      busy[3] = $countones(voq_tb.dut.u_slice_3.u_tracker.slot_valid);
+      busy[4] = $countones(voq_tb.dut.u_slice_4.u_tracker.slot_valid);
+      busy[5] = $countones(voq_tb.dut.u_slice_5.u_tracker.slot_valid);
+      busy[6] = $countones(voq_tb.dut.u_slice_6.u_tracker.slot_valid);
+      busy[7] = $countones(voq_tb.dut.u_slice_7.u_tracker.slot_valid);
+      foreach (busy[s])
+        if (busy[s] > tracker_most[s])
+          tracker_most[s] = busy[s];
+      if (int'(voq_tb.dut.u_slice_7.u_staging.count) > staging_rows_7)
+        staging_rows_7 = int'(voq_tb.dut.u_slice_7.u_staging.count);
+    end
+  end
+
+  // ENQUEUES CUT BY A CORE RESET
+  // Cycles in which slice 3 has an enqueue in the last stage of its pointer pipeline that the
+  // reset has already made invalid.
+  int enqueue_cut;
+
+  initial
+    enqueue_cut = 0;
+
+  always @(negedge voq_tb.clk)
+    if (voq_tb.checks_on && voq_tb.dut.u_slice_3.u_pointers.s4_enqueue && !voq_tb.dut.u_slice_3.u_pointers.s4_valid)
+      enqueue_cut++;
+
   // POWER-ON
   // The edges around the end of each power-on in the ring_reset run, with the credit pulse of
   // port 0 at its pin, in the five input registers and in the count.
@@ -219,6 +263,17 @@ module voq_probes;
   // VERDICT
   final begin
     check_launches();
+    $display("PROBE tracker: most slots busy by slice %0d %0d %0d %0d %0d %0d %0d %0d; slice 7 staged at most %0d rows",
+             tracker_most[0], tracker_most[1], tracker_most[2], tracker_most[3],
+             tracker_most[4], tracker_most[5], tracker_most[6], tracker_most[7], staging_rows_7);
+    foreach (tracker_most[s])
+      if (tracker_most[s] > TRACKER_MOST)
+        probe_fail($sformatf("slice %0d had %0d tracker slots busy, more than %0d", s, tracker_most[s], TRACKER_MOST));
+    if (test_name == "core_reset") begin
+      $display("PROBE slice 3: %0d cycles with an enqueue cut by a core reset in the last pointer stage", enqueue_cut);
+      if (enqueue_cut == 0)
+        probe_fail("no core reset reached slice 3 with an enqueue in its last pointer stage");
+    end
     if (test_name == "full_buffer") begin
       $display("PROBE slice 5: %0d cycles of a read against a waiting write on one bank, cycles %0d to %0d; in_hold high %0d cycles; staging held at most %0d rows",
                contention, first_contention, last_contention, hold_cycles, staging_most);
@@ -229,6 +284,8 @@ module voq_probes;
         probe_fail("slice 5 never raised in_hold");
       if (claim_longest == 0)
         probe_fail("stream 0 never claimed slice 0");
+      if (tracker_most[7] < TRACKER_MOST)
+        probe_fail($sformatf("slice 7 had at most %0d tracker slots busy, fewer than %0d", tracker_most[7], TRACKER_MOST));
     end
     if (failures == 0)
       $display("PROBE PASS");
