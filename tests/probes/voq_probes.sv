@@ -149,19 +149,20 @@ module voq_probes;
   end
 
   // TRACKER SLOTS
-  // Slots of the deferred-enqueue tracker busy at once, the most in each slice, and the rows
-  // staged in slice 7 meanwhile.
+  // Slots of the deferred-enqueue tracker busy at once, the most in each slice, and the most
+  // rows that slice 7 holds in staging, the writer's stage and its input register.
   int tracker_most[SLICES];
-  int staging_rows_7;
+  int rows_held_7;
 
   initial begin
     foreach (tracker_most[s])
       tracker_most[s] = 0;
-    staging_rows_7 = 0;
+    rows_held_7 = 0;
   end
 
   always @(negedge voq_tb.clk) begin
     int busy[SLICES];
+    int rows;
     if (voq_tb.checks_on && voq_tb.rst_n) begin
       busy[0] = $countones(voq_tb.dut.u_slice_0.u_tracker.slot_valid);
       busy[1] = $countones(voq_tb.dut.u_slice_1.u_tracker.slot_valid);
@@ -174,8 +175,10 @@ module voq_probes;
       foreach (busy[s])
         if (busy[s] > tracker_most[s])
           tracker_most[s] = busy[s];
-      if (int'(voq_tb.dut.u_slice_7.u_staging.count) > staging_rows_7)
-        staging_rows_7 = int'(voq_tb.dut.u_slice_7.u_staging.count);
+      rows = int'(voq_tb.dut.u_slice_7.u_staging.count) + int'(voq_tb.dut.u_slice_7.row_pending)
+           + int'(voq_tb.dut.u_slice_7.beat_valid);
+      if (rows > rows_held_7)
+        rows_held_7 = rows;
     end
   end
 
@@ -263,9 +266,9 @@ module voq_probes;
   // VERDICT
   final begin
     check_launches();
-    $display("PROBE tracker: most slots busy by slice %0d %0d %0d %0d %0d %0d %0d %0d; slice 7 staged at most %0d rows",
+    $display("PROBE tracker: most slots busy by slice %0d %0d %0d %0d %0d %0d %0d %0d; slice 7 held at most %0d rows",
              tracker_most[0], tracker_most[1], tracker_most[2], tracker_most[3],
-             tracker_most[4], tracker_most[5], tracker_most[6], tracker_most[7], staging_rows_7);
+             tracker_most[4], tracker_most[5], tracker_most[6], tracker_most[7], rows_held_7);
     foreach (tracker_most[s])
       if (tracker_most[s] > TRACKER_MOST)
         probe_fail($sformatf("slice %0d had %0d tracker slots busy, more than %0d", s, tracker_most[s], TRACKER_MOST));
