@@ -716,6 +716,11 @@ Rules at the slice edge:
   free pages, and charges them at launch. The slice returns a slot when the
   packet is enqueued or dropped, and pages one by one as the reader frees them,
   or all of a dropped packet's pages at once.
+- Packets in flight. INFLIGHT is 8, but at most seven packets of a slice are
+  in its enqueue tracker at once, from the start beat at the slice to the
+  enqueue. The staging hold, not the slots, sets this bound (Esztergom-VOQ
+  plan, section Levels and names). A slice in column 3, with every free page
+  in the bank being read, reaches seven (bench run full_buffer).
 - Requests. ``req_valid`` is a one-cycle pulse that carries ``req_port`` and
   ``req_beats`` of a packet that the slice has dequeued. Requests of one port
   are served in the order in which they were made, and the two ports are
@@ -740,7 +745,9 @@ Latencies
 
 The values at the slice edge are fixed. The others are set by the RTL and
 measured on the integrated design. Cycles are ``clk`` cycles unless ring
-cycles are named.
+cycles are named. No latency depends on how long the block was idle before,
+because a slice's clock stops while it is idle and its registers keep their
+values (bench run idle).
 
 .. list-table::
    :header-rows: 1

@@ -43,6 +43,31 @@ each way. The first placements put the slice above 24,000 cells at every
 setting, and the workload reaches 512 Gb/s at 8, so INFLIGHT is 8 (run record
 Slice cell count and INFLIGHT).
 
+Admission uses all eight slots, but the tracker never holds more than seven
+packets, so its eighth slot (slot 7, 33 flops and their logic) is never busy.
+The reason is the staging hold:
+
+- The writer takes the lowest free slot, so slot 7 is busy only when eight
+  packets are between their start beat at the slice and their enqueue.
+- Rows land in order, and a packet leaves the tracker two cycles after its
+  last row lands when nothing else is enqueued. The eighth start beat must
+  therefore reach the slice's input register while the oldest packet's last
+  row is still staged.
+- With packets of at least two beats, the slice then holds 14 rows at once in
+  staging, the writer's stage and the input register: the oldest packet's
+  last row, two rows of each of the six packets between and the eighth
+  packet's start beat.
+- ``in_hold`` rises when six rows are held, and in column 3, the farthest
+  from admission, seven more beats arrive before the hold stops admission. A
+  slice never holds more than 13 rows, and the slices nearer the west end
+  fewer.
+
+The bench drives the worst case in slice 7 at four alignments and reaches 13
+rows and seven busy slots in each. A high mark one row later lets 14 rows and
+an eighth packet in (bench probes, run full_buffer). INFLIGHT stays at 8,
+the lowest setting allowed, because admission's count and the tracker's size
+are the one parameter.
+
 Queues, packets and pages
 -------------------------
 
