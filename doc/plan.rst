@@ -224,15 +224,16 @@ Deferred-enqueue tracker
 
 The tracker has INFLIGHT slots, one per packet from its start beat to its
 enqueue. Each slot keeps in flops its local queue, length, first and last page
-and the count of pages still to land. A packet is complete when all its pages
-have landed and every link word between its pages has been written. A complete
-packet is enqueued only when no older packet of its queue (by start beat order
-at the slice) is still in the tracker. The enqueue select takes at most one
-packet a cycle, oldest first, and never a packet of the queue whose enqueue it
-selected in the cycle before, so two enqueues to one queue are at least two
-cycles apart. It also waits while the link writes that wait in the link write
-queue, together with those of the enqueues already in the pipeline, number
-more than two.
+and the count of pages still to land. A packet is complete when its last page
+has been allocated and all its pages have landed. Link words between its pages
+can still wait in the link write queue, which every link read checks (section
+Link and head writes). A complete packet is enqueued only when no older packet
+of its queue (by start beat order at the slice) is still in the tracker. The
+enqueue select takes the ready packet in the lowest-numbered slot, at most one
+every other cycle, so two enqueues are at least two cycles apart. It also waits
+for a descriptor write in the same cycle, and while the link writes that wait
+in the link write queue, together with those of the enqueues already in the
+pipeline, number more than two.
 
 Eligibility pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -310,9 +311,10 @@ dequeue is counted first.
 Link and head writes
 ~~~~~~~~~~~~~~~~~~~~
 
-Enqueues to different queues can be selected in consecutive cycles, so neither
-the link macro nor the head table's write port can take every write in the
-cycle in which it is made.
+An enqueue can be selected in every other cycle, a dequeue in the cycles
+between, and the writer issues link words of its own, so neither the link
+macro nor the head table's write port can take every write in the cycle in
+which it is made.
 
 - Link writes (the writer's link of a packet's previous page, and the
   enqueue's link of the old tail) wait in a four-entry link write queue. The
