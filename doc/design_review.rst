@@ -307,6 +307,43 @@ and again, so neither reset leaves the two copies apart.
      - bench run ring_reset, with power-on at five offsets between the two
        pins and credits returned from the first cycle
 
+Mutants that no bench run can catch
+-----------------------------------
+
+The slice's own sign-off draw takes 30 mutants over all its modules. With
+the directed phases of the bench runs full_buffer, idle and core_reset, 28
+are caught (run record Slice mutants). The two that survive change nothing
+that the pins can show, for the reasons below, so they stay listed here and
+not in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 36 28
+
+   * - Mutant
+     - Change
+     - Why no run can catch it
+     - Bench phase that reaches its case
+   * - 22
+     - Slot 7's count of pages still to land is computed from slot 3's count
+       (bit 2 of the slot number inverted in the read address).
+     - The count is read only while slot 7 is busy. The writer takes the
+       lowest free slot, so slot 7 is busy only with eight packets in the
+       tracker, and the staging hold keeps a slice to seven (Esztergom-VOQ
+       plan, section Levels and names).
+     - full_buffer drives slice 7 to seven busy slots at four alignments, and
+       the bench probes fail any slice with more than seven
+   * - 29
+     - The tail table is written whenever the last pointer stage holds an
+       enqueue, whether or not that stage is valid.
+     - The two differ only in the first cycles of a core reset, which clears
+       the stage's valid bit but not its enqueue bit. The extra write goes to
+       a queue that the reset empties, and the queue's first enqueue after
+       the reset writes the tail again before any read uses it.
+     - core_reset resets slice 3 four times while one queue is enqueued every
+       other cycle, and the bench probes require an enqueue cut in the last
+       stage (four cycles of it in the run)
+
 Weaknesses that remain
 ----------------------
 
@@ -323,6 +360,10 @@ table.
 - A port that is starved of credits in the middle of a packet keeps its
   slice, because a slice changes ports only at packet boundaries. Traffic of
   the other port to that slice waits, and the slice can fill behind it.
+- The tracker's eighth slot is never busy at INFLIGHT = 8, because the
+  staging hold keeps a slice to seven packets between start beat and
+  enqueue. Its 33 flops and their logic serve no function, and INFLIGHT
+  cannot go below 8.
 - The slice synthesizes to about 30,000 cells and the top to about 21,000,
   against the planned 24,000 and 14,000. Both are inside the specification's
   ceilings of 48,000 and 28,000.
