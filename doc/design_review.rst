@@ -307,6 +307,46 @@ and again, so neither reset leaves the two copies apart.
      - bench run ring_reset, with power-on at five offsets between the two
        pins and credits returned from the first cycle
 
+The drop measured from the bumps
+--------------------------------
+
+Until top-r10 both levels' drops were measured with a feed that the block
+does not get: the top fed over the whole length of every M9 strap, the
+slice over every M6 pin. Fed from the bumps at the top, and at the top's
+via landings in the slice, two findings held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - With the VSS bump columns between the VDD ones, the last VSS column
+       stood 50 um from the west end of the spine, whose ingress logic draws
+       three times the block's mean density. Fed from the bumps, the top
+       dropped 1.28% on VSS against its 1.2% (0.79% on VDD).
+     - high
+     - Both rails' bumps share the columns, with their rows half a pitch
+       apart, and each column has two M9 straps of each net. The top's M5
+       straps stand in pairs every 2.7 um.
+     - the own drop check fed at the bumps, 0.52% and 0.62% on top-r12 (run
+       record Top power grid)
+   * - R25
+     - The top's M8 straps meet only every second M6 pin of a slice, so the
+       slice's own M5 carries half of its current between pins. Fed where
+       the top's stacks land, the slice dropped 0.89% on VDD against its
+       0.8%.
+     - high
+     - M7 straps over the slices, one of each net every 1.024 um, take M8's
+       current to every slice pin.
+     - the slice's sign-off ir check fed at the top's landings of top-r12,
+       0.67% and 0.56%, and the own check that the feed file matches the
+       routed top (run record Slice power feed)
+
 Mutants that no bench run can catch
 -----------------------------------
 
