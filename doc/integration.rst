@@ -96,7 +96,7 @@ positions.
    * - Top face
      - ``VDD``, ``VSS``
      - M9
-     - 17 and 16 straps
+     - 34 straps each
      - section Supply
 
 The west and east groups are centred on the spine (y 222.48), and the south
@@ -267,12 +267,14 @@ both are low.
 Supply
 ------
 
-The block is fed on its M9 straps, which are its supply pins. The VDD straps
-lie at x = 25, 75, ..., 825 and the VSS straps at x = 50, 100, ..., 800, each
-1.8 um wide over the whole height. Each rail's bumps lie on a 50 um grid over
-its own straps, in rows at y = 25, 75, ..., 425, so no bump lies in the
-revision B strip and both revisions take the same bumps. The plan states no
-bump pad size.
+The block is fed on its M9 straps, which are its supply pins. Both rails'
+bumps stand in the same 17 columns at x = 25, 75, ..., 825, each rail's on a
+50 um grid: VDD rows at y = 25, 75, ..., 425 and VSS rows at y = 50, 100,
+..., 400. Under each column lie four M9 straps, 1.8 um wide over the whole
+height, VDD centred at x - 6 and x + 2 and VSS at x - 2 and x + 6. The
+analysis takes 16 um square pads, each joining the two straps of its own
+net. No bump lies in the revision B strip, so both revisions take the same
+bumps. The block places no bumps or pads.
 
 The static drop may be 2% per rail for the block. It is shared out because
 the two levels' drops add:
@@ -286,19 +288,21 @@ the two levels' drops add:
      - Figure
    * - Slice
      - 0.8%
-     - fed at every M6 supply pin, memories at 3 mW a page bank and 1.5 mW
-       each other, cells at the sustained workload's activity
-     - 0.59% (slice-r7, sign-off)
+     - fed only where the top's vias land on its M6 pins (every pin, from
+       the top's M7 straps), memories at 3 mW a page bank and 1.5 mW each
+       other, cells at the sustained workload's activity
+     - 0.67% on VDD and 0.56% on VSS (slice-r7 under top-r12, sign-off ir
+       check)
    * - Top
      - 1.2%
-     - fed over every M9 strap rather than at the bumps, each slice drawing
-       its full load of 69.4 mW (slice-r5) along its M6 pins
-     - 0.71% on VDD and 1.12% on VSS in the project's own check; the sign-off
-       check, which feeds each slice at one point a pin, reads 3.04% and
-       2.93% and stays open (top-r10)
+     - fed at the bumps, as points every 2 um along each strap under its
+       pad, each slice drawing its full load of 69.4 mW along its M6 pins
+     - 0.52% on VDD and 0.62% on VSS in the project's own check (top-r12);
+       the sign-off check, which feeds each slice at one point a pin, reads
+       2.12% and 2.30% and stays open
 
-The drop from the bumps alone has not been analysed yet. The figures and
-their causes are in the run record Top power grid with the slices' current.
+The two levels add to 1.19% on VDD and 1.18% on VSS. The figures and their
+causes are in the run records Top power grid and Slice power feed.
 
 Views and corners
 -----------------
@@ -370,9 +374,8 @@ figures. The block's port paths reach no memory.
 Not analysed
 ------------
 
-- Revision B's views, timing and drop, until its layout is built.
-- The drop with the supply fed at the bumps alone, and any current limit
-  (the kit gives none).
+- Current density in the grid and at the bumps (the kit gives no limit),
+  and the drop with a bump missing.
 - Crosstalk and signal integrity at the chip's wires to the edge pins.
 - The typical corner at sign-off, which times the slow and fast corners.
 - The reset pins' test-mode paths in the timing views, which hold mission
