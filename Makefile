@@ -273,7 +273,7 @@ check: check-function layout-ci equiv-slice-placed check-early check-bump-source
 # GDS waits for the routed slice's own.
 TOP_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,top_cts_prepare.tcl top_cts_finish.tcl)
 $(eval $(call content_stamp,$(BUILD)/top/cts.inputs,$(TOP_CTS_SCRIPTS)))
-$(eval $(call content_stamp,$(BUILD)/top/grt.inputs,$(ROOT)/flow/scripts/top_scan_enable.tcl))
+$(eval $(call content_stamp,$(BUILD)/top/grt.inputs,$(addprefix $(ROOT)/flow/scripts/,top_ring_spacing.tcl top_scan_enable.tcl)))
 TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 
 # top_stage NAME TARGETS

@@ -104,6 +104,7 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_report.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_ring_spacing.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_enable.tcl
 
 # SCAN
