@@ -507,10 +507,10 @@ check-bump-sources:
 	  echo "FAIL: $(BUMP_SOURCES) differs from the top's bump settings (make bump-sources)"; exit 1; \
 	fi
 
-# The bad case writes the points for a pad 4 um narrower.
+# The bad case writes the points for a pad 4 um wider.
 check-bump-sources-bad:
 	@mkdir -p $(OWN_CHECKS)/bump_sources
-	@$(call bump_sources,$$(( $(call top_setting,BUMP_PAD) - 4 )),$(OWN_CHECKS)/bump_sources/bad.toml)
+	@$(call bump_sources,$$(( $(call top_setting,BUMP_PAD) + 4 )),$(OWN_CHECKS)/bump_sources/bad.toml)
 	$(call own_bad,bump feed points,cmp -s $(OWN_CHECKS)/bump_sources/bad.toml $(BUMP_SOURCES))
 
 # TOP STATIC DROP
