@@ -148,3 +148,40 @@ simulation, coverage, mutants, size and levels were not run on revision B.
 They belong to the whole sign-off run. The final netlist is the base's
 byte for byte, so the logic checks should give the base's results, but the
 GDS is new and DRC and LVS must run on it.
+
+Revision B on the new grid (rev-b-r2)
+=====================================
+
+rev-b-r2 is the same stage on top-r13, whose grid takes the bumps of both
+rails in shared columns, M5 pairs every 2.7 um and M7 straps over the
+slices, and whose ring port nets route at double spacing (run records Top
+power grid and Slice power feed). The stage took 78 s and gave the same
+report as on top-r10::
+
+    [INFO FLW-1204] rev_b.tcl: base, worst setup slack 31.8 ps, hold slack 10.3 ps
+    [INFO FLW-1203] rev_b.tcl: in the strip 0 rows, 1 blockages, 0 obstructions, 0 fill and tap cells, 0 other cells, 0 signal nets
+    [INFO FLW-1204] rev_b.tcl: after the cut, worst setup slack 31.8 ps, hold slack 10.3 ps
+
+A whole sign-off run of revision B (``signoff run
+signoff/voq_top_rev_b.toml -j 6 --record``) was started beside the base's
+and stopped in its DRC check after 1,761 s, so that the base's run could
+have the machine to itself. Up to then it had passed 26 checks (lock, size,
+structure, placement, design, frozen, rtl, equiv, crossings, grid, bench,
+parasitics, electrical, slack, corners, coverage, macros, power, routing,
+gatesim, lvs, clocks, exceptions, constrained, sdc), and its ir item was
+open under its pending row::
+
+    OPEN  ir           0 of 2 items passed, 1761 s
+            fail drop/VDD: 2.1164 % (at most 1.2), 14.8 mV at u_slice_3 (744.66, 98.124)
+            fail drop/VSS: 2.3019 % (at most 1.2), 16.1 mV at u_slice_0 (103.14, 97.74)
+
+DRC, mutants, levels, goals and record did not run, so revision B has no
+verdict from this round.
+
+``make check-own-rev-b`` passed every check on rev-b-r2: the outline
+(847.80 x 444.96 um), the 8 slices and 1,250 signal pins as in the base, and
+the pin check's bad case; flat timing (func setup +17.2 ps at the slow
+corner, hold +9.7 ps at the fast one); the scan shift through all nine
+chains (2,002 to 11,267 stages); idle power, 8.20 of 94.13 mW (8.7%); the
+SLVT share, 6.8% at the top and 6.5% in all; and the own drop check fed at
+the bumps, 0.51% on VDD and 0.62% on VSS, the base's figures.
