@@ -165,7 +165,7 @@ report as on top-r10::
 A whole sign-off run of revision B (``signoff run
 signoff/voq_top_rev_b.toml -j 6 --record``) was started beside the base's
 and stopped in its DRC check after 1,761 s, so that the base's run could
-have the machine to itself. Up to then it had passed 26 checks (lock, size,
+have the machine to itself. Up to then it had passed 25 checks (lock, size,
 structure, placement, design, frozen, rtl, equiv, crossings, grid, bench,
 parasitics, electrical, slack, corners, coverage, macros, power, routing,
 gatesim, lvs, clocks, exceptions, constrained, sdc), and its ir item was
