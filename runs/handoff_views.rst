@@ -186,8 +186,6 @@ Two things changed on the way:
 Not checked
 -----------
 
-- Revision B has no views yet. Its half of ``make handoff`` waits for its
-  GDS.
 - The GDS is a copy of the signed-off one. Its read back checks the top
   cell, the outline and the empty cells, and leaves DRC and LVS to the
   sign-off of the same file.
@@ -198,3 +196,33 @@ Not checked
 - No top port path reaches a memory, so the port figures do not rest on the
   memories' typical-only views. The slices' timing views do, and the block's
   timing view inherits their estimates for paths inside the slices.
+
+On top-r13 and revision B
+-------------------------
+
+``make -j3 handoff handoff-timing-base handoff-timing-rev-b`` on top-r13 and
+rev-b-r2 built and read back the views of both revisions. The abstracts now
+carry 34 VDD and 34 VSS straps on M9, four under each bump column. The port
+comparison gives the same figures for both revisions, whose netlists and
+parasitics are the same. Largest difference at one port, view minus flat,
+resets left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - slow
+     - -16.4 ps (``scan_in[8]``)
+     - +13.2 ps (``scan_in[8]``)
+   * - typical
+     - -11.9 ps
+     - +10.7 ps
+   * - fast
+     - -9.1 ps
+     - +8.2 ps
+
+The worst ports moved from the ring inputs, whose nets now route at double
+spacing, to the ring-clock scan input. Ingress inputs agree within 5.1 ps
+and egress outputs within 0.7 ps at the slow corner.
