@@ -12,7 +12,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_ONLY ?=
 SIGNOFF_ALL_CHECKS = check-own-scan-shift check-own-scan-shift-top check-own-reset-x check-own-flat-timing \
   check-floorplan check-floorplan-top check-own-slvt check-own-idle-power check-own-probes check-own-top-ir \
-  check-own-rev-b
+  check-bump-sources check-own-slice-feed check-own-rev-b
 SIGNOFF_CHECKS ?= $(SIGNOFF_ALL_CHECKS)
 SIGNOFF_LEFT_OUT = $(filter-out $(SIGNOFF_CHECKS),$(SIGNOFF_ALL_CHECKS))
 SIGNOFF_PARTIAL = $(strip $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_LEFT_OUT),fewer own checks))
@@ -95,6 +95,8 @@ endif
 	@$(call signoff_check,check-own-probes,,,)
 	@$(call signoff_check,check-own-top-ir,top-gds,$(SIGNOFF_TOP_POWER) $(TOP_FINAL).def $(SLICE_VIEWS)/voq_slice.lef, \
 	  TOP_IR_POWER=$(SIGNOFF_TOP_POWER))
+	@$(call signoff_check,check-bump-sources,,,)
+	@$(call signoff_check,check-own-slice-feed,top-gds,$(TOP_FINAL).def $(SLICE_VIEWS)/voq_slice.lef,)
 	@$(call signoff_check,check-own-rev-b,rev-b,,)
 
 # SUMMARY
