@@ -476,6 +476,51 @@ of its own netlist.
      - 377,237
      - 21,497, 44,480
      - :doc:`rev_b`
+   * - top-r11
+     - top
+     - GDS; drop fed at the bumps (sign-off power and ir only)
+     - +29.2 (flow)
+     - 0
+     - met (flow)
+     - 0
+     - 0 (router)
+     - 410,201
+     - 21,497, n/a
+     - :doc:`top_power_grid`
+   * - top-r12
+     - top
+     - GDS; whole sign-off stopped in DRC, electrical failed (one ring port
+       net, 392 ps slew)
+     - +37.5 (flow)
+     - 0
+     - met (flow)
+     - 0
+     - 0 (router)
+     - 410,201
+     - 21,497, n/a
+     - :doc:`top_power_grid`, :doc:`slice_power_feed`
+   * - top-r13
+     - top
+     - GDS, whole sign-off (OPEN on ir alone, 28 passed)
+     - +33.2
+     - 0
+     - +10.2
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 410,201
+     - 21,497, 41,654
+     - :doc:`signoff`
+   * - rev-b-r2
+     - top, revision B
+     - GDS; whole sign-off stopped in DRC, 25 checks passed, ir open
+     - as top-r13
+     - 0
+     - as top-r13
+     - n/a
+     - 0 (router)
+     - 377,237
+     - 21,497, 41,654
+     - :doc:`rev_b`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the
@@ -504,4 +549,4 @@ registers, so the placer gathers them in the middle band and under the pins.
    :alt: Placed top of run top-p3, eight slices about the spine
 
 .. image:: top_routed.png
-   :alt: Routed top of run top-r10, signal wires without supply straps
+   :alt: Routed top of run top-r13, signal wires without supply straps

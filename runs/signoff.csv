@@ -49,6 +49,7 @@ voq_top,bench_cycles,3005
 voq_top,bench_egress_gbps,512
 voq_top,bench_full_buffer_stall_cycles,150
 voq_top,bench_idle_end_ns,2227
+voq_top,bench_idle_resume_cycles,80
 voq_top,bench_idle_start_ns,727
 voq_top,bench_ingress_gbps,512
 voq_top,bench_init_cycles,34
@@ -60,16 +61,16 @@ voq_top,bench_same_queue_pair_latency_cycles,36
 voq_top,bench_same_queue_stream_latency_cycles,554
 voq_top,bench_workload_end_ns,2778.5
 voq_top,bench_workload_start_ns,778.5
-voq_top,cell_area_um2,5942.4
+voq_top,cell_area_um2,5743.37
 voq_top,core_area_um2,47034.5
 voq_top,die_area_um2,410200
 voq_top,excepted_endpoints,210
 voq_top,exceptions,10
-voq_top,hold_slack_ns,0.010715
+voq_top,hold_slack_ns,0.01019
 voq_top,max_delays_ns,1
 voq_top,period_ns,1
-voq_top,power_mw,580.862
-voq_top,setup_slack_ns,0.031989
+voq_top,power_mw,580.22
+voq_top,setup_slack_ns,0.033163
 voq_top,synth_cells,21497
 voq_top,timed_endpoints,35350
-voq_top,wire_length_um,1.29701e+06
+voq_top,wire_length_um,1.29644e+06

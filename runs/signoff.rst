@@ -1,6 +1,53 @@
 Whole sign-off of both levels
 =============================
 
+Third round: slice-r7 fed at the top's landings, top-r13 and revision B
+-----------------------------------------------------------------------
+
+The top's grid changed for the drop fed at the bumps (shared bump columns,
+M5 pairs every 2.7 um, M7 straps over the slices; run records Top power
+grid and Slice power feed), and the ring's port nets now route at double
+spacing. The slice's layout did not change, but its drop check is now fed
+where the top's vias land.
+
+The slice's whole run, with the feed file of top-r12 (identical over the
+slices to top-r13's, as ``check-own-slice-feed`` shows), at commit 0a2e874::
+
+    SIGNOFF PASS voq_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its drop reads 0.67% on VDD and 0.56% on VSS (0.59% and 0.56% fed over whole
+pins before), and its other figures are those of the second round. This run
+took the bench as it stood before the directed phases of run record Slice
+mutants, so its draw caught 27 of 30; the later bench catches 28 (run record
+Slice mutants).
+
+top-r12 failed one item of electrical in a whole run that was then stopped::
+
+    fail slew/func/SS: 1 pins over; worst input582/A 0.3918 ns (at most 0.32)
+
+``ring_in_data[14]`` climbs the south channel for 195 um on M7 (2.6 kohm)
+between two other ring nets, and its 53 fF were 44 fF of coupling; the
+channel has no rows for a repeater. top-r13 routes the 86 ring port nets at
+double spacing, and its whole run, at commit 46b09c0 with ``-j 14`` in about
+70 minutes, reads::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed, 3600 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF OPEN voq_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +33.2 ps at SS and hold +10.2 ps at FF, port skew
+16.5 ps, 41,654 placed cells (21,497 synthesized; 246,607 logic cells over
+all levels), 580.2 mW on the workload, mutants 28 of 30 and 17 of 20 in
+control logic, DRC 0 markers outside the 13 rules that stock blocks break
+(833 of 4,165 windows). The drop item reads 2.12% and 2.30% under its
+``tool:`` row (run record Top power grid).
+
+Revision B's whole run on rev-b-r2 was stopped in DRC after 25 passing
+checks, frozen among them, so that the base's run could have the machine
+(run record Revision B from the routed base).
+
 Second round: slice-r7, top-r9 and top-r10
 ------------------------------------------
 
