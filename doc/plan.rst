@@ -951,7 +951,11 @@ spine. The M6 to M8 via stacks of the supply are split into single stacks every
 these nets. As one array, each stack was an M7 bar across every vertical
 track, and global routing overflowed by 88 tracks (top-g1, none in top-g3,
 run record Top routing). No channel holds a top cell, so the other channels
-carry only wires and supply straps.
+carry only wires and supply straps. The 86 ring port nets climb the channel
+for 195 um with no row for a repeater, so they route at double spacing: side
+by side at single spacing, one of them reached 53 fF, 44 fF of it coupling,
+and a slew of 392 ps at the slow corner against the 320 ps limit (top-r12,
+run record Whole sign-off).
 
 The strip holds no row, standard cell, signal pin or signal wire in the base,
 and is a placement blockage. The top's supply straps (M5, M6, M8 and the M9
