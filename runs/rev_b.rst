@@ -175,8 +175,11 @@ open under its pending row::
             fail drop/VDD: 2.1164 % (at most 1.2), 14.8 mV at u_slice_3 (744.66, 98.124)
             fail drop/VSS: 2.3019 % (at most 1.2), 16.1 mV at u_slice_0 (103.14, 97.74)
 
-DRC, mutants, levels, goals and record did not run, so revision B has no
-verdict from this round.
+DRC, mutants, levels, goals and record did not run. A second whole run
+(``-j 12``), started once the base's had ended, had passed 26 checks,
+mutants and lvs among them, with ir open under its row, and was in DRC
+(115 of 765 windows after 37 minutes) when the work had to stop. Revision B
+therefore has no verdict from this round.
 
 ``make check-own-rev-b`` passed every check on rev-b-r2: the outline
 (847.80 x 444.96 um), the 8 slices and 1,250 signal pins as in the base, and

@@ -512,7 +512,8 @@ of its own netlist.
      - :doc:`signoff`
    * - rev-b-r2
      - top, revision B
-     - GDS; whole sign-off stopped in DRC, 25 checks passed, ir open
+     - GDS; whole sign-off twice not finished in DRC (26 checks passed, ir
+       open)
      - as top-r13
      - 0
      - as top-r13
