@@ -159,6 +159,11 @@ merge in egress time and the receiver's minimum buffer.
        wait. A dequeue's head write waits in a two-entry queue behind the
        enqueues' head writes, its queue is not selectable until the word is
        written, and no dequeue starts while that queue could overflow.
+       The RTL's enqueue select in the tracker also takes at most one
+       enqueue every other cycle (from the first full-size RTL on), so the
+       consecutive enqueues of the failing case do not occur in it; the
+       link write queue still serves, since page allocations push their
+       link words into the same write cycles as enqueues.
      - pointer pipeline model (enqueue head write first), and bench runs
        random and same_queue with the slice's assertions that neither queue
        overflows
