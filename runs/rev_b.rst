@@ -188,3 +188,20 @@ corner, hold +9.7 ps at the fast one); the scan shift through all nine
 chains (2,002 to 11,267 stages); idle power, 8.20 of 94.13 mW (8.7%); the
 SLVT share, 6.8% at the top and 6.5% in all; and the own drop check fed at
 the bumps, 0.51% on VDD and 0.62% on VSS, the base's figures.
+
+In the release run
+------------------
+
+The release run (run record Release run) rebuilt revision B from a clean
+clone with the base, ran its whole sign-off at ``-j 14`` after the base's,
+and reached the end of DRC for the first time (6,542 s for the whole level,
+most of it in DRC's 765 windows). Revision B passes 29 checks, frozen and
+its outline goal among them, and is open on its drop item alone, under its
+``tool:`` row::
+
+    PASS  frozen       3 of 3 items passed, 570 s
+    PASS  drc          3 of 3 items passed, 6542 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF OPEN voq_top_rev_b (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+The drop reads 2.1164% on VDD and 2.3019% on VSS, the base's figures.

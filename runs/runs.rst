@@ -412,7 +412,7 @@ of its own netlist.
      - :doc:`top_scan_order`
    * - slice-r7
      - slice
-     - GDS, whole sign-off
+     - GDS, whole sign-off (SIGNOFF PASS, again in the release run)
      - +24.9
      - 0
      - +9.4
@@ -420,7 +420,7 @@ of its own netlist.
      - 0
      - 38,825
      - 28,146, 35,184
-     - :doc:`signoff`
+     - :doc:`signoff`, :doc:`release`
    * - top-r7
      - top
      - GDS
@@ -501,7 +501,8 @@ of its own netlist.
      - :doc:`top_power_grid`, :doc:`slice_power_feed`
    * - top-r13
      - top
-     - GDS, whole sign-off (OPEN on ir alone, 28 passed)
+     - GDS, whole sign-off (OPEN on ir alone, 28 passed, again in the
+       release run)
      - +33.2
      - 0
      - +10.2
@@ -509,19 +510,19 @@ of its own netlist.
      - 0 (router), 0 (sign-off)
      - 410,201
      - 21,497, 41,654
-     - :doc:`signoff`
+     - :doc:`signoff`, :doc:`release`
    * - rev-b-r2
      - top, revision B
-     - GDS; whole sign-off twice not finished in DRC (26 checks passed, ir
-       open)
+     - GDS, whole sign-off in the release run (OPEN on ir alone, 29
+       passed); two earlier runs stopped in DRC
      - as top-r13
      - 0
      - as top-r13
      - n/a
-     - 0 (router)
+     - 0 (router), 0 (sign-off)
      - 377,237
      - 21,497, 41,654
-     - :doc:`rev_b`
+     - :doc:`rev_b`, :doc:`release`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the

@@ -12,6 +12,7 @@ voq_slice,bench_cycles,3005
 voq_slice,bench_egress_gbps,512
 voq_slice,bench_full_buffer_stall_cycles,150
 voq_slice,bench_idle_end_ns,2227
+voq_slice,bench_idle_resume_cycles,80
 voq_slice,bench_idle_start_ns,727
 voq_slice,bench_ingress_gbps,512
 voq_slice,bench_init_cycles,34
@@ -74,3 +75,41 @@ voq_top,setup_slack_ns,0.033163
 voq_top,synth_cells,21497
 voq_top,timed_endpoints,35350
 voq_top,wire_length_um,1.29644e+06
+voq_top_rev_b,bench_alternate_egress_gbps,510.933
+voq_top_rev_b,bench_bank_conflict_egress_cycles,32
+voq_top_rev_b,bench_bank_conflict_ingress_pause_cycles,35
+voq_top_rev_b,bench_claim_launch_cycles,300
+voq_top_rev_b,bench_claim_resume_cycles,1
+voq_top_rev_b,bench_core_reset_cut_packets,1
+voq_top_rev_b,bench_core_reset_discarded_beats,243
+voq_top_rev_b,bench_core_reset_entry_cycles,6
+voq_top_rev_b,bench_core_reset_init_cycles,34
+voq_top_rev_b,bench_cycles,3005
+voq_top_rev_b,bench_egress_gbps,512
+voq_top_rev_b,bench_full_buffer_stall_cycles,150
+voq_top_rev_b,bench_idle_end_ns,2227
+voq_top_rev_b,bench_idle_resume_cycles,80
+voq_top_rev_b,bench_idle_start_ns,727
+voq_top_rev_b,bench_ingress_gbps,512
+voq_top_rev_b,bench_init_cycles,34
+voq_top_rev_b,bench_port_turn_ahead_packets,7
+voq_top_rev_b,bench_queue_turn_ahead_packets,20
+voq_top_rev_b,bench_ring_latency_cycles,18
+voq_top_rev_b,bench_same_queue_lone_latency_cycles,28
+voq_top_rev_b,bench_same_queue_pair_latency_cycles,36
+voq_top_rev_b,bench_same_queue_stream_latency_cycles,554
+voq_top_rev_b,bench_workload_end_ns,2778.5
+voq_top_rev_b,bench_workload_start_ns,778.5
+voq_top_rev_b,cell_area_um2,5743.37
+voq_top_rev_b,core_area_um2,47034.5
+voq_top_rev_b,die_area_um2,377237
+voq_top_rev_b,excepted_endpoints,210
+voq_top_rev_b,exceptions,10
+voq_top_rev_b,hold_slack_ns,0.01019
+voq_top_rev_b,max_delays_ns,1
+voq_top_rev_b,period_ns,1
+voq_top_rev_b,power_mw,580.22
+voq_top_rev_b,setup_slack_ns,0.033163
+voq_top_rev_b,synth_cells,21497
+voq_top_rev_b,timed_endpoints,35350
+voq_top_rev_b,wire_length_um,1.29644e+06
