@@ -865,6 +865,29 @@ module voq_tb;
     for (int s = 0; s < SLICES; s++)
       deep_queues(s);
     drain(4000);
+
+    fills_meet(4);
+  endtask
+
+  // Dequeues of three queues of one slice meet in the head fill queue. Stream 0 keeps a
+  // backlog of short packets in two queues, so that each of their dequeues waits for a link
+  // read and a second fill often waits behind the first while the backlog's enqueues pass.
+  // Stream 1 sends pairs of short packets to a third queue, which is empty when each pair
+  // arrives, so the first of a pair can be dequeued while the link write to the second still
+  // waits. The pairs' spacing moves through a range against the backlog's fills.
+  task automatic fills_meet(int slice);
+    int backlog[2];
+    int pairs;
+    backlog[0] = queue_id(slice, 20);
+    backlog[1] = queue_id(slice, 22);
+    pairs      = queue_id(slice, 21);
+    for (int i = 0; i < 64; i++)
+      void'(send(0, backlog[i % 2], 64));
+    for (int i = 0; i < 24; i++) begin
+      void'(send(1, pairs, 64, 12 + i % 8));
+      void'(send(1, pairs, 64));
+    end
+    drain(4000);
   endtask
 
   // Short packets pile up in six queues of one slice while the receivers keep their
@@ -982,7 +1005,8 @@ module voq_tb;
     ring_write(4, 0, 256);
 
     bank_conflict();
-    in_flight_most();
+    in_flight_most(7, 24);
+    in_flight_most(3, 6);
     claim_against_small();
     last_pages(0);
     last_pages(1);
@@ -1034,15 +1058,15 @@ module voq_tb;
     check_top();
   endtask
 
-  // The most packets in flight that slice 7 can hold. It stands in column 3, the farthest from
-  // admission, so the most beats reach it after its hold rises. Port 1 packets fill three
+  // The most packets in flight that a slice of column 3 can hold (slices 3 and 7). The column
+  // is the farthest from admission, so the most beats reach it after its hold rises. Port 1 packets fill three
   // banks as in bank_conflict, so every free page lies in the bank that port 0 then reads for
   // 32 strobes. Short packets of both streams arrive meanwhile, and their rows wait in staging
   // behind the reads until the hold stops admission. Their arrival moves against the reads by
   // one cycle a round. They are all for port 0, so each is read from that bank as soon as it
-  // is enqueued.
-  task automatic in_flight_most();
-    localparam int SLICE = 7;
+  // is enqueued. A burst of six fills the six lowest tracker slots, and its youngest packet,
+  // in the highest of them, lands last and is then the only one ready to enqueue.
+  task automatic in_flight_most(int slice, int count);
     voq_packet marker;
     voq_packet sent;
     voq_packet last_fill;
@@ -1051,25 +1075,25 @@ module voq_tb;
     longint    deadline;
 
     // the slice's last strobe is for port 0, whose marker the writer then avoids
-    wait_done(send(0, queue_id(SLICE, 2), 64, 0, FATE_PASS), 1000);
+    wait_done(send(0, queue_id(slice, 2), 64, 0, FATE_PASS), 1000);
     hold_ports();
-    marker = send(0, queue_id(SLICE, 3), 64, 0, FATE_PASS);
+    marker = send(0, queue_id(slice, 3), 64, 0, FATE_PASS);
     wait_state(marker, PACKET_LANDED, 500);
     step(20);
     for (int i = 0; i < 24; i++)
-      last_fill = send(i % 2, queue_id(SLICE, 128 + i), 1024, 0, FATE_PASS);
+      last_fill = send(i % 2, queue_id(slice, 128 + i), 1024, 0, FATE_PASS);
     wait_state(last_fill, PACKET_LANDED, 3000);
     step(20);
 
     for (int offset = 0; offset < 4; offset++) begin
-      sent = send(0, queue_id(SLICE, 4), 1024, 0, FATE_PASS);
+      sent = send(0, queue_id(slice, 4), 1024, 0, FATE_PASS);
       wait_state(sent, PACKET_LANDED, 500);
       step(20);
       receiver[0].withhold = 0;
       step(offset);
       burst.delete();
-      for (int i = 0; i < 24; i++)
-        burst.push_back(send(i % 2, queue_id(SLICE, 8 + i % 6), 64, 0, FATE_PASS));
+      for (int i = 0; i < count; i++)
+        burst.push_back(send(i % 2, queue_id(slice, 8 + i % 6), 64, 0, FATE_PASS));
       foreach (burst[i])
         wait_done(burst[i], 2000);
       step(20);
@@ -1085,7 +1109,7 @@ module voq_tb;
       end
     end
     drain(4000);
-    check_slices(8'h01 << SLICE);
+    check_slices(8'h01 << slice);
     check_top();
   endtask
 
@@ -1506,6 +1530,29 @@ module voq_tb;
 
     limit_after_core_reset();
     reset_in_enqueues();
+    reset_in_strobes();
+  endtask
+
+  // A core reset that reaches slice 6 while port 1 strobes it in the middle of a long packet.
+  task automatic reset_in_strobes();
+    voq_packet cut;
+    longint    deadline;
+    cut = send(1, queue_id(6, 140), 2048);
+    deadline = cycle + 2000;
+    while (cut.out_sop_cycle < 0) begin
+      step(1);
+      if (cycle > deadline)
+        fail_now($sformatf("%s did not start to leave", cut.name()));
+    end
+    step(8);
+    rst_n = 0;
+    step(20);
+    void'(send(1, queue_id(6, 140), 256, 0, FATE_PASS));
+    rst_n = 1;
+    wait_ready("core reset");
+    drain(3000);
+    check_slices(8'h40);
+    check_top();
   endtask
 
   // Core resets that reach slice 3 while packets of one queue are enqueued every other cycle,
