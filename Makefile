@@ -458,10 +458,14 @@ check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
 # pins and the order of every queue by launch, and that full_buffer reaches the bank
 # contention, the hold and the claim that it sets up. It also holds every slice to the
 # seven busy tracker slots of the interface notes, and checks that full_buffer reaches them in
-# slice 7 and that core_reset cuts an enqueue in slice 3's last pointer stage. The first bad
-# case places pages without avoiding the reader's banks, so the contention is never reached.
-# The second raises the staging high mark by one row, which lets an eighth packet into the
-# tracker of slice 7, and must fail on that count.
+# slice 7 and that core_reset cuts an enqueue in slice 3's last pointer stage. In every run it
+# fails a strobe that finds its slice's core idle, a link word read twice without a write
+# between, a prefetch that meets a waiting write of its page and a fill pushed into a full
+# fill queue. core_reset must cut a port 1 strobe at a slice edge, and full_buffer must leave
+# slot 5 of slice 3 as the only slot ready to enqueue and release a page past an empty fill
+# entry that names it. The first bad case places pages without avoiding the reader's banks,
+# so the contention is never reached. The second raises the staging high mark by one row,
+# which lets an eighth packet into the tracker of slice 7, and must fail on that count.
 check-own-probes:
 	PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/rtl $(addprefix --run ,$(SIM_RUNS))
 

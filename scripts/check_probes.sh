@@ -52,7 +52,7 @@ for run in "${RUNS[@]}"; do
   log=$OUT/$run.log
   $PROBE_SIM --top voq_tb -f "$OUT/files.f" $(echo "+$run" | sed 's/,/ +/g') +period_ns=1.0 > "$log" 2>&1
   status=$?
-  grep -E '^PROBE (launches|tracker|slice|FAIL)' "$log" | sed "s/^/$run: /"
+  grep -E '^PROBE (launches|tracker|slice|strobes|links|release|fills|FAIL)' "$log" | sed "s/^/$run: /"
   if [ $status -ne 0 ] || grep -q '^PROBE FAIL' "$log" || ! grep -q '^PROBE PASS' "$log"; then
     [ $status -ne 0 ] && tail -n 5 "$log"
     echo "FAIL: probes in $run${CASE:+ with $(basename "$CASE")}, log $log"

@@ -194,6 +194,338 @@ module voq_probes;
     if (voq_tb.checks_on && voq_tb.dut.u_slice_3.u_pointers.s4_enqueue && !voq_tb.dut.u_slice_3.u_pointers.s4_valid)
       enqueue_cut++;
 
+  // STROBES
+  // A strobe registered at a slice edge must find the slice's core busy, because the reader
+  // holds its packet until the last strobe. Also counted: cycles in which a core reset reaches
+  // a slice with a port 1 strobe still in its edge register.
+  int strobes;
+  int idle_strobes;
+  int cut_strobes;
+
+  initial begin
+    strobes      = 0;
+    idle_strobes = 0;
+    cut_strobes  = 0;
+  end
+
+  function automatic void strobe_cycle(int slice, bit reset_n, logic [1:0] strobe, bit core_busy);
+    if (!reset_n && strobe[1])
+      cut_strobes++;
+    if (reset_n && strobe != 2'b00) begin
+      strobes++;
+      if (!core_busy) begin
+        idle_strobes++;
+        if (idle_strobes <= 5)
+          probe_fail($sformatf("slice %0d strobed in cycle %0d while its core was idle", slice, voq_tb.cycle + 1));
+      end
+    end
+  endfunction
+
+  // LINK WORDS
+  // Every read of a slice's link macro follows a write of that word since the word was last
+  // read. A reader prefetch never meets a waiting write of its page; the closest approach is
+  // the fewest cycles from a link write joining the write queue to a prefetch of its page.
+  bit     link_written[SLICES][256];
+  longint link_queued[SLICES][256];
+  int     link_reads;
+  int     link_rereads;
+  int     prefetch_waits;
+  longint prefetch_closest;
+
+  initial begin
+    foreach (link_written[s, w]) begin
+      link_written[s][w] = 1;
+      link_queued[s][w]  = -1;
+    end
+    link_reads       = 0;
+    link_rereads     = 0;
+    prefetch_waits   = 0;
+    prefetch_closest = -1;
+  end
+
+  function automatic void link_cycle(int slice, bit reset_n, bit alloc_valid, logic [7:0] alloc_page,
+                                     bit enqueue_valid, logic [7:0] enqueue_page, bit enable, bit write,
+                                     logic [7:0] address, bit prefetch_request, bit prefetch_pending,
+                                     bit prefetch_grant, logic [7:0] prefetch_page);
+    if (!reset_n)
+      return;
+    if (alloc_valid)
+      link_queued[slice][alloc_page] = voq_tb.cycle;
+    if (enqueue_valid)
+      link_queued[slice][enqueue_page] = voq_tb.cycle;
+    if (enable && write)
+      link_written[slice][address] = 1;
+    else if (enable) begin
+      link_reads++;
+      if (!link_written[slice][address]) begin
+        link_rereads++;
+        if (link_rereads <= 5)
+          probe_fail($sformatf("slice %0d read link word %0h in cycle %0d without a write since its last read",
+                               slice, address, voq_tb.cycle + 1));
+      end
+      link_written[slice][address] = 0;
+    end
+    if (prefetch_request && prefetch_pending)
+      prefetch_waits++;
+    if (prefetch_grant && link_queued[slice][prefetch_page] >= 0
+        && (prefetch_closest < 0 || voq_tb.cycle - link_queued[slice][prefetch_page] < prefetch_closest))
+      prefetch_closest = voq_tb.cycle - link_queued[slice][prefetch_page];
+  endfunction
+
+  // HEAD FILL QUEUE
+  // A dequeue never joins the fill queue while both entries wait, because a dequeue is taken
+  // only with fewer than two fills and dequeues ahead of it. Also counted: fills that join as
+  // another leaves, those of them whose link word still waits in the write queue, and cycles
+  // in which entry 1 waits for its word while another page passes the last pointer stage.
+  int fill_pushes;
+  int full_pushes;
+  int fill_crossings;
+  int crossing_hits;
+  int entry1_passed;
+
+  initial begin
+    fill_pushes    = 0;
+    full_pushes    = 0;
+    fill_crossings = 0;
+    crossing_hits  = 0;
+    entry1_passed  = 0;
+  end
+
+  function automatic void fill_cycle(int slice, bit reset_n, bit push, bit write, bit valid0, bit valid1, bit have1,
+                                     bit hit, logic [7:0] stage_page, logic [7:0] last1);
+    if (!reset_n)
+      return;
+    if (push) begin
+      fill_pushes++;
+      if (valid1) begin
+        full_pushes++;
+        if (full_pushes <= 5)
+          probe_fail($sformatf("slice %0d pushed a fill in cycle %0d while both fill entries were busy", slice, voq_tb.cycle + 1));
+      end
+      if (write && !valid1) begin
+        fill_crossings++;
+        if (hit)
+          crossing_hits++;
+      end
+    end
+    if (valid1 && !have1 && !write && !(push && valid0) && stage_page != last1)
+      entry1_passed++;
+  endfunction
+
+  // LONE TRACKER SLOT
+  // Cycles in which slot 5 of slice 3 is the only slot ready to enqueue and the select is free.
+  int lone_slot5;
+
+  initial
+    lone_slot5 = 0;
+
+  always @(negedge voq_tb.clk)
+    if (voq_tb.checks_on && voq_tb.dut.u_slice_3.reset_n && voq_tb.dut.u_slice_3.u_tracker.ready == 8'h20
+        && !voq_tb.dut.u_slice_3.u_tracker.taken)
+      lone_slot5++;
+
+  always @(negedge voq_tb.clk) begin
+    if (voq_tb.checks_on) begin
+      fill_cycle(0, voq_tb.dut.u_slice_0.reset_n, voq_tb.dut.u_slice_0.u_pointers.push_fill,
+                 voq_tb.dut.u_slice_0.u_pointers.fill_write, voq_tb.dut.u_slice_0.u_pointers.fill_valid[0],
+                 voq_tb.dut.u_slice_0.u_pointers.fill_valid[1], voq_tb.dut.u_slice_0.u_pointers.fill_have[1],
+                 voq_tb.dut.u_slice_0.u_pointers.lookup_hit, voq_tb.dut.u_slice_0.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_0.u_pointers.fill_last[1]);
+      fill_cycle(1, voq_tb.dut.u_slice_1.reset_n, voq_tb.dut.u_slice_1.u_pointers.push_fill,
+                 voq_tb.dut.u_slice_1.u_pointers.fill_write, voq_tb.dut.u_slice_1.u_pointers.fill_valid[0],
+                 voq_tb.dut.u_slice_1.u_pointers.fill_valid[1], voq_tb.dut.u_slice_1.u_pointers.fill_have[1],
+                 voq_tb.dut.u_slice_1.u_pointers.lookup_hit, voq_tb.dut.u_slice_1.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_1.u_pointers.fill_last[1]);
+      fill_cycle(2, voq_tb.dut.u_slice_2.reset_n, voq_tb.dut.u_slice_2.u_pointers.push_fill,
+                 voq_tb.dut.u_slice_2.u_pointers.fill_write, voq_tb.dut.u_slice_2.u_pointers.fill_valid[0],
+                 voq_tb.dut.u_slice_2.u_pointers.fill_valid[1], voq_tb.dut.u_slice_2.u_pointers.fill_have[1],
+                 voq_tb.dut.u_slice_2.u_pointers.lookup_hit, voq_tb.dut.u_slice_2.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_2.u_pointers.fill_last[1]);
+      fill_cycle(3, voq_tb.dut.u_slice_3.reset_n, voq_tb.dut.u_slice_3.u_pointers.push_fill,
+                 voq_tb.dut.u_slice_3.u_pointers.fill_write, voq_tb.dut.u_slice_3.u_pointers.fill_valid[0],
+                 voq_tb.dut.u_slice_3.u_pointers.fill_valid[1], voq_tb.dut.u_slice_3.u_pointers.fill_have[1],
+                 voq_tb.dut.u_slice_3.u_pointers.lookup_hit, voq_tb.dut.u_slice_3.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_3.u_pointers.fill_last[1]);
+      fill_cycle(4, voq_tb.dut.u_slice_4.reset_n, voq_tb.dut.u_slice_4.u_pointers.push_fill,
+                 voq_tb.dut.u_slice_4.u_pointers.fill_write, voq_tb.dut.u_slice_4.u_pointers.fill_valid[0],
+                 voq_tb.dut.u_slice_4.u_pointers.fill_valid[1], voq_tb.dut.u_slice_4.u_pointers.fill_have[1],
+                 voq_tb.dut.u_slice_4.u_pointers.lookup_hit, voq_tb.dut.u_slice_4.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_4.u_pointers.fill_last[1]);
+      fill_cycle(5, voq_tb.dut.u_slice_5.reset_n, voq_tb.dut.u_slice_5.u_pointers.push_fill,
+                 voq_tb.dut.u_slice_5.u_pointers.fill_write, voq_tb.dut.u_slice_5.u_pointers.fill_valid[0],
+                 voq_tb.dut.u_slice_5.u_pointers.fill_valid[1], voq_tb.dut.u_slice_5.u_pointers.fill_have[1],
+                 voq_tb.dut.u_slice_5.u_pointers.lookup_hit, voq_tb.dut.u_slice_5.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_5.u_pointers.fill_last[1]);
+      fill_cycle(6, voq_tb.dut.u_slice_6.reset_n, voq_tb.dut.u_slice_6.u_pointers.push_fill,
+                 voq_tb.dut.u_slice_6.u_pointers.fill_write, voq_tb.dut.u_slice_6.u_pointers.fill_valid[0],
+                 voq_tb.dut.u_slice_6.u_pointers.fill_valid[1], voq_tb.dut.u_slice_6.u_pointers.fill_have[1],
+                 voq_tb.dut.u_slice_6.u_pointers.lookup_hit, voq_tb.dut.u_slice_6.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_6.u_pointers.fill_last[1]);
+      fill_cycle(7, voq_tb.dut.u_slice_7.reset_n, voq_tb.dut.u_slice_7.u_pointers.push_fill,
+                 voq_tb.dut.u_slice_7.u_pointers.fill_write, voq_tb.dut.u_slice_7.u_pointers.fill_valid[0],
+                 voq_tb.dut.u_slice_7.u_pointers.fill_valid[1], voq_tb.dut.u_slice_7.u_pointers.fill_have[1],
+                 voq_tb.dut.u_slice_7.u_pointers.lookup_hit, voq_tb.dut.u_slice_7.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_7.u_pointers.fill_last[1]);
+    end
+  end
+
+  // PAGE RELEASE HOLDS
+  // Cycles in which fill entry 1 alone holds back the release of the page at the head of the
+  // reader's release queue, and cycles in which the head is released while fill entry 0 is busy
+  // and the empty entry 1 still names that page without its word.
+  int entry1_holds;
+  int stale_entry1;
+
+  initial begin
+    entry1_holds = 0;
+    stale_entry1 = 0;
+  end
+
+  function automatic void release_cycle(bit reset_n, logic [2:0] count, bit last, logic [7:0] page, bit blocked,
+                                        logic [1:0] held, logic [7:0] held_page0, logic [7:0] held_page1,
+                                        bit valid0, bit valid1, bit have1);
+    if (!reset_n || count == 3'd0 || !last)
+      return;
+    if (held[1] && held_page1 == page && !(held[0] && held_page0 == page))
+      entry1_holds++;
+    if (!blocked && valid0 && !valid1 && !have1 && held_page1 == page)
+      stale_entry1++;
+  endfunction
+
+  always @(negedge voq_tb.clk) begin
+    if (voq_tb.checks_on) begin
+      strobe_cycle(0, voq_tb.dut.u_slice_0.reset_n, voq_tb.dut.u_slice_0.send_strobe, voq_tb.dut.u_slice_0.core_busy);
+      strobe_cycle(1, voq_tb.dut.u_slice_1.reset_n, voq_tb.dut.u_slice_1.send_strobe, voq_tb.dut.u_slice_1.core_busy);
+      strobe_cycle(2, voq_tb.dut.u_slice_2.reset_n, voq_tb.dut.u_slice_2.send_strobe, voq_tb.dut.u_slice_2.core_busy);
+      strobe_cycle(3, voq_tb.dut.u_slice_3.reset_n, voq_tb.dut.u_slice_3.send_strobe, voq_tb.dut.u_slice_3.core_busy);
+      strobe_cycle(4, voq_tb.dut.u_slice_4.reset_n, voq_tb.dut.u_slice_4.send_strobe, voq_tb.dut.u_slice_4.core_busy);
+      strobe_cycle(5, voq_tb.dut.u_slice_5.reset_n, voq_tb.dut.u_slice_5.send_strobe, voq_tb.dut.u_slice_5.core_busy);
+      strobe_cycle(6, voq_tb.dut.u_slice_6.reset_n, voq_tb.dut.u_slice_6.send_strobe, voq_tb.dut.u_slice_6.core_busy);
+      strobe_cycle(7, voq_tb.dut.u_slice_7.reset_n, voq_tb.dut.u_slice_7.send_strobe, voq_tb.dut.u_slice_7.core_busy);
+    end
+  end
+
+  always @(negedge voq_tb.clk) begin
+    if (voq_tb.checks_on) begin
+      link_cycle(0, voq_tb.dut.u_slice_0.reset_n,
+                 voq_tb.dut.u_slice_0.u_links.alloc_valid, voq_tb.dut.u_slice_0.u_links.alloc_page,
+                 voq_tb.dut.u_slice_0.u_links.enqueue_valid, voq_tb.dut.u_slice_0.u_links.enqueue_page,
+                 voq_tb.dut.u_slice_0.u_links.port_enable, voq_tb.dut.u_slice_0.u_links.port_write,
+                 voq_tb.dut.u_slice_0.u_links.port_address, voq_tb.dut.u_slice_0.u_links.prefetch_request,
+                 voq_tb.dut.u_slice_0.u_links.prefetch_pending, voq_tb.dut.u_slice_0.u_links.prefetch_grant,
+                 voq_tb.dut.u_slice_0.u_links.prefetch_page);
+      link_cycle(1, voq_tb.dut.u_slice_1.reset_n,
+                 voq_tb.dut.u_slice_1.u_links.alloc_valid, voq_tb.dut.u_slice_1.u_links.alloc_page,
+                 voq_tb.dut.u_slice_1.u_links.enqueue_valid, voq_tb.dut.u_slice_1.u_links.enqueue_page,
+                 voq_tb.dut.u_slice_1.u_links.port_enable, voq_tb.dut.u_slice_1.u_links.port_write,
+                 voq_tb.dut.u_slice_1.u_links.port_address, voq_tb.dut.u_slice_1.u_links.prefetch_request,
+                 voq_tb.dut.u_slice_1.u_links.prefetch_pending, voq_tb.dut.u_slice_1.u_links.prefetch_grant,
+                 voq_tb.dut.u_slice_1.u_links.prefetch_page);
+      link_cycle(2, voq_tb.dut.u_slice_2.reset_n,
+                 voq_tb.dut.u_slice_2.u_links.alloc_valid, voq_tb.dut.u_slice_2.u_links.alloc_page,
+                 voq_tb.dut.u_slice_2.u_links.enqueue_valid, voq_tb.dut.u_slice_2.u_links.enqueue_page,
+                 voq_tb.dut.u_slice_2.u_links.port_enable, voq_tb.dut.u_slice_2.u_links.port_write,
+                 voq_tb.dut.u_slice_2.u_links.port_address, voq_tb.dut.u_slice_2.u_links.prefetch_request,
+                 voq_tb.dut.u_slice_2.u_links.prefetch_pending, voq_tb.dut.u_slice_2.u_links.prefetch_grant,
+                 voq_tb.dut.u_slice_2.u_links.prefetch_page);
+      link_cycle(3, voq_tb.dut.u_slice_3.reset_n,
+                 voq_tb.dut.u_slice_3.u_links.alloc_valid, voq_tb.dut.u_slice_3.u_links.alloc_page,
+                 voq_tb.dut.u_slice_3.u_links.enqueue_valid, voq_tb.dut.u_slice_3.u_links.enqueue_page,
+                 voq_tb.dut.u_slice_3.u_links.port_enable, voq_tb.dut.u_slice_3.u_links.port_write,
+                 voq_tb.dut.u_slice_3.u_links.port_address, voq_tb.dut.u_slice_3.u_links.prefetch_request,
+                 voq_tb.dut.u_slice_3.u_links.prefetch_pending, voq_tb.dut.u_slice_3.u_links.prefetch_grant,
+                 voq_tb.dut.u_slice_3.u_links.prefetch_page);
+      link_cycle(4, voq_tb.dut.u_slice_4.reset_n,
+                 voq_tb.dut.u_slice_4.u_links.alloc_valid, voq_tb.dut.u_slice_4.u_links.alloc_page,
+                 voq_tb.dut.u_slice_4.u_links.enqueue_valid, voq_tb.dut.u_slice_4.u_links.enqueue_page,
+                 voq_tb.dut.u_slice_4.u_links.port_enable, voq_tb.dut.u_slice_4.u_links.port_write,
+                 voq_tb.dut.u_slice_4.u_links.port_address, voq_tb.dut.u_slice_4.u_links.prefetch_request,
+                 voq_tb.dut.u_slice_4.u_links.prefetch_pending, voq_tb.dut.u_slice_4.u_links.prefetch_grant,
+                 voq_tb.dut.u_slice_4.u_links.prefetch_page);
+      link_cycle(5, voq_tb.dut.u_slice_5.reset_n,
+                 voq_tb.dut.u_slice_5.u_links.alloc_valid, voq_tb.dut.u_slice_5.u_links.alloc_page,
+                 voq_tb.dut.u_slice_5.u_links.enqueue_valid, voq_tb.dut.u_slice_5.u_links.enqueue_page,
+                 voq_tb.dut.u_slice_5.u_links.port_enable, voq_tb.dut.u_slice_5.u_links.port_write,
+                 voq_tb.dut.u_slice_5.u_links.port_address, voq_tb.dut.u_slice_5.u_links.prefetch_request,
+                 voq_tb.dut.u_slice_5.u_links.prefetch_pending, voq_tb.dut.u_slice_5.u_links.prefetch_grant,
+                 voq_tb.dut.u_slice_5.u_links.prefetch_page);
+      link_cycle(6, voq_tb.dut.u_slice_6.reset_n,
+                 voq_tb.dut.u_slice_6.u_links.alloc_valid, voq_tb.dut.u_slice_6.u_links.alloc_page,
+                 voq_tb.dut.u_slice_6.u_links.enqueue_valid, voq_tb.dut.u_slice_6.u_links.enqueue_page,
+                 voq_tb.dut.u_slice_6.u_links.port_enable, voq_tb.dut.u_slice_6.u_links.port_write,
+                 voq_tb.dut.u_slice_6.u_links.port_address, voq_tb.dut.u_slice_6.u_links.prefetch_request,
+                 voq_tb.dut.u_slice_6.u_links.prefetch_pending, voq_tb.dut.u_slice_6.u_links.prefetch_grant,
+                 voq_tb.dut.u_slice_6.u_links.prefetch_page);
+      link_cycle(7, voq_tb.dut.u_slice_7.reset_n,
+                 voq_tb.dut.u_slice_7.u_links.alloc_valid, voq_tb.dut.u_slice_7.u_links.alloc_page,
+                 voq_tb.dut.u_slice_7.u_links.enqueue_valid, voq_tb.dut.u_slice_7.u_links.enqueue_page,
+                 voq_tb.dut.u_slice_7.u_links.port_enable, voq_tb.dut.u_slice_7.u_links.port_write,
+                 voq_tb.dut.u_slice_7.u_links.port_address, voq_tb.dut.u_slice_7.u_links.prefetch_request,
+                 voq_tb.dut.u_slice_7.u_links.prefetch_pending, voq_tb.dut.u_slice_7.u_links.prefetch_grant,
+                 voq_tb.dut.u_slice_7.u_links.prefetch_page);
+    end
+  end
+  always @(negedge voq_tb.clk) begin
+    if (voq_tb.checks_on) begin
+      release_cycle(voq_tb.dut.u_slice_0.reset_n, voq_tb.dut.u_slice_0.u_reader.release_count,
+                    voq_tb.dut.u_slice_0.u_reader.release_last[voq_tb.dut.u_slice_0.u_reader.release_head],
+                    voq_tb.dut.u_slice_0.u_reader.release_page[voq_tb.dut.u_slice_0.u_reader.release_head],
+                    voq_tb.dut.u_slice_0.u_reader.release_blocked, voq_tb.dut.u_slice_0.fill_held,
+                    voq_tb.dut.u_slice_0.fill_held_page[0], voq_tb.dut.u_slice_0.fill_held_page[1],
+                    voq_tb.dut.u_slice_0.u_pointers.fill_valid[0], voq_tb.dut.u_slice_0.u_pointers.fill_valid[1],
+                    voq_tb.dut.u_slice_0.u_pointers.fill_have[1]);
+      release_cycle(voq_tb.dut.u_slice_1.reset_n, voq_tb.dut.u_slice_1.u_reader.release_count,
+                    voq_tb.dut.u_slice_1.u_reader.release_last[voq_tb.dut.u_slice_1.u_reader.release_head],
+                    voq_tb.dut.u_slice_1.u_reader.release_page[voq_tb.dut.u_slice_1.u_reader.release_head],
+                    voq_tb.dut.u_slice_1.u_reader.release_blocked, voq_tb.dut.u_slice_1.fill_held,
+                    voq_tb.dut.u_slice_1.fill_held_page[0], voq_tb.dut.u_slice_1.fill_held_page[1],
+                    voq_tb.dut.u_slice_1.u_pointers.fill_valid[0], voq_tb.dut.u_slice_1.u_pointers.fill_valid[1],
+                    voq_tb.dut.u_slice_1.u_pointers.fill_have[1]);
+      release_cycle(voq_tb.dut.u_slice_2.reset_n, voq_tb.dut.u_slice_2.u_reader.release_count,
+                    voq_tb.dut.u_slice_2.u_reader.release_last[voq_tb.dut.u_slice_2.u_reader.release_head],
+                    voq_tb.dut.u_slice_2.u_reader.release_page[voq_tb.dut.u_slice_2.u_reader.release_head],
+                    voq_tb.dut.u_slice_2.u_reader.release_blocked, voq_tb.dut.u_slice_2.fill_held,
+                    voq_tb.dut.u_slice_2.fill_held_page[0], voq_tb.dut.u_slice_2.fill_held_page[1],
+                    voq_tb.dut.u_slice_2.u_pointers.fill_valid[0], voq_tb.dut.u_slice_2.u_pointers.fill_valid[1],
+                    voq_tb.dut.u_slice_2.u_pointers.fill_have[1]);
+      release_cycle(voq_tb.dut.u_slice_3.reset_n, voq_tb.dut.u_slice_3.u_reader.release_count,
+                    voq_tb.dut.u_slice_3.u_reader.release_last[voq_tb.dut.u_slice_3.u_reader.release_head],
+                    voq_tb.dut.u_slice_3.u_reader.release_page[voq_tb.dut.u_slice_3.u_reader.release_head],
+                    voq_tb.dut.u_slice_3.u_reader.release_blocked, voq_tb.dut.u_slice_3.fill_held,
+                    voq_tb.dut.u_slice_3.fill_held_page[0], voq_tb.dut.u_slice_3.fill_held_page[1],
+                    voq_tb.dut.u_slice_3.u_pointers.fill_valid[0], voq_tb.dut.u_slice_3.u_pointers.fill_valid[1],
+                    voq_tb.dut.u_slice_3.u_pointers.fill_have[1]);
+      release_cycle(voq_tb.dut.u_slice_4.reset_n, voq_tb.dut.u_slice_4.u_reader.release_count,
+                    voq_tb.dut.u_slice_4.u_reader.release_last[voq_tb.dut.u_slice_4.u_reader.release_head],
+                    voq_tb.dut.u_slice_4.u_reader.release_page[voq_tb.dut.u_slice_4.u_reader.release_head],
+                    voq_tb.dut.u_slice_4.u_reader.release_blocked, voq_tb.dut.u_slice_4.fill_held,
+                    voq_tb.dut.u_slice_4.fill_held_page[0], voq_tb.dut.u_slice_4.fill_held_page[1],
+                    voq_tb.dut.u_slice_4.u_pointers.fill_valid[0], voq_tb.dut.u_slice_4.u_pointers.fill_valid[1],
+                    voq_tb.dut.u_slice_4.u_pointers.fill_have[1]);
+      release_cycle(voq_tb.dut.u_slice_5.reset_n, voq_tb.dut.u_slice_5.u_reader.release_count,
+                    voq_tb.dut.u_slice_5.u_reader.release_last[voq_tb.dut.u_slice_5.u_reader.release_head],
+                    voq_tb.dut.u_slice_5.u_reader.release_page[voq_tb.dut.u_slice_5.u_reader.release_head],
+                    voq_tb.dut.u_slice_5.u_reader.release_blocked, voq_tb.dut.u_slice_5.fill_held,
+                    voq_tb.dut.u_slice_5.fill_held_page[0], voq_tb.dut.u_slice_5.fill_held_page[1],
+                    voq_tb.dut.u_slice_5.u_pointers.fill_valid[0], voq_tb.dut.u_slice_5.u_pointers.fill_valid[1],
+                    voq_tb.dut.u_slice_5.u_pointers.fill_have[1]);
+      release_cycle(voq_tb.dut.u_slice_6.reset_n, voq_tb.dut.u_slice_6.u_reader.release_count,
+                    voq_tb.dut.u_slice_6.u_reader.release_last[voq_tb.dut.u_slice_6.u_reader.release_head],
+                    voq_tb.dut.u_slice_6.u_reader.release_page[voq_tb.dut.u_slice_6.u_reader.release_head],
+                    voq_tb.dut.u_slice_6.u_reader.release_blocked, voq_tb.dut.u_slice_6.fill_held,
+                    voq_tb.dut.u_slice_6.fill_held_page[0], voq_tb.dut.u_slice_6.fill_held_page[1],
+                    voq_tb.dut.u_slice_6.u_pointers.fill_valid[0], voq_tb.dut.u_slice_6.u_pointers.fill_valid[1],
+                    voq_tb.dut.u_slice_6.u_pointers.fill_have[1]);
+      release_cycle(voq_tb.dut.u_slice_7.reset_n, voq_tb.dut.u_slice_7.u_reader.release_count,
+                    voq_tb.dut.u_slice_7.u_reader.release_last[voq_tb.dut.u_slice_7.u_reader.release_head],
+                    voq_tb.dut.u_slice_7.u_reader.release_page[voq_tb.dut.u_slice_7.u_reader.release_head],
+                    voq_tb.dut.u_slice_7.u_reader.release_blocked, voq_tb.dut.u_slice_7.fill_held,
+                    voq_tb.dut.u_slice_7.fill_held_page[0], voq_tb.dut.u_slice_7.fill_held_page[1],
+                    voq_tb.dut.u_slice_7.u_pointers.fill_valid[0], voq_tb.dut.u_slice_7.u_pointers.fill_valid[1],
+                    voq_tb.dut.u_slice_7.u_pointers.fill_have[1]);
+    end
+  end
+
   // POWER-ON
   // The edges around the end of each power-on in the ring_reset run, with the credit pulse of
   // port 0 at its pin, in the five input registers and in the count.
@@ -272,6 +604,23 @@ module voq_probes;
     foreach (tracker_most[s])
       if (tracker_most[s] > TRACKER_MOST)
         probe_fail($sformatf("slice %0d had %0d tracker slots busy, more than %0d", s, tracker_most[s], TRACKER_MOST));
+    $display("PROBE strobes: %0d registered at the slice edges, %0d into an idle core; %0d cut by a core reset on port 1",
+             strobes, idle_strobes, cut_strobes);
+    if (prefetch_closest >= 0)
+      $display("PROBE links: %0d reads, %0d without a write since the last read; %0d prefetch requests met a waiting write, the closest prefetch came %0d cycles after its page's write was queued",
+               link_reads, link_rereads, prefetch_waits, prefetch_closest);
+    else
+      $display("PROBE links: %0d reads, %0d without a write since the last read; %0d prefetch requests met a waiting write, no prefetch read a page whose write was queued in the run",
+               link_reads, link_rereads, prefetch_waits);
+    $display("PROBE release: %0d cycles held by fill entry 1 alone, %0d cycles released past an empty entry 1 that names the page",
+             entry1_holds, stale_entry1);
+    $display("PROBE fills: %0d pushed, %0d into a full queue, %0d as another left (%0d of them with the link word still queued); entry 1 passed by another page %0d cycles",
+             fill_pushes, full_pushes, fill_crossings, crossing_hits, entry1_passed);
+    $display("PROBE slice 3: slot 5 alone ready to enqueue in %0d cycles", lone_slot5);
+    if (prefetch_waits > 0)
+      probe_fail($sformatf("%0d prefetch requests met a waiting write of their page", prefetch_waits));
+    if (test_name == "core_reset" && cut_strobes == 0)
+      probe_fail("no core reset reached a slice with a port 1 strobe in its edge register");
     if (test_name == "core_reset") begin
       $display("PROBE slice 3: %0d cycles with an enqueue cut by a core reset in the last pointer stage", enqueue_cut);
       if (enqueue_cut == 0)
@@ -287,6 +636,10 @@ module voq_probes;
         probe_fail("slice 5 never raised in_hold");
       if (claim_longest == 0)
         probe_fail("stream 0 never claimed slice 0");
+      if (lone_slot5 == 0)
+        probe_fail("slot 5 of slice 3 was never the only slot ready to enqueue");
+      if (stale_entry1 == 0)
+        probe_fail("no slice released a page past an empty fill entry 1 that names it");
       if (tracker_most[7] < TRACKER_MOST)
         probe_fail($sformatf("slice 7 had at most %0d tracker slots busy, fewer than %0d", tracker_most[7], TRACKER_MOST));
     end
