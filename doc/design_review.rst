@@ -352,42 +352,123 @@ via landings in the slice, two findings held.
        0.67% and 0.56%, and the own check that the feed file matches the
        routed top (run record Slice power feed)
 
-Mutants that no bench run can catch
------------------------------------
+Surviving mutants
+-----------------
 
-The slice's own sign-off draw takes 30 mutants over all its modules. With
-the directed phases of the bench runs full_buffer, idle and core_reset, 28
-are caught (run record Slice mutants). The two that survive change nothing
-that the pins can show, for the reasons below, so they stay listed here and
-not in the bench.
+Each level's sign-off draws 30 mutants over all its modules and 20 more in
+control logic, and the bench runs must catch them. The slice's draws act on
+every slice of the block, the top's on one named instance. The mutants below
+survive the bench runs. Each is either equivalent under the inputs that the
+interface notes allow, out of reach of any legal input, or a miss that a
+directed phase reaches without making it visible (run record Slice mutants,
+sections Slice mutants and Control-draw and top survivors). The bench probes
+count each case in the runs named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 28 36 28
+   :widths: 10 26 36 28
 
    * - Mutant
      - Change
-     - Why no run can catch it
-     - Bench phase that reaches its case
-   * - 22
+     - Why no run catches it
+     - Bench phase and probe that reach its case
+   * - slice 22 (all)
      - Slot 7's count of pages still to land is computed from slot 3's count
        (bit 2 of the slot number inverted in the read address).
-     - The count is read only while slot 7 is busy. The writer takes the
-       lowest free slot, so slot 7 is busy only with eight packets in the
-       tracker, and the staging hold keeps a slice to seven (Esztergom-VOQ
-       plan, section Levels and names).
-     - full_buffer drives slice 7 to seven busy slots at four alignments, and
-       the bench probes fail any slice with more than seven
-   * - 29
+     - Unreachable. The count is read only while slot 7 is busy. The writer
+       takes the lowest free slot, so slot 7 is busy only with eight packets
+       in the tracker, and the staging hold keeps a slice to seven
+       (Esztergom-VOQ plan, section Levels and names).
+     - full_buffer drives slice 7 to seven busy slots, and the probes fail
+       any slice with more than seven
+   * - slice 29 (all)
      - The tail table is written whenever the last pointer stage holds an
        enqueue, whether or not that stage is valid.
-     - The two differ only in the first cycles of a core reset, which clears
-       the stage's valid bit but not its enqueue bit. The extra write goes to
-       a queue that the reset empties, and the queue's first enqueue after
-       the reset writes the tail again before any read uses it.
+     - Equivalent. The two differ only in the first cycles of a core reset,
+       which clears the stage's valid bit but not its enqueue bit. The extra
+       write goes to a queue that the reset empties, and the queue's first
+       enqueue after the reset writes the tail again before any read uses it.
      - core_reset resets slice 3 four times while one queue is enqueued every
-       other cycle, and the bench probes require an enqueue cut in the last
-       stage (four cycles of it in the run)
+       other cycle, and the probes require an enqueue cut in the last stage
+   * - slice 94 (control)
+     - Port 1's beat count in the reader keeps counting strobes in the
+       first cycle of a core reset.
+     - Equivalent. Only a strobe that was in the slice's edge register when
+       the reset arrived is counted. The reset clears the port's cursor and
+       packet queue, and the count is loaded again with the port's next
+       packet before any logic reads it.
+     - core_reset resets slice 6 in the middle of a port 1 packet, and the
+       probes require a port 1 strobe in an edge register at a reset
+   * - slice 96 (control)
+     - When a dequeue joins the head fill queue in the cycle in which the
+       fill ahead of it leaves, the new entry takes the word-present bit of
+       the empty second entry instead of its own lookup result.
+     - A miss. The bit differs only if the lookup of the new or of the last
+       leaving fill found its link word still in the link write queue. The
+       design then reads the word from the link macro instead, which returns
+       the same word unless the write still waits behind another, and
+       otherwise only delays the next packet of that queue. No run reached
+       that combination.
+     - same_queue's fills_meet phase makes fills cross in slice 4, and the
+       probes count the crossings and those with a queued link word
+   * - slice 98 (control)
+     - The reader prefetch's compare against waiting link writes ignores the
+       oldest entry while it is the only one.
+     - Unreachable. The prefetch reads only pages inside the packet being
+       read, whose link words were queued when the following page was
+       allocated, before the packet's last row landed. A queued write waits
+       at most 8 cycles, and the earliest prefetch of its page comes 13
+       cycles after it was queued.
+     - every run; the probes fail any prefetch that meets a waiting write of
+       its page and report the closest approach
+   * - slice 99 (control)
+     - The second fill entry's hold on page release is qualified by the
+       first entry's valid bit.
+     - A miss. An empty second entry that still names the page at the head
+       of the release queue holds that page while the first entry is busy.
+       Pages then return to admission a cycle later. The interface notes
+       leave that time free, so no check can fail on it.
+     - full_buffer and egress_alternate, counted by the probes (full_buffer
+       must reach it)
+   * - slice 109 (control)
+     - The slice's registered busy flag no longer includes the registered
+       strobes.
+     - Equivalent. A strobe is only sent for a packet that the reader
+       holds, so the core is busy in every cycle with a registered strobe.
+     - every run; the probes fail a strobe that finds its slice's core idle
+   * - top 6 (all)
+     - Slice 3 compares the second fill entry's page with the release entry
+       two places behind the head.
+     - A miss. The change matters only while the second fill entry alone
+       holds the page at the head of the release queue. A packet's last page
+       reaches that head at least six cycles after the packet's fill joins
+       the queue, and the fill ahead has left by then unless prefetch reads
+       or an enqueue's head writes hold it back by two cycles or more. No run
+       reached it.
+     - the probes count the cycles held by the second entry alone (none in
+       any run)
+   * - top 10 (all)
+     - Slice 2's link macro writes at every access, so a read also writes
+       the last written word into the page read.
+     - Equivalent. Every link word is read at most once after each write of
+       it, so the word that a read spoils is written again before it is read.
+     - every run; the probes fail a link read without a write of that word
+       since its last read
+   * - top 96 (control)
+     - In slice 0, when a fill joins as another leaves while the second
+       entry waits, its looked-up word goes into the first entry instead of
+       the second.
+     - Unreachable. A dequeue is taken only with fewer than two fills and
+       dequeues ahead of it, so no fill joins while both entries are busy.
+     - every run; the probes fail a fill pushed into a full fill queue
+
+Two survivors of the top's control draw before this work, mutants 98 (the
+page of slice 4's second fill entry reloaded while the entry waits) and 109 (slot 5 of
+slice 3 left out of the enqueue select), are now caught: the first by
+same_queue's fills_meet phase in slice 4, the second by full_buffer, which
+now also sends slice 3 bursts of six short packets while its reader holds
+the only bank with free pages. The youngest packet of each burst takes slot 5
+and is the last to land.
 
 Weaknesses that remain
 ----------------------

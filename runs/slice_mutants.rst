@@ -134,16 +134,306 @@ other items, the second on eight busy slots and 14 held rows.
 Not done
 --------
 
-- The control draw's five survivors were not part of this work. Mutants 94
-  (the reader's cursor length without reset) and 109 (the strobes dropped
-  from the slice's registered busy flag) look equivalent: the length is
-  loaded before it is used, and the gate's enable takes the strobes directly.
-  Mutant 99 (a head fill's hold on page release read from the wrong entry)
-  can only hold a page back for longer. Mutants 96 (the fill queue's
-  word-present bit when one fill enters as another leaves) and 98 (one entry
-  of the prefetch's compare against waiting link writes) sit in the head fill
-  and prefetch paths and may be reachable. None has a test yet.
+- The control draw's five survivors were not part of this work. The section
+  Control-draw and top survivors below takes them up.
 - The slice's gate-level runs (``--only gatesim``) pass, 24 of 24, on the
   synthesized slice and the routed slice-r7, both copied from the routed
   base. The top's gate-level runs and the whole sign-off of either level were
   not run.
+
+Control-draw and top survivors
+------------------------------
+
+The slice's control draw left five survivors, and the top's draws left two in
+the all-module draw and three in the control draw. We ran both draws again on
+the RTL frozen at 2f55633 and the bench at f94af29 to confirm the numbers
+(runs mut_slice_before and mut_top_before)::
+
+    signoff run signoff/voq_slice.toml --only bench,mutants -j 2 --out build/mut_slice_before
+    PASS  mutants      2 of 2 items passed, 913 s
+            note: survivor 94 (control): rtl/voq_page_reader.sv:185: reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_reader.cursor_left
+            note: survivor 96 (control): rtl/voq_pointer_manager.sv:268: 'push_fill && fill_valid[1]' inverted in 'if (fill_write) begin', in the logic of u_pointers.fill_have
+            note: survivor 98 (control): rtl/voq_page_links.sv:135: bit 0 of a constant inverted in '3'(i) < fifo_count', in the logic of u_links.prefetch_pending
+            note: survivor 99 (control): rtl/voq_pointer_manager.sv:307: bit 0 of a constant inverted in 'fill_valid[1]', in the logic of u_pointers.fill_held
+            note: survivor 109 (control): rtl/voq_slice.sv:73: 'send_strobe != 2'b00' stuck at 0, in the logic of busy
+
+    signoff run signoff/voq_top.toml --only bench,mutants -j 1 --out build/mut_top_before
+    PASS  mutants      2 of 2 items passed, 3522 s
+            note: survivor 6 (all): rtl/voq_page_reader.sv:282: u_slice_3.u_reader.release_head[1] inverted in 'release_page[release_head]', ...
+            note: survivor 10 (all): rtl/voq_link_ram.sv:11: u_slice_2.u_links.port_write stuck at 1 at pin we_in of u_slice_2.u_links.u_ram.u_ram
+            note: survivor 96 (control): rtl/voq_pointer_manager.sv:268: 'push_fill && fill_valid[1]' stuck at 0 in 'if (fill_write) begin', in the logic of u_slice_0.u_pointers.fill_word
+            note: survivor 98 (control): rtl/voq_pointer_manager.sv:289: the value after 'if (fill_valid[0]) begin' inverted, in the logic of u_slice_4.u_pointers.fill_last
+            note: survivor 109 (control): rtl/voq_enqueue_tracker.sv:143: 'ready[s] && !taken' stuck at 0 in 'if (ready[s] && !taken) begin', in the logic of u_slice_3.u_pointers.enqueue_valid
+
+The slice's draw acts on every slice of the block, the top's on the instance
+that it names. Mutant numbers below are those of each configuration's draw.
+The top's mutant 109 leaves slot 5 out of the select, as the draw's netlist
+shows. For each survivor we followed the change through the RTL and counted
+its case in all twelve runs with a probe. Where a legal input sequence could
+make it visible at the pins, a directed phase was added and run on the
+draw's own mutated design: the draw's build command
+(``mutants/bench0/build.log.cmd``) was run again with the new bench into
+another object folder, and the bench was started with the draw's arguments
+and ``+signoff_mutant=N``. The ``mutants/runs/N.log.cmd`` files repeat a
+mutant against the bench that the draw compiled, so they give the result
+before the change. The probes named below now stand in ``tests/probes``.
+
+Slice 94: the reader's beat count in the first reset cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the mutant, port 1's count of beats left (``cursor_left``) goes on
+counting a strobe in a cycle in which the slice's reset is low. The slice's
+edge register clears the strobes in the first reset cycle, so only a port 1
+strobe that was registered in the cycle before the reset arrived is counted.
+The reset also clears the port's cursor valid bit and packet queue, and the
+count is loaded again with the port's next packet before any logic reads it
+(the bank avoidance reads it only for the port strobed last, which the reset
+sets to port 0). The mutant is therefore equivalent.
+
+No run had reset a slice while it was strobed for port 1. core_reset now ends
+with ``reset_in_strobes``: a 2,048-byte packet for a port 1 queue of slice 6
+starts to leave, and 8 cycles later the block is reset for 20 cycles. The
+probes count one such cycle and fail core_reset without it::
+
+    test=core_reset,seed=8: PROBE strobes: 3173 registered at the slice edges, 0 into an idle core; 1 cut by a core reset on port 1
+
+On the mutated slice core_reset passes with the new phase, as it must.
+
+Slice 96: the word-present bit of a fill that joins as another leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a dequeue joins the head fill queue in the cycle in which the only
+waiting fill writes the head table and leaves, the mutant gives the new entry
+the word-present bit of the empty second entry, which the mutant also loads
+with the lookup result of every cycle in which a fill leaves. The design
+gives it its own lookup result, which is high only when the link word that
+it needs still waits in the link write queue. The two differ only if one of
+these lookups found its word queued. A fill that then wrongly has no word
+reads the link macro, which returns the same word unless the write still
+waits behind another, and only delays the queue's next packet. A fill that
+wrongly has its word writes the head table with a wrong word, which the
+reference model would see.
+
+Lookups that find their word queued are rare, because the write queue
+drains one word every other cycle and a dequeue follows an enqueue into an
+empty queue by about six cycles. same_queue now ends with ``fills_meet`` in
+slice 4: stream 0 keeps a backlog of 64-byte packets in two queues, and
+stream 1 sends 24 pairs of 64-byte packets to a third queue, with the gap
+before each pair moving from 12 to 19 cycles. In the simulator that sign-off
+uses, slice 4 then has six fills join as another leaves, none with its word
+queued. A trial of the same phase in slice 1 gave 37 such crossings and one
+with its word queued, which the mutant turned into a link read that returned
+the right word and a delay of the queue's next packet, so the mutant survived
+that too. Under the four-state simulator the probes count::
+
+    test=same_queue,seed=3: PROBE fills: 272 pushed, 0 into a full queue, 9 as another left (0 of them with the link word still queued); entry 1 passed by another page 4 cycles
+
+The mutant stays a miss: no run reaches a crossing whose lookup found a
+queued word behind another queued write.
+
+Slice 98: the prefetch's compare against waiting link writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ignores the oldest waiting link write while it is the only one,
+so a prefetch of that page would read the macro before the write. The reader
+prefetches only pages inside the packet that it reads. Their link words were
+queued when the following page was allocated, before the packet's last row
+landed, and a queued write waits at most 8 cycles (four entries, one written
+every other cycle). The earliest prefetch of such a page in any run came 13
+cycles after its write was queued, and no prefetch met a waiting write of its
+page. The mutant is out of reach, and the probes fail any run in which a
+prefetch meets a waiting write::
+
+    test=core_reset,seed=8: PROBE links: 731 reads, 0 without a write since the last read; 0 prefetch requests met a waiting write, the closest prefetch came 13 cycles after its page's write was queued
+
+Slice 99: the second fill entry's hold on page release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant qualifies the second fill entry's hold with the first entry's
+valid bit. An empty second entry keeps the page and the cleared word bit of
+the last fill that passed through it, so while the first entry is busy it
+holds that page at the head of the release queue. The second entry's fill has
+left by then, so the page is returned to admission later but never too early.
+The probes count 18 such cycles in full_buffer (which must reach one), 3 in
+egress_alternate and 7 in same_queue. In the simulator that sign-off uses
+each hold lasts one cycle::
+
+    test=same_queue,seed=3: PROBE release: 0 cycles held by fill entry 1 alone, 7 cycles released past an empty entry 1 that names the page
+
+The interface notes return pages "one by one as the reader frees them" and
+fix no latency for it, so a check that failed on a page returned a cycle
+later would test the RTL rather than the specification. The mutant is listed
+as a miss.
+
+Slice 109: the strobes in the slice's registered busy flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registered busy flag only opens the slice's root clock gate, whose enable
+also takes the edge registers directly. Without the strobe term the flag
+differs only in a cycle after a strobe that found the core idle. A strobe is
+sent only for a packet that the reader holds from its dequeue to its last
+strobe, so the reader keeps the core busy in every such cycle. The mutant is
+equivalent, and the probes fail any strobe that finds its slice's core idle.
+The twelve runs register 47,494 strobes at the slice edges, none into an idle
+core.
+
+Top 6: the release compare of the second fill entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In slice 3, the mutant compares the second fill entry's page with the release
+entry two places behind the head. It would free a page early only while the
+second entry alone holds the page at the head, and the link word that the
+fill still needs could then be overwritten. A packet's last page reaches the
+head of the release queue at least six cycles after its fill joins the fill
+queue, and the fill ahead of it has left by then unless prefetch reads or an
+enqueue's head writes hold it back by two cycles or more. The probes count
+the cycles held by the second entry alone, and no run has one. The other
+effect, a hold on an unrelated page, delays a release like slice mutant 99.
+The mutant is listed as a miss.
+
+Top 10: the link macro's write enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In slice 2 the link macro writes at every access, so each read also writes
+the last written word into the page read. The macro's model returns the old
+word on a write, so the read itself is right. Every link word is read once
+after each write of it (a prefetch reads a page inside the packet, a fill
+reads the packet's last page), so the word that a read spoils is written
+again before it is read. The mutant is equivalent in every run, and the
+probes fail a link read without a write of that word since its last read.
+
+Top 96: a fill joining a full fill queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In slice 0 the mutant writes a joining fill's looked-up word into the first
+entry instead of the second, in the one case in which a dequeue joins while
+both fill entries wait and the first one leaves. A dequeue is taken only with
+fewer than two fills and dequeues ahead of it, so at most one entry is busy
+when it reaches the last pointer stage, and the case cannot occur. The probes
+fail any fill pushed into a full fill queue.
+
+Top 98 and 109: now caught
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 98 loads the page of slice 4's second fill entry from the last
+pointer stage in every cycle without a leaving fill, except the one in which
+a fill joins that entry. While the pipeline is idle the stage still holds the
+page of the last dequeue, which is the entry's own, so the mutant shows only
+when the second entry waits for its word while another operation passes the
+last stage. No run reached that in slice 4. fills_meet reaches it in four
+cycles, and same_queue fails on the mutated design::
+
+    ERROR cycle 5283: egress 0: start beat of queue 0x0b4, 16383 bytes, matches no packet sent (word 0 is 0xffffffff)
+    BENCH FAIL same_queue: 1 errors
+
+Mutant 109 leaves slot 5 of slice 3's tracker out of the enqueue select. Slot
+5 is busy only with six packets in flight, which only slice 7 reached.
+full_buffer now runs ``in_flight_most`` for slice 3 as well, with bursts of
+six 64-byte packets instead of 24, so the youngest packet takes slot 5, lands
+last and is then the only slot ready. The probes count two such cycles under
+the four-state simulator (ten in the simulator that sign-off uses) and fail
+full_buffer without one. On the mutated design that packet is never
+enqueued::
+
+    ERROR cycle 16450: packet 1397 (stream 1, queue 0x06b, slice 3, 64 bytes) did not leave within 2000 cycles
+    BENCH FAIL full_buffer: 1 errors
+
+Results of the repeated draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both draws were repeated with the new bench at the same seeds (runs
+mut_slice_after and mut_top_after)::
+
+    signoff run signoff/voq_slice.toml --only design,bench,coverage,mutants -j 2 --out build/mut_slice_after
+    PASS  bench        16 of 16 items passed, 399 s
+    PASS  coverage     3 of 3 items passed, 407 s
+    PASS  mutants      2 of 2 items passed, 1092 s
+            note: survivor 22 (all): rtl/voq_enqueue_tracker.sv:103: ...
+            note: survivor 29 (all): rtl/voq_pointer_manager.sv:128: ...
+            note: survivor 94 (control): rtl/voq_page_reader.sv:185: ...
+            note: survivor 96 (control): rtl/voq_pointer_manager.sv:268: ...
+            note: survivor 98 (control): rtl/voq_page_links.sv:135: ...
+            note: survivor 99 (control): rtl/voq_pointer_manager.sv:307: ...
+            note: survivor 109 (control): rtl/voq_slice.sv:73: ...
+
+    signoff run signoff/voq_top.toml --only design,bench,coverage,mutants -j 2 --out build/mut_top_after
+    PASS  bench        16 of 16 items passed, 406 s
+    PASS  coverage     3 of 3 items passed, 422 s
+    PASS  mutants      2 of 2 items passed, 1815 s
+            note: all: set aside by rule, without proof, and redrawn: 22. ...
+            note: survivor 6 (all): rtl/voq_page_reader.sv:282: ...
+            note: survivor 10 (all): rtl/voq_link_ram.sv:11: ...
+            note: survivor 96 (control): rtl/voq_pointer_manager.sv:268: ...
+
+In the top's ``mutants/mutants.csv``, mutant 98 is caught by
+``test=same_queue,seed=3`` and mutant 109 by ``test=full_buffer,seed=4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - slice, all-module draw, caught
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - slice, control draw, caught
+     - 15 of 20 (75%), 1 proved equivalent
+     - 15 of 20 (75%), 1 proved equivalent
+   * - top, all-module draw, caught
+     - 28 of 30 (93.3%), 1 set aside and redrawn
+     - 28 of 30 (93.3%), 1 set aside and redrawn
+   * - top, control draw, caught
+     - 17 of 20 (85%)
+     - 19 of 20 (95%)
+   * - slice line and branch coverage
+     - 97.855%, 98.551%
+     - 97.855%, 98.551%
+   * - top line and branch coverage
+     - 98.413%, 98.904%
+     - 98.413%, 98.904%
+   * - simulated cycles, twelve runs
+     - 97,900
+     - 102,136
+   * - bench wall time in the slice's sign-off, twelve runs
+     - 19.1 s
+     - 19.3 s
+
+The before figures of coverage are those of run mut1 above, on the same
+bench, which these runs did not measure again. core_reset grew from 8,388 to
+9,008 cycles, same_queue from 5,233 to 5,894 and full_buffer from 24,049 to
+27,004. The wall times are the simulator's own figures summed over the
+twelve runs of each sign-off. The machine ran another sign-off meanwhile, and
+the after runs shared it with the coverage build, so the times vary by about
+a fifth.
+
+The bench probes pass on all twelve runs under the four-state simulator
+(``make check-own-probes``, with the simulator held to two threads), and
+``make check-own-probes-bad`` fails both bad cases as it must. In its first
+bad case full_buffer now also misses the lone slot 5 of slice 3::
+
+    test=core_reset,seed=8: PROBE strobes: 3173 registered at the slice edges, 0 into an idle core; 1 cut by a core reset on port 1
+    test=full_buffer,seed=4: PROBE release: 0 cycles held by fill entry 1 alone, 18 cycles released past an empty entry 1 that names the page
+    test=full_buffer,seed=4: PROBE fills: 1130 pushed, 0 into a full queue, 152 as another left (0 of them with the link word still queued); entry 1 passed by another page 5 cycles
+    test=full_buffer,seed=4: PROBE slice 3: slot 5 alone ready to enqueue in 2 cycles
+    PASS: probes in 12 runs
+    test=full_buffer,seed=4: PROBE FAIL slot 5 of slice 3 was never the only slot ready to enqueue
+    PASS: the probes check failed its bad case, as it must
+    PASS: the probes check failed its tracker bad case on eight busy slots, as it must
+
+Across the twelve runs the probes count 8,701 link reads, none of a word
+without a write since its last read, and no prefetch that met a waiting
+write. The closest prefetch came 13 cycles after its page's write was queued.
+
+Not done
+~~~~~~~~
+
+- Slice mutants 96 and 99 and top mutant 6 survive and are listed as misses
+  in the design review notes. Mutant 96 needs a crossing whose link word
+  still waits behind another write. Mutants 99 and 6 change when a page
+  returns to admission, which the interface notes leave free, and mutant 6
+  changes more only in a case that no run reaches.
+- The gate-level runs, ``make sim`` and the whole sign-off of either level
+  were not run. The bench passed with no mutant on inside each repeated draw
+  (the bench item of both runs).
+- The README gives no mutant figure, so it needs no change.
