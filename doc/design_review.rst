@@ -462,7 +462,7 @@ count each case in the runs named.
        dequeues ahead of it, so no fill joins while both entries are busy.
      - every run; the probes fail a fill pushed into a full fill queue
 
-Two survivors of the top's control draw before this work, mutants 98 (the
+Two survivors of the top's control draw in run mut_top_before, mutants 98 (the
 page of slice 4's second fill entry reloaded while the entry waits) and 109 (slot 5 of
 slice 3 left out of the enqueue select), are now caught: the first by
 same_queue's fills_meet phase in slice 4, the second by full_buffer, which

@@ -436,4 +436,10 @@ Not done
 - The gate-level runs, ``make sim`` and the whole sign-off of either level
   were not run. The bench passed with no mutant on inside each repeated draw
   (the bench item of both runs).
-- The README gives no mutant figure, so it needs no change.
+- The four new probe items that fail a run on a case that must never occur
+  (a strobe into an idle core, a link word read twice without a write
+  between, a prefetch that meets a waiting write of its page and a fill
+  pushed into a full fill queue) were not seen to fail on a bad input. Each
+  only stood at zero in the twelve runs. Of the two items that require a
+  case to be reached, the lone slot 5 of slice 3 fails in the first bad case,
+  and the port 1 strobe cut by a core reset was not seen to fail either.
