@@ -1,7 +1,25 @@
-Release run
-===========
+Release runs
+============
 
-The release run is ``make signoff`` from a fresh clone of commit f94af29
+A release is the commit that its release run built and checked. The run is
+``make signoff`` from a fresh clone of that commit with an empty build
+folder, and its record below names the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+   * - 1.0
+     - f94af29
+     - 2026-12-20, 5 h 10 min, exit code 2 (both tops OPEN on the static
+       drop's ``tool:`` rows)
+
+Release 1.0
+-----------
+
+The release run of release 1.0 is ``make signoff`` from a fresh clone of commit f94af29
 with an empty build folder, run with ``SIGNOFF_ARGS=--record`` so that each
 level's figures went to ``runs/signoff.csv``. It started at 17:29 on a
 machine with 15 cores and 47 GB, with the levels at ``-j 14`` and the two tops
@@ -20,7 +38,7 @@ therefore longer than on an idle machine, most of all the DRC of the top,
 6,964 s against 3,600 s in top-r13's own run.
 
 Summary
--------
+~~~~~~~
 
 The summary (``build/signoff_summary.txt``), with its result column cut at
 200 characters::
@@ -52,7 +70,7 @@ The summary (``build/signoff_summary.txt``), with its result column cut at
     make signoff: FAIL, 2 of 20 steps not passed: voq_top (OPEN), voq_top_rev_b (OPEN)
 
 Levels
-------
+~~~~~~
 
 The slice passes every check. Its figures: setup +24.9 ps at SS, hold
 +9.4 ps at FF, port skew 15.8 ps, static drop 0.67% on VDD and 0.56% on VSS
@@ -108,7 +126,7 @@ Revision B keeps the base's grid below the strip, its bumps and its slice
 currents, so its drop figures are the base's to the last digit.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every own check passed on the layouts of the run:
 
@@ -150,7 +168,7 @@ Every own check passed on the layouts of the run:
        drop from the bumps, 0.51% on VDD and 0.62% on VSS
 
 What this run does not cover
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The sign-off's static drop at both tops stays open on its ``tool:`` row.
   The project's own drop check, fed at the bumps, stands in (run record Top

@@ -192,7 +192,7 @@ the bumps, 0.51% on VDD and 0.62% on VSS, the base's figures.
 In the release run
 ------------------
 
-The release run (run record Release run) rebuilt revision B from a clean
+The release run (run record Release runs, section Release 1.0) rebuilt revision B from a clean
 clone with the base, ran its whole sign-off at ``-j 14`` after the base's,
 and reached the end of DRC for the first time (6,542 s for the whole level,
 most of it in DRC's 765 windows). Revision B passes 29 checks, frozen and

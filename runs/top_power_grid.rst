@@ -203,6 +203,6 @@ points are still in the ingress logic, 3.65 mV on VDD and 4.34 mV on VSS,
 and the two levels add to 1.19% on VDD and 1.18% on VSS.
 
 The ``tool:`` rows were tried again with sign-off 1.6d on top-r13 (``signoff
-run signoff/voq_top.toml --only ir``, 900 s) and in the release run (run
-record Release run). Both read 2.1164% on VDD and 2.3019% on VSS, the figures
+run signoff/voq_top.toml --only ir``, 900 s) and in the release run of release 1.0 (run
+record Release runs). Both read 2.1164% on VDD and 2.3019% on VSS, the figures
 of top-r12, so the rows stay.
