@@ -335,7 +335,8 @@ OWN_CHECKS = $(BUILD)/own_checks
 .PHONY: check-own check-own-bad check-own-reset-x check-own-reset-x-bad check-own-slvt check-own-slvt-bad \
   check-own-floorplan-top-bad check-own-scan-shift check-own-scan-shift-bad check-own-scan-shift-top \
   check-own-scan-shift-top-bad check-own-idle-power check-own-idle-power-bad check-own-flat-timing \
-  check-own-flat-timing-placed check-own-probes check-own-probes-bad check-own-top-ir check-own-top-ir-bad
+  check-own-flat-timing-placed check-own-probes check-own-probes-bad check-own-top-ir check-own-top-ir-bad \
+  check-own-targets check-own-targets-bad
 
 # own_bad NAME COMMAND
 define own_bad
@@ -426,6 +427,27 @@ check-own-idle-power:
 check-own-idle-power-bad:
 	$(call own_bad,idle power,POWER_SIM='$(OWN_SIM)' POWER_TIMER='$(OWN_TIMER)' $(PYTHON) \
 	  $(ROOT)/scripts/check_idle_power.py $(OWN_CHECKS)/power_bad $(POWER_INPUTS) --open-root-gate)
+
+# RELEASE TARGETS
+# The cells of all levels and the full-load power that the idle-power check
+# measured on the routed netlists. The bad case has release 1.0's power
+# report and a block of 325,000 cells.
+RELEASE_MAX_CELLS = 300000
+RELEASE_MAX_FULL_LOAD_MW = 84.7
+TARGETS_BAD = $(ROOT)/tests/cases/targets_bad
+
+check-own-targets:
+	$(PYTHON) $(ROOT)/scripts/check_targets.py $(call own_latest,$(TOP_RESULTS),$(TOP_NETLIST)) \
+	  $(call own_latest,$(SLICE_RESULTS),$(SLICE_NETLIST)):8 --power-report $(OWN_CHECKS)/power_final/workload_power.txt \
+	  --max-cells $(RELEASE_MAX_CELLS) --max-full-load-mw $(RELEASE_MAX_FULL_LOAD_MW)
+
+check-own-targets-bad:
+	@mkdir -p $(OWN_CHECKS)/targets_bad
+	$(call own_bad,release targets,$(PYTHON) $(ROOT)/scripts/check_targets.py $(TARGETS_BAD)/voq_five_cells.v:65000 \
+	  --power-report $(TARGETS_BAD)/workload_power.txt --max-cells $(RELEASE_MAX_CELLS) \
+	  --max-full-load-mw $(RELEASE_MAX_FULL_LOAD_MW) > $(OWN_CHECKS)/targets_bad/check.log)
+	@test $$(grep -c '^FAIL: release targets' $(OWN_CHECKS)/targets_bad/check.log) -eq 2 \
+	  || { echo "FAIL: the release targets check did not fail both targets of its bad case"; exit 1; }
 
 # FLAT TIMING
 # Both routed levels with their parasitics, each mode in a session of its
@@ -561,10 +583,11 @@ check-own-top-ir-bad:
 	fi
 
 check-own: check-own-reset-x check-own-slvt check-floorplan-top check-own-scan-shift check-own-scan-shift-top \
-  check-own-idle-power check-own-flat-timing check-own-probes check-own-top-ir check-bump-sources
+  check-own-idle-power check-own-targets check-own-flat-timing check-own-probes check-own-top-ir check-bump-sources
 
 check-own-bad: check-own-reset-x-bad check-own-slvt-bad check-own-floorplan-top-bad check-own-scan-shift-bad \
-  check-own-scan-shift-top-bad check-own-idle-power-bad check-own-probes-bad check-own-top-ir-bad check-bump-sources-bad
+  check-own-scan-shift-top-bad check-own-idle-power-bad check-own-targets-bad check-own-probes-bad check-own-top-ir-bad \
+  check-bump-sources-bad
 
 # STAGES ON THE ROUTED BASE
 include $(ROOT)/mk/rev_b.mk

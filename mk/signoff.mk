@@ -11,7 +11,7 @@ SIGNOFF_ARGS ?=
 # its records and summary under signoff_test names and ends PARTIAL at best.
 SIGNOFF_ONLY ?=
 SIGNOFF_ALL_CHECKS = check-own-scan-shift check-own-scan-shift-top check-own-reset-x check-own-flat-timing \
-  check-floorplan check-floorplan-top check-own-slvt check-own-idle-power check-own-probes check-own-top-ir \
+  check-floorplan check-floorplan-top check-own-slvt check-own-idle-power check-own-targets check-own-probes check-own-top-ir \
   check-bump-sources check-own-slice-feed check-own-rev-b
 SIGNOFF_CHECKS ?= $(SIGNOFF_ALL_CHECKS)
 SIGNOFF_LEFT_OUT = $(filter-out $(SIGNOFF_CHECKS),$(SIGNOFF_ALL_CHECKS))
@@ -92,6 +92,8 @@ endif
 	@$(call signoff_check,check-floorplan-top,top-gds,$(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/voq_slice.lef,)
 	@$(call signoff_check,check-own-slvt,top-gds,$(SIGNOFF_ROUTED),)
 	@$(call signoff_check,check-own-idle-power,top-gds,$(SIGNOFF_ROUTED) $(SIGNOFF_PARASITICS),POWER_STAGE=final)
+	@$(call signoff_check,check-own-targets,top-gds check-own-idle-power,$(SIGNOFF_ROUTED) \
+	  $(OWN_CHECKS)/power_final/workload_power.txt,)
 	@$(call signoff_check,check-own-probes,,,)
 	@$(call signoff_check,check-own-top-ir,top-gds,$(SIGNOFF_TOP_POWER) $(TOP_FINAL).def $(SLICE_VIEWS)/voq_slice.lef, \
 	  TOP_IR_POWER=$(SIGNOFF_TOP_POWER))

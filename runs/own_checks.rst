@@ -426,3 +426,16 @@ each bad case failed as it must.
 Flat setup fell from +21.5 ps on top-r10 to +17.2 ps; the path report was
 not examined. The slice's own check ran on slice-r7's routed netlist, which
 did not change.
+
+Release targets
+---------------
+
+Release 1.1 sets two targets of its own beside the specification's limits:
+at most 300,000 standard cells in all levels (eight slices and the top,
+taps, fill and macros aside) and at most 84.7 mW of standard-cell power at
+full load, 10% below release 1.0. ``check-own-targets`` counts the cells in
+the routed netlists as the SLVT check does and reads the full-load report
+that ``check-own-idle-power`` writes on the routed netlists with their
+parasitics. Its bad case is a block of 325,000 cells and release 1.0's
+full-load report (94.13 mW), and it fails on both targets. On the layouts
+of the release 1.0 run it fails too, with 323,126 cells and 94.13 mW.
