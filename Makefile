@@ -265,7 +265,8 @@ check-early: slice-place slice-views synth-top
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CHECK_OUT)/voq_slice.early
 	signoff run signoff/voq_top.toml --early $(TOP_NETLIST) --out $(CHECK_OUT)/voq_top.early
 
-check: check-function layout-ci equiv-slice-placed check-early check-bump-sources check-bump-sources-bad
+check: check-function layout-ci equiv-slice-placed check-early check-bump-sources check-bump-sources-bad \
+  check-own-targets-bad
 
 # TOP FROM PLACEMENT TO GDS
 # Each stage goes on from the database that the stage before it saved. The
