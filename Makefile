@@ -487,25 +487,44 @@ check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
 # fill queue. core_reset must cut a port 1 strobe at a slice edge, and full_buffer must leave
 # slot 5 of slice 3 as the only slot ready to enqueue and release a page past an empty fill
 # entry that names it. The first bad case places pages without avoiding the reader's banks,
-# so the contention is never reached. The second raises the staging high mark by one row,
-# which lets an eighth packet into the tracker of slice 7, and must fail on that count.
+# so the contention is never reached. Each of the others changes one module, runs one test
+# and must fail on its own probe message alone:
+#   probes_tracker_bad        staging high mark one row later, eight slots busy in slice 7
+#   probes_idle_strobe_bad    idle detect without the reader and its charged pages
+#   probes_link_reread_bad    link macro enabled on a fill's request
+#   probes_prefetch_wait_bad  last waiting link write held until another joins
+#   probes_full_fill_bad      dequeue taken with two fills and dequeues ahead
+#   probes_reset_cut_bad      edge registers cleared from the reset pin
 check-own-probes:
 	PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/rtl $(addprefix --run ,$(SIM_RUNS))
 
 comma := ,
-PROBES_BAD_RUN = $(filter test=full_buffer$(comma)%,$(SIM_RUNS))
+probe_run = $(filter test=$(1)$(comma)%,$(SIM_RUNS))
+PROBES_BAD_RUN = $(call probe_run,full_buffer)
+
+# probe_bad CASE TEST MESSAGE
+define probe_bad
+	@if PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/$(1) \
+	    --case $(ROOT)/tests/cases/$(1) --run $(call probe_run,$(2)); then \
+	  echo "FAIL: the probes check passed its bad case $(1)"; exit 1; \
+	elif ! grep -qE '^PROBE FAIL $(3)' $(OWN_CHECKS)/probes/$(1)/*.log; then \
+	  echo "FAIL: the probes check failed its bad case $(1) without its own message"; exit 1; \
+	elif grep -h '^PROBE FAIL' $(OWN_CHECKS)/probes/$(1)/*.log | grep -qvE '^PROBE FAIL $(3)'; then \
+	  echo "FAIL: the probes check failed its bad case $(1) on another message as well"; exit 1; \
+	else \
+	  echo "PASS: the probes check failed its bad case $(1) on its own message, as it must"; \
+	fi
+endef
 
 check-own-probes-bad:
 	$(call own_bad,probes,PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/bad \
 	  --case $(ROOT)/tests/cases/probes_bad --run $(PROBES_BAD_RUN))
-	@if PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/tracker_bad \
-	    --case $(ROOT)/tests/cases/probes_tracker_bad --run $(PROBES_BAD_RUN); then \
-	  echo "FAIL: the probes check passed its tracker bad case"; exit 1; \
-	elif ! grep -q '^PROBE FAIL slice 7 had 8 tracker slots busy' $(OWN_CHECKS)/probes/tracker_bad/*.log; then \
-	  echo "FAIL: the probes check failed its tracker bad case without eight busy slots"; exit 1; \
-	else \
-	  echo "PASS: the probes check failed its tracker bad case on eight busy slots, as it must"; \
-	fi
+	$(call probe_bad,probes_tracker_bad,full_buffer,slice 7 had 8 tracker slots busy)
+	$(call probe_bad,probes_idle_strobe_bad,egress_alternate,slice [0-7] strobed in cycle [0-9]+ while its core was idle)
+	$(call probe_bad,probes_link_reread_bad,same_queue,slice [0-7] read link word [0-9a-f]+ in cycle [0-9]+ without a write)
+	$(call probe_bad,probes_prefetch_wait_bad,workload,[0-9]+ prefetch requests met a waiting write of their page)
+	$(call probe_bad,probes_full_fill_bad,same_queue,slice [0-7] pushed a fill in cycle [0-9]+ while both fill entries)
+	$(call probe_bad,probes_reset_cut_bad,core_reset,no core reset reached a slice with a port 1 strobe)
 
 # BUMP FEED POINTS
 # The sign-off's static drop check and the own one feed each rail at its
