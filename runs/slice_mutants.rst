@@ -425,6 +425,89 @@ Across the twelve runs the probes count 8,701 link reads, none of a word
 without a write since its last read, and no prefetch that met a waiting
 write. The closest prefetch came 13 cycles after its page's write was queued.
 
+Bad cases for the probe items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four probe items that fail a run on a case that must never occur, and
+the item that requires core_reset to cut a port 1 strobe at a slice edge,
+each have a bad case in ``tests/cases`` now. A bad case is a copy of one RTL
+module with one fault, and ``make check-own-probes-bad`` runs it in one test
+at one seed. The check passes only if the run fails on the item's own probe
+message and on no other, and the tracker case is now held to the same rule.
+The figures below come from one run of ``make check-own-probes-bad`` and one
+of ``make check-own-probes`` at 2869a84, with the simulator held to two
+threads (runs probes_bad and probes_good).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Run
+     - Good RTL
+     - With the fault
+     - Bench with the fault
+   * - probes_idle_strobe_bad
+     - the slice's idle detect leaves out the reader and its charged pages
+     - egress_alternate, seed 5
+     - 0 of 1,928 strobes into an idle core
+     - 209 of 1,928
+     - passes
+   * - probes_link_reread_bad
+     - the link macro is enabled on a fill's request rather than its grant
+     - same_queue, seed 3
+     - 0 of 500 link reads without a write since the last read
+     - 9 of 509
+     - passes
+   * - probes_prefetch_wait_bad
+     - the link write queue pops only while two or more writes wait
+     - workload, seed 1
+     - no prefetch request met a waiting write
+     - 132 requests
+     - fails, 11 errors
+   * - probes_full_fill_bad
+     - the pointer manager takes a dequeue with two fills and dequeues ahead
+     - same_queue, seed 3
+     - 0 of 272 fills pushed into a full fill queue
+     - 7 of 195
+     - fails, 1 error
+   * - probes_reset_cut_bad
+     - the slice's edge registers are cleared from ``rst_n``, a cycle before
+       the core's ``reset_n``
+     - core_reset, seed 8
+     - 1 strobe cut by a core reset
+     - none
+     - passes
+
+Three of the faults leave the pins as they are in their runs, so only the
+probes see them. The full fill queue is also caught by the pointer
+manager's own assertion, and the bench then misses nine packets at the
+drain. The prefetch item needs a harsher fault than the others. A link write
+waits at most 8 cycles and the closest prefetch comes 13 cycles after its
+page's write was queued, so a write must be held far longer than the design
+ever holds it. This case holds the last waiting write until the next one
+joins. The reader then ends pages before their link words are read and the
+bench fails on the data. From the run probes_bad::
+
+    test=egress_alternate,seed=5: PROBE FAIL slice 4 strobed in cycle 883 while its core was idle
+    test=same_queue,seed=3: PROBE FAIL slice 2 read link word 40 in cycle 955 without a write since its last read
+    test=workload,seed=1: PROBE FAIL 132 prefetch requests met a waiting write of their page
+    test=same_queue,seed=3: PROBE FAIL slice 2 pushed a fill in cycle 3674 while both fill entries were busy
+    test=core_reset,seed=8: PROBE FAIL no core reset reached a slice with a port 1 strobe in its edge register
+    PASS: the probes check failed its bad case probes_reset_cut_bad on its own message, as it must
+
+Every case passed the check, and ``make check-own-probes`` passed the good
+RTL on all twelve runs in 40 s.
+
+The idle detect fault trips the link item as well in the other runs that we
+tried (workload, idle, credit_starve and queue_sweep), so its case runs in
+egress_alternate. In those runs the root clock gate closes while the link macro's
+registered enable is still high, and the probes, which sample on the free
+clock, count the held enable as a second read of the same word. The design
+never closes the gate there, because a read is granted only to a busy reader
+or pointer manager, and the link block's busy flag covers the enable after
+the grant.
+
 Not done
 ~~~~~~~~
 
@@ -436,10 +519,5 @@ Not done
 - The gate-level runs, ``make sim`` and the whole sign-off of either level
   were not run. The bench passed with no mutant on inside each repeated draw
   (the bench item of both runs).
-- The four new probe items that fail a run on a case that must never occur
-  (a strobe into an idle core, a link word read twice without a write
-  between, a prefetch that meets a waiting write of its page and a fill
-  pushed into a full fill queue) were not seen to fail on a bad input. Each
-  only stood at zero in the twelve runs. Of the two items that require a
-  case to be reached, the lone slot 5 of slice 3 fails in the first bad case,
-  and the port 1 strobe cut by a core reset was not seen to fail either.
+- Each bad case of the probe items was run at one seed, under the four-state
+  simulator only. The sign-off's bench does not run them.
