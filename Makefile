@@ -451,16 +451,17 @@ check-own-targets-bad:
 	  || { echo "FAIL: the release targets check did not fail both targets of its bad case"; exit 1; }
 
 # FLAT TIMING
-# Both routed levels with their parasitics, each mode in a session of its
+# Both routed levels with the sign-off's parasitics of each, so that the
+# check runs after the levels' sign-off. Each mode runs in a session of its
 # own. The placed variant only tries the script, with ideal clocks and no
 # wires.
-# flat_timing TOP_NETLIST SLICE_NETLIST TOP_SPEF SLICE_SPEF WITH_SPEF REPORT_DIR
+# flat_timing TOP_NETLIST SLICE_NETLIST TOP_PARASITICS SLICE_PARASITICS WITH_SPEF REPORT_DIR
 define flat_timing
 	@mkdir -p $(6)
 	@failed=0; for mode in func shift; do \
 	  rm -f $(6)/$$mode.rpt; \
-	  FLAT_ROOT=$(ROOT) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(1) FLAT_SLICE_NETLIST=$(2) FLAT_TOP_SPEF=$(3) \
-	    FLAT_SLICE_SPEF=$(4) FLAT_SPEF=$(5) FLAT_REPORT=$(6)/$$mode.rpt \
+	  FLAT_ROOT=$(ROOT) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(1) FLAT_SLICE_NETLIST=$(2) FLAT_TOP_PARASITICS=$(3) \
+	    FLAT_SLICE_PARASITICS=$(4) FLAT_SPEF=$(5) FLAT_REPORT=$(6)/$$mode.rpt \
 	    $(OWN_TIMER) $(ROOT)/scripts/flat_timing.tcl > $(6)/$$mode.log 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|note):' $(6)/$$mode.log || { echo "FAIL: flat timing $$mode: no result, log $(6)/$$mode.log"; failed=1; }; \
 	done; test $$failed = 0
@@ -468,9 +469,11 @@ endef
 
 TOP_FINAL = $(TOP_RESULTS)/6_final
 SLICE_FINAL = $(SLICE_RESULTS)/6_final
+FLAT_TOP_PARASITICS = $(SIGNOFF_OUT)/voq_top/parasitics
+FLAT_SLICE_PARASITICS = $(SIGNOFF_OUT)/voq_slice/parasitics
 
 check-own-flat-timing:
-	$(call flat_timing,$(TOP_FINAL:%=%.v),$(SLICE_FINAL:%=%.v),$(TOP_FINAL:%=%.spef),$(SLICE_FINAL:%=%.spef),1,$(OWN_CHECKS)/flat_final)
+	$(call flat_timing,$(TOP_FINAL:%=%.v),$(SLICE_FINAL:%=%.v),$(FLAT_TOP_PARASITICS),$(FLAT_SLICE_PARASITICS),1,$(OWN_CHECKS)/flat_final)
 
 check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
 	$(call flat_timing,$(TOP_PLACED_NETLIST),$(SLICE_PLACED_NETLIST),,,0,$(OWN_CHECKS)/flat_placed)

@@ -10,12 +10,32 @@ foreach name {FLAT_ROOT FLAT_MODE FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SPEF}
 }
 set mode $::env(FLAT_MODE)
 set with_spef $::env(FLAT_SPEF)
-set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST)]
-if {$with_spef} {
-    lappend inputs $::env(FLAT_TOP_SPEF) $::env(FLAT_SLICE_SPEF)
-}
 set sdc $::env(FLAT_ROOT)/constraints/voq_top.$mode.sdc
-lappend inputs $sdc
+if {[info exists ::env(FLAT_SDC)]} {
+    set sdc $::env(FLAT_SDC)
+}
+set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) $sdc]
+
+# PARASITICS
+# Each level's parasitics are the sign-off's own extraction, one file a
+# corner. A file older than its netlist belongs to an earlier layout.
+set processes {slow SS fast FF}
+set spefs {}
+if {$with_spef} {
+    foreach {level netlist} [list TOP $::env(FLAT_TOP_NETLIST) SLICE $::env(FLAT_SLICE_NETLIST)] {
+        if {![info exists ::env(FLAT_${level}_PARASITICS)]} {
+            fail "FLAT_${level}_PARASITICS is not set"
+        }
+        foreach {corner name} $processes {
+            set file $::env(FLAT_${level}_PARASITICS)/$name.spef
+            lappend inputs $file
+            dict set spefs $level $corner $file
+            if {[file exists $file] && [file exists $netlist] && [file mtime $file] < [file mtime $netlist]} {
+                fail "$file is older than $netlist"
+            }
+        }
+    }
+}
 foreach file $inputs {
     if {![file exists $file] || [file size $file] == 0} {
         fail "no $file"
@@ -30,10 +50,10 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeram7_64x25
     lappend macro_libs $library_dir/$macro.lib
 }
 define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+foreach {corner name} $processes {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
         foreach flavour {RVT LVT SLVT} {
-            foreach file [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*] {
+            foreach file [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${name}_nldm_*.lib*] {
                 read_liberty -corner $corner $file
             }
         }
@@ -71,10 +91,34 @@ for {set index 0} {$index < 8} {incr index} {
 }
 if {$with_spef} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $::env(FLAT_TOP_SPEF)
+        read_spef -corner $corner [dict get $spefs TOP $corner]
         foreach slice $slices {
-            read_spef -corner $corner -path $slice $::env(FLAT_SLICE_SPEF)
+            read_spef -corner $corner -path $slice [dict get $spefs SLICE $corner]
         }
+    }
+
+    # Parasitics of another layout leave loaded nets bare, and read_spef
+    # only warns. Unread memory outputs and unloaded tie cells have none in
+    # either extraction, so only a driver with a load counts.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set bare 0
+    foreach name [split $annotation \n] {
+        set name [string trim $name]
+        if {$name eq "" || [string match Found* $name]} {
+            continue
+        }
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"]]} {
+            if {[incr bare] <= 5} {
+                puts "no parasitics on $name"
+            }
+        }
+    }
+    if {$bare} {
+        fail "$bare loaded nets have no parasitics"
     }
     set ::clock_tree_built 1
 } else {
