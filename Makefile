@@ -478,6 +478,34 @@ check-own-flat-timing:
 check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
 	$(call flat_timing,$(TOP_PLACED_NETLIST),$(SLICE_PLACED_NETLIST),,,0,$(OWN_CHECKS)/flat_placed)
 
+# Two bad cases in mission mode: the top read with the slice's parasitics
+# must fail on its bare nets, and a 960 ps clock must fail on setup.
+FLAT_BAD = $(OWN_CHECKS)/flat_bad
+flat_bad_run = FLAT_ROOT=$(ROOT) FLAT_MODE=func FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
+  FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) FLAT_SPEF=1 $(1) $(OWN_TIMER) $(ROOT)/scripts/flat_timing.tcl \
+  > $(FLAT_BAD)/$(2).log 2>&1
+
+.PHONY: check-own-flat-timing-bad
+check-own-bad: check-own-flat-timing-bad
+
+check-own-flat-timing-bad:
+	@mkdir -p $(FLAT_BAD)
+	@if $(call flat_bad_run,FLAT_TOP_PARASITICS=$(FLAT_SLICE_PARASITICS),parasitics); then \
+	  echo "FAIL: the flat timing check passed the top with the slice's parasitics"; exit 1; \
+	elif ! grep -q '^FAIL: flat timing: [0-9]* loaded nets have no parasitics' $(FLAT_BAD)/parasitics.log; then \
+	  echo "FAIL: the flat timing check failed the top with the slice's parasitics, but not on its bare nets"; exit 1; \
+	else \
+	  echo "PASS: the flat timing check failed the top with the slice's parasitics, as it must"; \
+	fi
+	@if $(call flat_bad_run,FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	    FLAT_SDC=$(ROOT)/tests/cases/flat_timing_bad/voq_top.func.sdc,clock); then \
+	  echo "FAIL: the flat timing check passed a 960 ps clock"; exit 1; \
+	elif ! grep -q '^FAIL: flat timing func slow setup' $(FLAT_BAD)/clock.log; then \
+	  echo "FAIL: the flat timing check failed a 960 ps clock, but not on setup"; exit 1; \
+	else \
+	  echo "PASS: the flat timing check failed a 960 ps clock on setup, as it must"; \
+	fi
+
 # BENCH PROBES
 # Every bench run again with a module bound into the bench that looks inside the block. It
 # checks each start beat's launch against the window that the reference model infers at the
