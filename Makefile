@@ -469,7 +469,10 @@ endef
 
 TOP_FINAL = $(TOP_RESULTS)/6_final
 SLICE_FINAL = $(SLICE_RESULTS)/6_final
-FLAT_TOP_PARASITICS = $(SIGNOFF_OUT)/voq_top/parasitics
+# Revision B's checks pass its results as TOP_RESULTS, and its wires are
+# those of its own level.
+FLAT_TOP_LEVEL = $(if $(filter $(REV_B_RESULTS),$(TOP_RESULTS)),voq_top_rev_b,voq_top)
+FLAT_TOP_PARASITICS = $(SIGNOFF_OUT)/$(FLAT_TOP_LEVEL)/parasitics
 FLAT_SLICE_PARASITICS = $(SIGNOFF_OUT)/voq_slice/parasitics
 
 check-own-flat-timing:
