@@ -87,7 +87,8 @@ endif
 	@$(call signoff_check,check-own-scan-shift,slice-final,$(SLICE_FINAL).v,SCAN_NETLIST=$(SLICE_FINAL).v)
 	@$(call signoff_check,check-own-scan-shift-top,slice-final top-gds,$(SIGNOFF_ROUTED),)
 	@$(call signoff_check,check-own-reset-x,top-gds,$(TOP_NETLIST) $(SLICE_NETLIST),)
-	@$(call signoff_check,check-own-flat-timing,top-gds,$(SIGNOFF_ROUTED) $(SIGNOFF_PARASITICS),)
+	@$(call signoff_check,check-own-flat-timing,top-gds,$(SIGNOFF_ROUTED) \
+	  $(foreach corner,SS FF,$(FLAT_TOP_PARASITICS)/$(corner).spef $(FLAT_SLICE_PARASITICS)/$(corner).spef),)
 	@$(call signoff_check,check-floorplan,slice-final,$(SLICE_RESULTS)/3_place.def,)
 	@$(call signoff_check,check-floorplan-top,top-gds,$(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/voq_slice.lef,)
 	@$(call signoff_check,check-own-slvt,top-gds,$(SIGNOFF_ROUTED),)
