@@ -205,4 +205,6 @@ and the two levels add to 1.19% on VDD and 1.18% on VSS.
 The ``tool:`` rows were tried again with sign-off 1.6d on top-r13 (``signoff
 run signoff/voq_top.toml --only ir``, 900 s) and in the release run of release 1.0 (run
 record Release runs). Both read 2.1164% on VDD and 2.3019% on VSS, the figures
-of top-r12, so the rows stay.
+of top-r12, so the rows stay. A third try, ``--only ir`` on the release 1.0
+layout with sign-off 1.6d (1,303 s at two threads), read the same figures to
+the last digit.
