@@ -14,6 +14,15 @@ LAYOUT_CTS_ARGS = -max_skew 40
 # platform sets this list with '=', so only the command line can extend it.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# TOP FROM THE TREE ON
+# The top's hold repairs may take the hold cells (HB1xp67 to HB4xp67),
+# each worth two to four small buffers of delay. Every other weak cell
+# stays barred, and the placement keeps the common list, where the repair
+# would take HB1xp67 as a plain buffer.
+LAYOUT_TOP_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67* SDF* ICG* DFFHQx4*
+LAYOUT_TOP_CTS_ARGS = $(LAYOUT_CTS_ARGS)
+
 # layout_results LEVEL DESIGN
 layout_results = $(BUILD)/$(1)/results/asap7/$(2)/base
 layout_logs = $(BUILD)/$(1)/logs/asap7/$(2)/base
