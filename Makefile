@@ -274,14 +274,15 @@ check: check-function layout-ci equiv-slice-placed check-early check-bump-source
 # GDS waits for the routed slice's own.
 TOP_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,top_cts_prepare.tcl top_cts_finish.tcl)
 $(eval $(call content_stamp,$(BUILD)/top/cts.inputs,$(TOP_CTS_SCRIPTS)))
-$(eval $(call content_stamp,$(BUILD)/top/grt.inputs,$(addprefix $(ROOT)/flow/scripts/,top_ring_spacing.tcl top_scan_enable.tcl)))
+$(eval $(call content_stamp,$(BUILD)/top/grt.inputs,$(ROOT)/tools/hold_padding.tcl \
+  $(addprefix $(ROOT)/flow/scripts/,top_ring_spacing.tcl top_scan_enable.tcl)))
 TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 
 # top_stage NAME TARGETS
 define top_stage
 	@date +%s > $(BUILD)/top/$(1).start
 	$(call layout_flow,top,voq_top,$(TOP_NETLIST),$(TOP_SDC),$(LAYOUT_TOP_CORES),$(2) \
-	  SLICE_VIEWS=$(SLICE_VIEWS))
+	  SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS='$(LAYOUT_TOP_DONT_USE)' CTS_TOOL_ARGS='$(LAYOUT_TOP_CTS_ARGS)')
 	@echo "top $(1) in $$(( $$(date +%s) - $$(cat $(BUILD)/top/$(1).start) )) s"
 	touch $(BUILD)/top/$(1).done
 endef

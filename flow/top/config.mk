@@ -104,7 +104,8 @@ export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/final_report.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_ring_spacing.tcl
+# The hook sets the hold repair of this stage and then spaces the ring's port nets.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hold_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_enable.tcl
 
 # SCAN
