@@ -282,7 +282,7 @@ TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 define top_stage
 	@date +%s > $(BUILD)/top/$(1).start
 	$(call layout_flow,top,voq_top,$(TOP_NETLIST),$(TOP_SDC),$(LAYOUT_TOP_CORES),$(2) \
-	  SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS='$(LAYOUT_TOP_DONT_USE)' CTS_TOOL_ARGS='$(LAYOUT_TOP_CTS_ARGS)')
+	  SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS='$(LAYOUT_TOP_DONT_USE)')
 	@echo "top $(1) in $$(( $$(date +%s) - $$(cat $(BUILD)/top/$(1).start) )) s"
 	touch $(BUILD)/top/$(1).done
 endef
