@@ -21,7 +21,6 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # would take HB1xp67 as a plain buffer.
 LAYOUT_TOP_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
   AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67* SDF* ICG* DFFHQx4*
-LAYOUT_TOP_CTS_ARGS = $(LAYOUT_CTS_ARGS)
 
 # layout_results LEVEL DESIGN
 layout_results = $(BUILD)/$(1)/results/asap7/$(2)/base
