@@ -523,6 +523,52 @@ of its own netlist.
      - 377,237
      - 21,497, 41,654
      - :doc:`rev_b`, :doc:`release`
+   * - top-v1
+     - top
+     - final database; hold cells from the tree on, leaves at 60 ps of
+       clock slew
+     - not measured
+     - not measured
+     - 5,968 hold buffers
+     - 0
+     - 0 (router)
+     - 410,201
+     - 21,497, 41,627
+     - :doc:`top_recovery`
+   * - top-v2
+     - top
+     - GDS; sign-off's slack, electrical and clock checks pass
+     - +38.0
+     - 0
+     - +10.1, 1,506 hold buffers
+     - 0
+     - 0 (router)
+     - 410,201
+     - 21,497, 37,333
+     - :doc:`top_recovery`
+   * - top-v3
+     - top
+     - final database; register tree without the slices, slices hung on
+       taps
+     - -4.2 (flow)
+     - -4.9
+     - +10.0 (flow), 1,232 hold buffers
+     - 0
+     - 0 (router)
+     - 410,201
+     - 21,497, 36,765
+     - :doc:`top_recovery`
+   * - top-v4
+     - top
+     - final database; placement without inverters in its repairs
+     - +12.8 (flow)
+     - 0
+     - -1.3 (flow), 1,648 hold buffers
+     - 0
+     - 0 (router)
+     - 410,201
+     - 21,497, 35,193
+     - :doc:`top_recovery`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the

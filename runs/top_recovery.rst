@@ -1,0 +1,309 @@
+Top cell and power recovery
+===========================
+
+The release top (top-r13) has 41,654 placed cells against the 21,399 that
+synthesis gave it. We sorted them by the instance names that the flow gives
+the cells it adds (the plan, section Cell counts) and worked on the three
+kinds that the layout adds: hold buffers, clock buffers and the repairs'
+repeaters. Every run below starts from the release placement and the
+release slice views, unless it says otherwise, and is rebuilt through the
+tree, global routing, detailed routing and the final database. Slacks
+marked "flow" come from ``make top-clocks`` on the final database, one
+corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of top-r13
+     - Count
+   * - Synthesized
+     - 21,399
+   * - Repeaters of the repairs
+     - 12,806
+   * - Hold buffers
+     - 5,690
+   * - Clock buffers
+     - 577
+   * - Port buffers
+     - 1,127
+   * - Lockup latches
+     - 55
+   * - Total
+     - 41,654
+
+Where the hold buffers were
+---------------------------
+
+We followed each chain of hold buffers in top-r13 to its driver and its
+loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Hold buffers
+   * - Ingress pins to the ingress FIFO entries
+     - 4,127
+   * - Into the spine stages
+     - 609
+   * - Output ports
+     - 334
+   * - Into the gather stages
+     - 256
+   * - Into the egress registers
+     - 116
+   * - Scan inputs of top flops
+     - 110
+   * - Other
+     - 138
+
+The ingress FIFO entries take the west pins directly, so their data path is
+an input buffer and a few picoseconds of wire. The port budgets count from
+the mean clock arrival through a reference register, and the timer gives no
+common-path credit between that register's clock path and the capturing
+register's. The 5% derates therefore apply to the whole insertion on both
+sides. Before any repair, at the fast corner:
+
+::
+
+    289.3 ^ g_gather[0].u_gather.g_port[0].data_q[103]$_DFF_P_/CLK
+    299.2 v u_ingress_1.g_entry[0].entry[268]$_DFF_P_/D
+    338.5 ^ u_ingress_1.g_entry[0].entry[268]$_DFF_P_/CLK
+      0.0   clock reconvergence pessimism
+    -54.9   slack (VIOLATED)
+
+At the slow corner, with 478 ps of insertion, 1,104 ingress endpoints
+missed by up to 76 ps. Of the register-to-register ends, only 24
+came under the 10 ps margin at the tree, 22 of them scan inputs.
+
+Most of the other hold buffers went in at global routing. In top-r13 the
+hold repair there reached its 10 ps margin after 753 buffers (worst slack
++10.056 ps from the eighth pass on) and went on padding ends that already
+met it, up to 2,323.
+
+Hold cells and repair (top-v1, top-v2)
+--------------------------------------
+
+The platform's list of barred cells also bars the hold cells HB1xp67 to
+HB4xp67. HB4xp67 has the area of BUFx4 and 70 to 85 ps of delay at the slow
+corner, two to three times that of BUFx2. The top's stages from the tree on now
+take a list that frees these four and still bars every other weak cell
+(``tools/layout.mk``). The placement keeps the common list, because its
+repair took HB1xp67 as a plain buffer (1,188 of them in a trial placement).
+
+Top-v1 also had the tree's leaves aim at 60 ps of slew. The tree then put
+in 996 hold buffers where top-r13 had 3,367, and 427 clock buffers where it
+had 577, but the global-route hold repair padded again: it met its margin
+after 1,747 cells and stopped at 4,975. Top-v1 ended with 41,627 cells.
+
+Top-v2 keeps the tree as it was and lets the global-route hold repair mend
+only the ends that miss the margin (``tools/hold_padding.tcl``). On the
+same tree the repair there put in 241 cells instead of 2,994. The hold
+buffers left in top-v2 sit on the ingress inputs (1,368), the spine stages
+(74) and scan inputs (44).
+
+Sign-off's slack, electrical and clock checks passed on top-v2 (16 of 16
+clock items, port skew 20.4 ps, clock slew 35.7 ps at the typical corner).
+Flat timing, the top's scan shift through all nine chains and the idle power
+check passed too. Of the 92.13 mW of the block's standard cells at full
+load, the top's own cells draw 26.0 mW: registers and clock gates 8.6 mW,
+repeaters 7.9 mW, other logic 4.5 mW, clock buffers 4.2 mW, port buffers
+0.6 mW and hold cells 0.2 mW. The block drew 2.0 mW less than with top-r13,
+whose 5,690 hold buffers sat mostly on the toggling ingress data.
+
+The clock tree (top-v3, top-v5)
+-------------------------------
+
+The tree builder keeps the slices as sinks and delays the top's registers
+until each slice's pin arrival plus its own insertion (203.0 ps slow, 128.8
+ps fast, from the views) matches them. The register tree alone, with the
+slices taken off before the tree is built, arrives at 410.5 ps at the slow
+corner and 269.4 ps at the fast one. The outer columns' slice pins lie 320 um
+from the root, and no tap reaches them sooner than about 255 ps at the slow
+corner: the builder's own branches give 253 to 267 ps, and a relay from the
+root 263 ps. A balance therefore needs about 460 ps at the registers, and
+top-r13's 478 ps lies within 4% of that.
+
+Top-v3 builds the register tree without the slices, behind one BUFx6f at
+the foot of the channel that every register shares, and then hangs each
+column's two slices on a feed buffer. The feed takes the upper-level tap,
+or the root through a relay midway, that brings the slices' registers
+nearest the top's at both corners. At the tree this gave 411 clock buffers
+instead of 508, 921 hold buffers instead of 1,266, and slice offsets of
+-17.6 to +14.0 ps at the slow corner and -6.0 to +25.7 ps at the fast one.
+Routed, the registers' insertion came out at 442.4 ps against 445.8 ps in
+top-v2, and the inputs to the ingress head registers lost setup:
+
+::
+
+    setup  WNS      -4.2 TNS        -4.9
+    -4.16 ing1_bytes[1] -> u_ingress_1.head_control[16]$_DFF_P_/D, clock 436.4 ps, mean 442.4 ps
+
+With a 15 ps setup margin on the repairs (top-v5) setup came back to +7.9 ps
+(flow), with 783 more repeaters than top-v2. Neither is kept. With the slices
+balanced, their insertion sets the registers' insertion to within a few
+percent, and the register tree's own depth, not the slices' share of it,
+sets the part that two registers do not share.
+
+Leaves aimed at 60 ps of slew on top of top-v2 (top-v6) left 150 fewer clock
+buffers but a skew of 46.5 ps, -16.0 ps of setup and +3.9 ps of hold
+(flow), and were not kept either.
+
+Repeaters (top-v4)
+------------------
+
+At placement, 10,358 of the 11,924 repeaters are inverters, nearly all in
+pairs, and the largest groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver to loads
+     - Nets
+     - Repeaters
+     - Median span (um)
+   * - Slice outputs to the gather logic
+     - 765
+     - 2,226
+     - 373
+   * - Spine stage flops to the next stage
+     - 758
+     - 1,384
+     - 97
+   * - Steer selects (OAI22x1) to slice inputs
+     - 539
+     - 1,323
+     - 72
+   * - Inverters (INVx1) to logic
+     - 613
+     - 1,259
+     - 141
+   * - Gather merges (AO332x1) to gather flops
+     - 510
+     - 1,019
+     - 191
+   * - Slice outputs to other slices' inputs
+     - 308
+     - 964
+     - 214
+
+The flops are SDFHx1, whose output slew reaches 334 ps at 23 fF at the slow
+corner, so a flop cannot drive 100 um of wire within the 320 ps limit. The
+scan flops are barred from the repairs along with the other SDF cells.
+Freeing them in a trial placement upsized 333 flops and left 12,192
+repeaters at -84.9 ps, against 11,924 at -56.4 ps.
+
+Barring inverters from the placement's repairs (top-v4) made them buffer
+with one cell where they had put two: 8,390 repeaters at placement, at
+-73.6 ps. With top-v2's later stages the top came to 35,193 cells, 2,140
+fewer than top-v2, but hold failed after detailed routing on the ingress
+inputs, which reach both the FIFO entries and the head registers' logic:
+
+::
+
+    hold   WNS      -1.3 TNS        -2.2     (fast corner)
+    -1.32 ing1_eop -> u_ingress_1.g_entry[1].entry[265]$_DFF_P_/D
+
+A 15 ps setup margin on the repairs gave +30.7 ps of setup and -4.2 ps of
+hold. The setup passes that follow the hold pass at global routing sped up
+the ingress input buffers (INVx4 and INVx3 in SLVT on ``ing0_queue[2]``),
+and a 20 ps hold margin still ended at -5.7 ps. A repair on the routed
+design with a 20 ps hold margin added 494 hold cells and reached +12.3 ps of
+hold, but -4.4 ps of setup, and one with a 14 ps margin +6.0 ps of hold and
+-2.9 ps of setup. The ingress inputs have little room between
+their setup and hold, and the cells that mend one fall on the net that the
+other needs. Top-v4 is not kept.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-r13
+     - top-v1
+     - top-v2
+     - top-v3
+     - top-v4
+   * - Placed cells
+     - 41,654
+     - 41,627
+     - 37,333
+     - 36,765
+     - 35,193
+   * - Synthesized cells kept
+     - 21,399
+     - 21,429
+     - 21,362
+     - 21,398
+     - 21,516
+   * - Repeaters
+     - 12,806
+     - 12,622
+     - 12,706
+     - 12,466
+     - 10,261
+   * - Hold buffers
+     - 5,690
+     - 5,968
+     - 1,506
+     - 1,232
+     - 1,648
+   * - Clock buffers
+     - 577
+     - 427
+     - 577
+     - 487
+     - 591
+   * - Register insertion, slow and fast (ps)
+     - 451.9, 290.1
+     - not measured
+     - 445.8, 286.5
+     - 442.4, 279.6
+     - 448.8, 289.0
+   * - Setup, slow (ps), flow
+     - +31.8
+     - not measured
+     - +28.8
+     - -4.2
+     - +12.8
+   * - Hold, fast (ps), flow
+     - +10.3
+     - not measured
+     - +10.8
+     - +10.0
+     - -1.3
+   * - Setup and hold (ps), sign-off
+     - +33.2, +10.2
+     - not run
+     - +38.0, +10.1
+     - not run
+     - not run
+   * - Flat setup and hold (ps)
+     - +17.2, +9.7
+     - not run
+     - +20.0, +9.7
+     - not run
+     - not run
+   * - Standard cells at full load and idle (mW)
+     - 94.13, 8.20
+     - not run
+     - 92.13, 8.19 (8.9%)
+     - not run
+     - not run
+
+Top-v2 is the candidate. With the release slices it gives a block of
+318,805 placed cells (8 x 35,184 + 37,333) and 92.13 mW at full load.
+
+Not done or not checked
+-----------------------
+
+- The top gives 4,321 cells and 2.0 mW, short of the 8,000 cells asked of
+  it. The repeaters are the largest kind left, and 3,190 of them sit on the
+  slice output nets of 214 to 373 um.
+- Sign-off ran only its slack, electrical and clock checks on top-v2. DRC,
+  LVS, the grid and drop, equivalence and the function checks were not run
+  on it, nor was revision B rebuilt from it.
+- The slice views are those of the release. A trunk that takes the slices'
+  insertion from new views was tried (top-v3) but is not in the flow.
