@@ -22,6 +22,13 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 LAYOUT_TOP_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
   AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67* SDF* ICG* DFFHQx4*
 
+# TOP PLACEMENT
+# The placement's repairs repeat the spine's long nets with pairs of the two
+# smallest inverters. Barred from them, they put in 8,440 repeaters where
+# they had put 11,924, mostly larger inverters and buffers of one cell each.
+# Later stages may size and insert these inverters again.
+LAYOUT_TOP_PLACE_DONT_USE = $(LAYOUT_DONT_USE) INVx1_* INVx2_*
+
 # layout_results LEVEL DESIGN
 layout_results = $(BUILD)/$(1)/results/asap7/$(2)/base
 layout_logs = $(BUILD)/$(1)/logs/asap7/$(2)/base
