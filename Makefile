@@ -147,7 +147,7 @@ $(BUILD)/top/place.done: $(BUILD)/top/place.inputs
 	rm -rf $(addprefix $(BUILD)/top/,results logs reports objects) $@
 	@date +%s > $(BUILD)/top/place.start
 	$(call layout_flow,top,voq_top,$(TOP_NETLIST),$(TOP_SDC),$(LAYOUT_TOP_CORES),place \
-	  SLICE_VIEWS=$(SLICE_VIEWS))
+	  SLICE_VIEWS=$(SLICE_VIEWS) DONT_USE_CELLS='$(LAYOUT_TOP_PLACE_DONT_USE)')
 	$(call layout_constraint_check,$(call layout_logs,top,voq_top)/1_synth.log,voq_top)
 	@echo "top placed in $$(( $$(date +%s) - $$(cat $(BUILD)/top/place.start) )) s"
 	touch $@
