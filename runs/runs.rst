@@ -569,6 +569,18 @@ of its own netlist.
      - 410,201
      - 21,497, 35,193
      - :doc:`top_recovery`
+   * - top-v7
+     - top
+     - GDS; sign-off's slack, electrical and clock checks pass; placement
+       without INVx1 and INVx2 in its repairs
+     - +33.2
+     - 0
+     - +9.0, 1,628 hold buffers
+     - 0
+     - 0 (router)
+     - 410,201
+     - 21,497, 36,081
+     - :doc:`top_recovery`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the

@@ -149,8 +149,8 @@ Leaves aimed at 60 ps of slew on top of top-v2 (top-v6) left 150 fewer clock
 buffers but a skew of 46.5 ps, -16.0 ps of setup and +3.9 ps of hold
 (flow), and were not kept either.
 
-Repeaters (top-v4)
-------------------
+Repeaters (top-v4, top-v7)
+--------------------------
 
 At placement, 10,358 of the 11,924 repeaters are inverters, nearly all in
 pairs, and the largest groups are:
@@ -206,13 +206,21 @@ inputs, which reach both the FIFO entries and the head registers' logic:
 
 A 15 ps setup margin on the repairs gave +30.7 ps of setup and -4.2 ps of
 hold. The setup passes that follow the hold pass at global routing sped up
-the ingress input buffers (INVx4 and INVx3 in SLVT on ``ing0_queue[2]``),
-and a 20 ps hold margin still ended at -5.7 ps. A repair on the routed
+the repeaters on the ingress inputs (INVx4 and INVx3 in SLVT on
+``ing0_queue[2]``), and a 20 ps hold margin still ended at -5.7 ps. A repair on the routed
 design with a 20 ps hold margin added 494 hold cells and reached +12.3 ps of
 hold, but -4.4 ps of setup, and one with a 14 ps margin +6.0 ps of hold and
--2.9 ps of setup. The ingress inputs have little room between
-their setup and hold, and the cells that mend one fall on the net that the
-other needs. Top-v4 is not kept.
+-2.9 ps of setup. The ingress inputs have little room between their setup
+and hold, and the cells that mend one fall on the net that the other needs.
+Top-v4 is not kept.
+
+Barring only INVx1 and INVx2 (top-v7) left the placement at -62.6 ps with
+8,440 repeaters, 4,134 of them larger inverters. The later stages, which
+may use every inverter, put 2,809 repeaters back while they repaired setup,
+and the routed top came to 36,081 cells with +31.9 ps of setup and +10.8 ps
+of hold (flow). Sign-off read +33.2 ps and +9.0 ps, and flat timing +19.7
+ps and +9.7 ps. The top's placement now takes this list
+(``tools/layout.mk``).
 
 Results
 -------
@@ -226,84 +234,102 @@ Results
      - top-v2
      - top-v3
      - top-v4
+     - top-v7
    * - Placed cells
      - 41,654
      - 41,627
      - 37,333
      - 36,765
      - 35,193
+     - 36,081
    * - Synthesized cells kept
      - 21,399
      - 21,429
      - 21,362
      - 21,398
      - 21,516
+     - 21,425
    * - Repeaters
      - 12,806
      - 12,622
      - 12,706
      - 12,466
      - 10,261
+     - 11,249
    * - Hold buffers
      - 5,690
      - 5,968
      - 1,506
      - 1,232
      - 1,648
+     - 1,628
    * - Clock buffers
      - 577
      - 427
      - 577
      - 487
      - 591
+     - 583
    * - Register insertion, slow and fast (ps)
      - 451.9, 290.1
      - not measured
      - 445.8, 286.5
      - 442.4, 279.6
      - 448.8, 289.0
+     - 468.9, 304.9
    * - Setup, slow (ps), flow
      - +31.8
      - not measured
      - +28.8
      - -4.2
      - +12.8
+     - +31.9
    * - Hold, fast (ps), flow
      - +10.3
      - not measured
      - +10.8
      - +10.0
      - -1.3
+     - +10.8
    * - Setup and hold (ps), sign-off
      - +33.2, +10.2
      - not run
      - +38.0, +10.1
      - not run
      - not run
+     - +33.2, +9.0
    * - Flat setup and hold (ps)
      - +17.2, +9.7
      - not run
      - +20.0, +9.7
      - not run
      - not run
+     - +19.7, +9.7
    * - Standard cells at full load and idle (mW)
      - 94.13, 8.20
      - not run
      - 92.13, 8.19 (8.9%)
      - not run
      - not run
+     - 92.50, 8.29 (9.0%)
 
-Top-v2 is the candidate. With the release slices it gives a block of
-318,805 placed cells (8 x 35,184 + 37,333) and 92.13 mW at full load.
+Top-v7 is the candidate, and top-v2 draws the least. With the release
+slices top-v7 gives a block of 317,553 placed cells (8 x 35,184 + 36,081)
+and 92.50 mW of standard cells at full load, against 323,126 and 94.13 mW
+with top-r13. Of the top's own 26.4 mW in top-v7, the repeaters draw 7.4 mW
+(7.9 mW in top-v2), other logic 5.1 mW (4.5 mW) and the clock buffers 4.4
+mW (4.2 mW). Sign-off's clock check passed on it too, with 18.9 ps of port
+skew and 30.9 ps of clock slew, and the scan shift passed through all nine
+chains of its routed netlist. The flow as committed builds top-v7.
 
 Not done or not checked
 -----------------------
 
-- The top gives 4,321 cells and 2.0 mW, short of the 8,000 cells asked of
-  it. The repeaters are the largest kind left, and 3,190 of them sit on the
-  slice output nets of 214 to 373 um.
-- Sign-off ran only its slack, electrical and clock checks on top-v2. DRC,
-  LVS, the grid and drop, equivalence and the function checks were not run
-  on it, nor was revision B rebuilt from it.
+- The top gives 5,573 cells and 1.6 mW (top-v7), short of the 8,000 cells
+  asked of it. The repeaters are the largest kind left, and 3,190 of them
+  sat on the slice output nets of 214 to 373 um in top-r13.
+- Sign-off ran only its slack, electrical and clock checks on top-v2 and
+  top-v7. DRC, LVS, the grid and drop, equivalence and the function checks
+  were not run on them, nor was revision B rebuilt from them.
 - The slice views are those of the release. A trunk that takes the slices'
   insertion from new views was tried (top-v3) but is not in the flow.
