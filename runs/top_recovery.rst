@@ -147,7 +147,9 @@ sets the part that two registers do not share.
 
 Leaves aimed at 60 ps of slew on top of top-v2 (top-v6) left 150 fewer clock
 buffers but a skew of 46.5 ps, -16.0 ps of setup and +3.9 ps of hold
-(flow), and were not kept either.
+(flow), and were not kept either. The tree of top-v3 on the placement of
+top-v7 (top-v8) gave 524 clock buffers against 583, but 36,265 cells in all
+and +4.1 ps of hold at the fast corner (flow).
 
 Repeaters (top-v4, top-v7)
 --------------------------
