@@ -2,6 +2,7 @@
 module voq_free_pages (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       scan_en,
 
   input  logic       alloc_valid,
   input  logic [7:0] alloc_page,
@@ -62,21 +63,40 @@ module voq_free_pages (
   end
 
   // STATE
+  // Sixteen pages a gate: only the groups that an allocation or a free names
+  // take the clock.
+  for (genvar g = 0; g < 16; g++) begin : g_bitmap
+    logic        bitmap_clk;
+    logic [15:0] bitmap_q;
+
+    voq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!reset_n || (free_valid && free_page[7:4] == 4'(g)) || (alloc_valid && alloc_page[7:4] == 4'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (bitmap_clk)
+    );
+
+    always_ff @(posedge bitmap_clk) begin
+      if (!reset_n)
+        bitmap_q <= '1;
+      else
+        bitmap_q <= bitmap_next[g/4][16*(g%4) +: 16];
+    end
+
+    assign bitmap[g/4][16*(g%4) +: 16] = bitmap_q;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int b = 0; b < 4; b++) begin
-        bitmap[b]    <= '1;
+      for (int b = 0; b < 4; b++)
         candidate[b] <= 6'd0;
-      end
       has_free <= 4'hf;
       has_two  <= 4'hf;
       for (int b = 0; b < 4; b++)
         free_count[b] <= 7'd64;
     end else begin
-      for (int b = 0; b < 4; b++) begin
-        bitmap[b]    <= bitmap_next[b];
+      for (int b = 0; b < 4; b++)
         candidate[b] <= lowest[b];
-      end
       has_free <= any_free;
       has_two  <= two_free;
       for (int b = 0; b < 4; b++)

@@ -4,6 +4,7 @@ module voq_pointer_manager #(
 ) (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              scan_en,
 
   // descriptor of a packet whose last page is allocated
   input  logic              descriptor_valid,
@@ -309,18 +310,55 @@ module voq_pointer_manager #(
   assign fill_held_page[1] = fill_last[1];
 
   // QUEUE STATE
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      available <= '0;
-      nonempty  <= '0;
-    end else begin
-      if (pick_valid)
-        available[pick_queue] <= 1'b0;
-      if (head_write)
-        available[head_queue] <= 1'b1;
-      if (s4_valid)
-        nonempty[s4_queue] <= s4_nonempty;
+  // Each vector changes a bit at a time, so a gate for every sixteen queues
+  // clocks only the group that a pick, head write or last stage names.
+  for (genvar g = 0; g < 16; g++) begin : g_state
+    logic        pick_here;
+    logic        head_here;
+    logic        stage_here;
+    logic        available_clk;
+    logic        nonempty_clk;
+    logic [15:0] available_q;
+    logic [15:0] nonempty_q;
+
+    assign pick_here  = pick_valid && pick_queue[7:4] == 4'(g);
+    assign head_here  = head_write && head_queue[7:4] == 4'(g);
+    assign stage_here = s4_valid && s4_queue[7:4] == 4'(g);
+
+    voq_clock_gate u_available_gate (
+      .clk         (clk),
+      .enable      (!reset_n || pick_here || head_here),
+      .test_enable (scan_en),
+      .gated_clk   (available_clk)
+    );
+
+    voq_clock_gate u_nonempty_gate (
+      .clk         (clk),
+      .enable      (!reset_n || stage_here),
+      .test_enable (scan_en),
+      .gated_clk   (nonempty_clk)
+    );
+
+    always_ff @(posedge available_clk) begin
+      if (!reset_n) begin
+        available_q <= '0;
+      end else begin
+        if (pick_here)
+          available_q[pick_queue[3:0]] <= 1'b0;
+        if (head_here)
+          available_q[head_queue[3:0]] <= 1'b1;
+      end
     end
+
+    always_ff @(posedge nonempty_clk) begin
+      if (!reset_n)
+        nonempty_q <= '0;
+      else if (stage_here)
+        nonempty_q[s4_queue[3:0]] <= s4_nonempty;
+    end
+
+    assign available[16*g +: 16] = available_q;
+    assign nonempty[16*g +: 16]  = nonempty_q;
   end
 
   assign busy = s3_valid || s4_valid || fill_valid[0];

@@ -91,12 +91,29 @@ module voq_queue_counts (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      count_valid <= '0;
-    end else if (write_valid) begin
-      count_valid[write_queue] <= 1'b1;
+  // One gate for every sixteen valid flags, which are set a bit at a time
+  for (genvar g = 0; g < 16; g++) begin : g_valid
+    logic        write_here;
+    logic        valid_clk;
+    logic [15:0] valid_q;
+
+    assign write_here = write_valid && write_queue[7:4] == 4'(g);
+
+    voq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!reset_n || write_here),
+      .test_enable (scan_en),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      if (!reset_n)
+        valid_q <= '0;
+      else if (write_here)
+        valid_q[write_queue[3:0]] <= 1'b1;
     end
+
+    assign count_valid[16*g +: 16] = valid_q;
   end
 
   // One gate per queue replaces the hold multiplexer of its count

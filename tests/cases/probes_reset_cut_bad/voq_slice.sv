@@ -217,6 +217,7 @@ module voq_slice #(
   voq_free_pages u_free_pages (
     .clk         (core_clk),
     .reset_n     (reset_n),
+    .scan_en     (scan_en),
     .alloc_valid (alloc_valid),
     .alloc_page  (alloc_page),
     .free_valid  (free_valid),
@@ -347,6 +348,7 @@ module voq_slice #(
   voq_pointer_manager #(.SLOT_W(SLOT_W)) u_pointers (
     .clk              (core_clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .descriptor_valid (descriptor_valid),
     .descriptor_slot  (descriptor_slot),
     .descriptor_word  (descriptor_word),
