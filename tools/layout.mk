@@ -10,6 +10,11 @@ LAYOUT_ROUTE_CORES ?= 8
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it.
 LAYOUT_CTS_ARGS = -max_skew 40
 
+# The slice's leaves aim at 55 ps at the registers at the slow corner, under
+# 45 ps at the typical one, where the clock slew limit is 60 ps. The leaves
+# then take larger clusters, and fewer of them switch every cycle.
+LAYOUT_CTS_ARGS_slice = -max_slew 55
+
 # Flops must have a scan twin, so the stock map's DFFHQx4 stays unused. The
 # platform sets this list with '=', so only the command line can extend it.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -45,7 +50,7 @@ layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SDC_FILE=$(4) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   ASAP7_USE_VT='$(SYNTH_FLAVOURS)' \
-  CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS)' \
+  CTS_TOOL_ARGS='$(LAYOUT_CTS_ARGS) $(LAYOUT_CTS_ARGS_$(1))' \
   -o $(call layout_results,$(1),$(2))/1_2_yosys.v \
   -o $(call layout_results,$(1),$(2))/1_2_yosys.sdc
 
