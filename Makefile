@@ -48,7 +48,8 @@ LAYOUT_SCRIPTS = $(ROOT)/tools/layout.mk $(addprefix $(ROOT)/flow/scripts/,floor
 
 # SLICE
 SLICE_RESULTS = $(call layout_results,slice,voq_slice)
-SLICE_PLACE_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(ROOT)/flow/slice/config.mk $(LAYOUT_SCRIPTS)
+SLICE_PLACE_INPUTS = $(SLICE_NETLIST) $(SLICE_SDC) $(ROOT)/flow/slice/config.mk $(LAYOUT_SCRIPTS) \
+  $(ROOT)/flow/scripts/slice_rc.tcl
 $(eval $(call content_stamp,$(BUILD)/slice/place.inputs,$(SLICE_PLACE_INPUTS)))
 
 $(BUILD)/slice/place.done: $(BUILD)/slice/place.inputs

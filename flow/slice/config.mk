@@ -19,6 +19,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/slice_rc.tcl
 
 # OUTLINE
 # The core is inset by 1.08 um on every side. The height moves in steps of
@@ -64,6 +65,7 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/check_power.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placed.tcl
 
