@@ -103,3 +103,33 @@ proc place_beside { inst position } {
   $inst setLocation [lindex $position 0] [lindex $position 1]
   $inst setPlacementStatus PLACED
 }
+
+proc output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc input_loads { net } {
+  return [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+}
+
+# The first cell above a clock net that is neither a buffer nor an
+# inverter: the clock gate or the port that the net belongs to.
+proc clock_source { net } {
+  while { $net ne "NULL" } {
+    set driver [net_driver $net]
+    if { $driver eq "NULL" } {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}

@@ -1,5 +1,82 @@
 source [file join [file dirname [info script]] clocks.tcl]
 
+# LOCKUP LATCHES ON THEIR BRANCH'S LEAVES
+# The tree builder gives every lockup latch a leaf buffer of its own, since
+# it opens on the other edge. A latch only has to follow its branch, so it
+# moves to the leaf net of the flop that feeds it, and the lone buffer goes.
+# The latch stands beside that flop, which may have moved to its pin since
+# the chains were stitched, so that the leaf carries no long wire.
+set block [ord::get_db_block]
+set moved_latches 0
+set removed_buffers 0
+set latches [lmap inst [$block getInsts] { expr { [string match scan_lockup_* [$inst getName]] ? $inst : [continue] } }]
+foreach latch $latches {
+  set clock_pin [$latch findITerm CLK]
+  set own_net [$clock_pin getNet]
+  set flop [source_flop [[$latch findITerm D] getNet]]
+  if { $flop eq "NULL" || [$flop findITerm CLK] eq "NULL" } {
+    continue
+  }
+  set leaf_net [[$flop findITerm CLK] getNet]
+  if { $leaf_net eq $own_net || [clock_source $leaf_net] ne [clock_source $own_net] } {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $leaf_net
+  set box [$flop getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  incr moved_latches
+  set driver [net_driver $own_net]
+  if { [llength [input_loads $own_net]] == 0 && $driver ne "NULL" \
+      && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $own_net
+    incr removed_buffers
+  }
+}
+detailed_placement
+utl::info FLW 1014 "cts_finish.tcl: $moved_latches lockup latches moved to their branch's leaves,\
+  $removed_buffers clock buffers removed"
+estimate_parasitics -placement
+
+# SMALL GROUPS ON THEIR GATE
+# Below a clock gate the tree builder always puts a buffer, even where the
+# gate has only a handful of registers. A gate with one buffer below it and
+# at most GATE_DIRECT_LOADS loads drives them itself, at GATE_DIRECT_CELL,
+# and the buffer goes.
+set direct 0
+if { $::env(GATE_DIRECT_LOADS) > 0 } {
+  set gates [lmap inst [$block getInsts] { expr { [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue] } }]
+  foreach gate $gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set below [input_loads $gate_net]
+    if { [llength $below] != 1 } {
+      continue
+    }
+    set buffer [[lindex $below 0] getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]] } {
+      continue
+    }
+    set leaf_net [output_net $buffer]
+    set loads [input_loads $leaf_net]
+    if { [llength $loads] > $::env(GATE_DIRECT_LOADS) } {
+      continue
+    }
+    if { [llength [lmap iterm $loads { expr { [[[$iterm getInst] getMaster] isSequential] ? [continue] : $iterm } }]] > 0 } {
+      continue
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf_net
+    foreach iterm $loads {
+      $iterm connect $gate_net
+    }
+    $gate swapMaster [[ord::get_db] findMaster $::env(GATE_DIRECT_CELL)]
+    incr direct
+  }
+}
+utl::info FLW 1016 "cts_finish.tcl: $direct clock gates drive their registers without a buffer"
+estimate_parasitics -placement
+
 # MEMORY CLOCKS ON THE REGISTER TREE
 # Each memory gets two buffers in a row: one beside the driver of a net of
 # the register tree, so that the tree itself carries no long wire, and one
@@ -10,7 +87,6 @@ source [file join [file dirname [info script]] clocks.tcl]
 # delay from tap to memory is fitted over all memories after each round.
 set corner $::env(MACRO_CLOCK_CORNER)
 set early $::env(MACRO_CLOCK_EARLY)
-set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 estimate_parasitics -placement
 

@@ -86,9 +86,11 @@ export PORT_REGISTER_REACH = 20
 export OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
 export MACRO_CLOCK_EARLY = 50
 export MACRO_CLOCK_CORNER = slow
-export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 export MACRO_CLOCK_BUFFER_DELAY = 40
 export MACRO_CLOCK_WIRE_DELAY = 0.8
+export GATE_DIRECT_LOADS = 16
+export GATE_DIRECT_CELL = ICGx2_ASAP7_75t_R
 
 # REPAIR AFTER THE TREE
 # The flow's own repair after the tree would time the ports against the
