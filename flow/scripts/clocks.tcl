@@ -133,3 +133,21 @@ proc clock_source { net } {
   }
   return ""
 }
+
+# Mean clock arrival of a list of register clock pins.
+proc mean_arrival { registers corner } {
+  set arrivals [lmap iterm $registers { clock_arrival [timing_pin $iterm] $corner }]
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+# Buffered nets of an ungated clock from its port down to the first gates.
+proc ungated_tree { port_name } {
+  set tree_nets {}
+  foreach iterm [input_loads [[[ord::get_db_block] findBTerm $port_name] getNet]] {
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      set tree_nets [concat $tree_nets [lindex [clock_branch [output_net $inst]] 0]]
+    }
+  }
+  return $tree_nets
+}

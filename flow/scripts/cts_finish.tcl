@@ -77,6 +77,52 @@ if { $::env(GATE_DIRECT_LOADS) > 0 } {
 utl::info FLW 1016 "cts_finish.tcl: $direct clock gates drive their registers without a buffer"
 estimate_parasitics -placement
 
+# INPUT REGISTERS EARLY
+# Inputs have no minimum delay outside the slice, so hold at the input
+# registers is met by their own clock, which comes early. The gate of each
+# group in PORT_CLOCK_GATES, through the buffer that feeds it alone, moves
+# to the net of the ungated tree that puts its registers PORT_CLOCK_EARLY
+# ahead of the mean of all registers at MACRO_CLOCK_CORNER. The gate's
+# enable comes from a port, so a tap must leave it PORT_GATE_SLACK of setup.
+set ::clock_tree_built 1
+source $::env(TREE_SDC_FILE)
+set corner $::env(MACRO_CLOCK_CORNER)
+lassign [clock_branch [output_net [[lindex [input_loads [[$block findBTerm clk] getNet]] 0] getInst]]] \
+  - all_registers
+set target [expr { [mean_arrival $all_registers $corner] - $::env(PORT_CLOCK_EARLY) }]
+set taps [ungated_tree clk]
+foreach gate_name $::env(PORT_CLOCK_GATES) {
+  set gate [$block findInst $gate_name]
+  set registers [lindex [clock_branch [[$gate findITerm GCLK] getNet]] 1]
+  set pin [$gate findITerm CLK]
+  set feed [[net_driver [$pin getNet]] getInst]
+  if { [string match BUF* [[$feed getMaster] getName]] && [llength [input_loads [$pin getNet]]] == 1 } {
+    set pin [$feed findITerm A]
+  }
+  set enable [get_pins $gate_name/ENA]
+  set best [$pin getNet]
+  set best_miss [expr { abs([mean_arrival $registers $corner] - $target) }]
+  foreach net $taps {
+    if { $net eq [[$gate findITerm CLK] getNet] } {
+      continue
+    }
+    $pin disconnect
+    $pin connect $net
+    estimate_parasitics -placement
+    set miss [expr { abs([mean_arrival $registers $corner] - $target) }]
+    if { $miss < $best_miss && [get_property $enable slack_max] >= $::env(PORT_GATE_SLACK) } {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  $pin disconnect
+  $pin connect $best
+  estimate_parasitics -placement
+  utl::info FLW 1015 [format "cts_finish.tcl: %s fed from %s, registers at %.1f ps against a target of %.1f (%s),\
+    enable slack %.1f ps" $gate_name [$best getName] [mean_arrival $registers $corner] $target $corner \
+    [get_property $enable slack_max]]
+}
+
 # MEMORY CLOCKS ON THE REGISTER TREE
 # Each memory gets two buffers in a row: one beside the driver of a net of
 # the register tree, so that the tree itself carries no long wire, and one
@@ -85,7 +131,6 @@ estimate_parasitics -placement
 # registers on its branch at MACRO_CLOCK_CORNER. Hold into the memory is
 # then met by the early clock rather than by buffers on every input. The
 # delay from tap to memory is fitted over all memories after each round.
-set corner $::env(MACRO_CLOCK_CORNER)
 set early $::env(MACRO_CLOCK_EARLY)
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 estimate_parasitics -placement
@@ -209,6 +254,11 @@ global_connect
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
+# The delay cells share the dont-use pattern of the smallest cells, but a
+# hold buffer is meant to be slow: one of them does the work of three.
+if { $::env(HOLD_DELAY_CELLS) ne "" } {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -89,6 +89,9 @@ export MACRO_CLOCK_CORNER = slow
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 export MACRO_CLOCK_BUFFER_DELAY = 40
 export MACRO_CLOCK_WIRE_DELAY = 0.8
+export PORT_CLOCK_GATES = u_input_gate.u_icg
+export PORT_CLOCK_EARLY = 25
+export PORT_GATE_SLACK = 25
 export GATE_DIRECT_LOADS = 16
 export GATE_DIRECT_CELL = ICGx2_ASAP7_75t_R
 
@@ -97,7 +100,9 @@ export GATE_DIRECT_CELL = ICGx2_ASAP7_75t_R
 # ideal clock, so cts_finish.tcl reads the constraints again and repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_R
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
