@@ -581,6 +581,39 @@ of its own netlist.
      - 410,201
      - 21,497, 36,081
      - :doc:`top_recovery`
+   * - slice-v1
+     - slice
+     - GDS, sign-off of slack, electrical and clocks (clock slew fails)
+     - +20.9
+     - 0
+     - +9.5, 665 hold buffers
+     - 0
+     - 0
+     - 38,825
+     - 28,146, 33,322
+     - :doc:`slice_recovery`
+   * - slice-v2
+     - slice
+     - GDS, sign-off of slack, electrical and clocks
+     - +38.4
+     - 0
+     - +7.7, 597 hold buffers
+     - 0
+     - 0
+     - 38,825
+     - 28,146, 32,938
+     - :doc:`slice_recovery`
+   * - slice-v3
+     - slice
+     - GDS, whole sign-off (FAIL on the static drop)
+     - +38.7
+     - 0
+     - +7.3, 536 hold buffers
+     - 0
+     - 0
+     - 38,825
+     - 28,146, 32,651
+     - :doc:`slice_recovery`
 
 The slice flow takes about 90 s from netlist to detailed placement on four
 threads (global placement 23 s, repair 8 s, detailed placement 10 s, the
