@@ -151,3 +151,76 @@ proc ungated_tree { port_name } {
   }
   return $tree_nets
 }
+
+# CLOCK CELLS OFF THE STUBS OF ROWS AT MACROS
+# A row that ends at a macro takes its supply from the last M5 strap before
+# the macro's halo, and the rail beyond it is a thin stub. Each clock cell
+# on such a stub moves back over that strap.
+proc clock_cell { inst } {
+  set name [$inst getName]
+  return [expr { [regexp {^(clkbuf|macro_clock_)} $name] || [string match ICG* [[$inst getMaster] getName]] }]
+}
+
+proc supply_straps { net_name layer_name } {
+  set straps {}
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        continue
+      }
+      if { [[$box getTechLayer] getName] eq $layer_name && [$box getDY] > [$box getDX] } {
+        lappend straps [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+proc clear_macro_stubs { halo } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo [expr { round($halo * $dbu) }]
+  set straps [supply_straps VDD M5]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![clock_cell $inst] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr { [$box xMax] - [$box xMin] }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set crossing [lmap strap $straps { expr { [lindex $strap 1] <= $y && $y <= [lindex $strap 2] ? [lindex $strap 0] : [continue] } }]
+    foreach macro $macros {
+      if { $y < [$macro yMin] - $halo || $y > [$macro yMax] + $halo } {
+        continue
+      }
+      set row_end [expr { [$macro xMin] - $halo }]
+      set before [lmap x $crossing { expr { $x < $row_end ? $x : [continue] } }]
+      if { [$box xMax] <= $row_end && [llength $before] > 0 } {
+        set last [tcl::mathfunc::max {*}$before]
+        if { [$box xMax] > $last + $width / 2 && [$box xMax] > $row_end - 8 * $dbu } {
+          $inst setLocation [expr { $last - $width / 2 }] [$box yMin]
+          incr moved
+          break
+        }
+      }
+      set row_start [expr { [$macro xMax] + $halo }]
+      set after [lmap x $crossing { expr { $x > $row_start ? $x : [continue] } }]
+      if { [$box xMin] >= $row_start && [llength $after] > 0 } {
+        set first [tcl::mathfunc::min {*}$after]
+        if { [$box xMin] < $first - $width / 2 && [$box xMin] < $row_start + 8 * $dbu } {
+          $inst setLocation [expr { $first - $width / 2 }] [$box yMin]
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  return $moved
+}

@@ -59,6 +59,8 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
 # FLOORPLAN HOOKS
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
+# Tied memory pins share a tie cell in groups of this many neighbours.
+export TIE_GROUP = 16
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/check_power.tcl
@@ -89,6 +91,8 @@ export MACRO_CLOCK_CORNER = slow
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
 export MACRO_CLOCK_BUFFER_DELAY = 40
 export MACRO_CLOCK_WIRE_DELAY = 0.8
+# Clock cells stand over the last strap of a row that ends at a memory's halo.
+export CLOCK_STUB_HALO = $(MACRO_ROWS_HALO_X)
 export PORT_CLOCK_GATES = u_input_gate.u_icg
 export PORT_CLOCK_EARLY = 25
 export PORT_GATE_SLACK = 25
