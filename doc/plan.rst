@@ -1333,6 +1333,13 @@ reason from a report, a review finding or a failing test, recorded in the
 run records, and the bench's coverage (90% of lines and branches) is part of
 the test command.
 
+Release 1.1 changed the RTL once, for power. The slice's power report of
+slice-r7 gave 0.98 mW a slice to four 256-bit vectors that change a bit at a
+time and took the clock every cycle: the queues' available and non-empty
+flags, the count-valid flags and the free-page bitmaps. Each group of
+sixteen bits now has its own clock gate, enabled by a write that names the
+group or by reset (run record Slice vector clock gates).
+
 Revision B
 ----------
 

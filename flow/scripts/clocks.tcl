@@ -154,11 +154,11 @@ proc ungated_tree { port_name } {
 
 # CLOCK CELLS OFF THE STUBS OF ROWS AT MACROS
 # A row that ends at a macro takes its supply from the last M5 strap before
-# the macro's halo, and the rail beyond it is a thin stub. Each clock cell
-# on such a stub moves back over that strap.
+# the macro's halo, and the rail beyond it is a thin stub. Each memory clock
+# buffer on such a stub moves back over that strap. The tree's own buffers
+# stay, since a moved root shifts every register behind it.
 proc clock_cell { inst } {
-  set name [$inst getName]
-  return [expr { [regexp {^(clkbuf|macro_clock_)} $name] || [string match ICG* [[$inst getMaster] getName]] }]
+  return [string match macro_clock_* [$inst getName]]
 }
 
 proc supply_straps { net_name layer_name } {

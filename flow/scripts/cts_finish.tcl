@@ -240,12 +240,12 @@ foreach memory $hung {
     $inst_name [[[$feed findITerm A] getNet] getName] $arrival $target $corner]
 }
 
-# Clock cells at the ends of rows beside a memory dropped 10 mV on VSS in
-# slice-v3, so they stand over the rows' last straps.
+# Memory clock buffers at the ends of rows beside a memory dropped 10 mV on
+# VSS in slice-v3, so they stand over the rows' last straps.
 set moved [clear_macro_stubs $::env(CLOCK_STUB_HALO)]
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 1016 "cts_finish.tcl: $moved clock cells moved off the row stubs beside the memories"
+utl::info FLW 1016 "cts_finish.tcl: $moved clock cells memory clock buffers moved off the row stubs beside the memories"
 
 # The repairs that follow must leave these buffers as placed here.
 foreach memory $hung {
