@@ -245,7 +245,7 @@ foreach memory $hung {
 set moved [clear_macro_stubs $::env(CLOCK_STUB_HALO)]
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 1016 "cts_finish.tcl: $moved clock cells memory clock buffers moved off the row stubs beside the memories"
+utl::info FLW 1016 "cts_finish.tcl: $moved memory clock buffers moved off the row stubs beside the memories"
 
 # The repairs that follow must leave these buffers as placed here.
 foreach memory $hung {
