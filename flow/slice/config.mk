@@ -59,8 +59,6 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/scripts/macro_place.tcl
 # FLOORPLAN HOOKS
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/floorplan.tcl
-# Tied memory pins share a tie cell in groups of this many neighbours.
-export TIE_GROUP = 16
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/scripts/pdn.tcl
 export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/check_power.tcl
