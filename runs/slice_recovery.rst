@@ -243,6 +243,57 @@ macros, and needs the whole sign-off again. Until then slice-r7 stays the
 signed-off slice. The drop check and the rest of that run are in its own
 folder, not in the release build.
 
+Gated vectors, stubs and the release 1.1 candidate
+--------------------------------------------------
+
+The four bit-at-a-time vectors now have a clock gate for every sixteen bits
+(run record Slice vector clock gates). Every run below has that RTL and
+slice-v3's flow, and pairs the slice with a top laid out again on the
+slice's own views with the flow of top-v7 (run record Top cell and power
+recovery). Power and cells are the block's.
+
+- slice-v4 is slice-v3's flow on the gated RTL. With its top (top-v9) the
+  block places 294,386 cells (8 x 32,341 + 35,658) and draws 77.52 mW at
+  full load and 8.15 mW idle (10.5%), against 89.98 mW for slice-v3 with
+  the release top. The top's own flow accounts for about 1.6 mW of that
+  (top-v7 with the release slices), so the gates and the tree that they
+  changed took about 10.9 mW. Its static drop was not run, and its memory
+  clock buffers stood where slice-v3's had.
+- slice-v5 moves every clock cell on the stub of a row that ends at a
+  memory back over the row's last M5 strap (35 cells, the tree's roots
+  among them). The block drew 77.65 mW with its top (top-v10), but the slice
+  placed 32,926 cells, 585 more than slice-v4, and the clock slew check
+  failed at TT by 0.14 ps on three pins of a leaf whose buffer had moved::
+
+      fail slew/func/TT: 60.137 ps (at most 60), u_writer.s1_eop$_DFFE_PP_/CLK; 3 of 10590 pins over
+
+- slice-v6 moves only the memory clock buffers (two cells) and is the
+  candidate: it places 32,942 cells, and the sign-off's slack,
+  electrical, clock and drop checks pass on it: setup +33.1 ps at SS, hold
+  +9.1 ps at FF, port skew 43.9 ps, clock slew 43.9 ps at TT and a static
+  drop of 0.67% (at most 0.8%). The other sign-off checks were not run on
+  it. Its top and the block's figures are in the README, section Release
+  1.1.
+- slice-v7 took the repairs' setup margin from 20 to 12 ps. It placed
+  33,094 cells, more than slice-v6, because the placement and the repairs
+  took another course, and is not kept.
+- slice-v8 let the tied pins of each memory share a tie cell, sixteen and
+  then four pins a tie (268 ties a slice, 220 of them on the descriptor
+  table's unused data pins). The tree's repair split them again in the same
+  stage, one tie a pin::
+
+      [INFO FLW-1017] cts_prepare.tcl: 201 ties of memory pins removed, the rest shared by up to 4 pins
+      [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 201, moved 0, removed 0 buffers behind them.
+
+  The step was taken out again. Its run with sixteen pins a tie ended at
+  32,350 cells, but only because the repairs took another course, as in
+  slice-v7.
+
+Between runs whose inputs differ a little, the slice's placed cells move by
+up to 750 (32,341 to 33,094) through the repairs at the tree and at global
+routing, which insert 1,300 to 1,800 buffers or none at all after the same
+placement. A run repeated with the same inputs gives the same count.
+
 Not reached, and not run
 ------------------------
 

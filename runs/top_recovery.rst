@@ -324,6 +324,59 @@ mW (4.2 mW). Sign-off's clock check passed on it too, with 18.9 ps of port
 skew and 30.9 ps of clock slew, and the scan shift passed through all nine
 chains of its routed netlist. The flow as committed builds top-v7.
 
+Tops on the release 1.1 slices
+------------------------------
+
+The flow of top-v7 was run again on the views of each release 1.1 slice
+candidate (run record Slice power and area recovery). Cells are the top's
+placed standard cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slice views
+     - Change
+     - Top cells
+     - Result
+   * - top-v9
+     - slice-v4
+     - none
+     - 35,658
+     - block 294,386 cells, 77.52 mW at full load
+   * - top-v10
+     - slice-v5
+     - none
+     - 36,635
+     - block 77.65 mW
+   * - top-v11
+     - slice-v6
+     - none
+     - 35,547
+     - sign-off's slack passes; electrical fails on two inputs whose port
+       buffer the placement's repairs had taken into the logic behind
+   * - top-v12
+     - slice-v6
+     - port buffers held from the tree on
+     - 36,513
+     - the two inputs still drive gates, since they lost their buffers
+       during placement; not kept
+   * - top-v13
+     - slice-v6
+     - inputs with a gate among their loads buffered again before the tree
+     - 35,317
+     - TOP_V13_RESULT
+
+The electrical failure of top-v11::
+
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: ing1_bytes[7], ing1_bytes[8]
+
+At placement ``ing1_bytes[7]`` drove a repeater and a gate directly. The
+inputs that drive only flops at placement are left alone, because the hold
+repair after the tree puts its hold cells there. ``top_cts_prepare.tcl`` now
+buffers, at its pin, every input with a gate among its loads (two in
+top-v13) and holds the buffer from then on.
+
 Not done or not checked
 -----------------------
 

@@ -82,6 +82,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/placed.tcl
 # top's registers to match. The clock report reads those paths at a clock
 # slew of TOP_SLICE_CLOCK_SLEW.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_prepare.tcl
+# Inputs whose port buffer the placement's repairs took get one again.
+export PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_cts_finish.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12f_ASAP7_75t_SL \
