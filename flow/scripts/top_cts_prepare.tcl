@@ -9,43 +9,45 @@ set_wire_rc -clock -layer M5
 # port. Each input with a gate among its loads gets a buffer at its pin
 # again, held from here on. Inputs into flops alone get their hold cells
 # later.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set clock_ports {}
+set ::clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+    lappend ::clock_ports [get_full_name $source]
   }
 }
-set rebuffered 0
-foreach port [$block getBTerms] {
-  if { [$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getName] in $clock_ports } {
-    continue
-  }
-  set net [$port getNet]
-  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
-  if { [llength $loads] == 0 } {
-    continue
-  }
-  set gates {}
-  foreach iterm $loads {
-    set master [[$iterm getInst] getMaster]
-    if { ![regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isSequential] && ![$master isBlock] } {
-      lappend gates $iterm
+proc buffer_gated_inputs { clock_ports } {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set rebuffered 0
+  foreach port [$block getBTerms] {
+    if { [$port getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT" || [$port getName] in $clock_ports } {
+      continue
     }
+    set net [$port getNet]
+    set gates {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isSequential] \
+          && ![$master isBlock] } {
+        lappend gates $iterm
+      }
+    }
+    if { [llength $gates] == 0 } {
+      continue
+    }
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location [list $x $y] \
+      -buffer_name port_input -net_name port_input]
+    set_dont_touch [get_cells [get_name $buffer]]
+    incr rebuffered
   }
-  if { [llength $gates] == 0 } {
-    continue
+  if { $rebuffered > 0 } {
+    detailed_placement
   }
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -location [list $x $y] \
-    -buffer_name port_input -net_name port_input]
-  set_dont_touch [get_cells [get_name $buffer]]
-  incr rebuffered
+  return $rebuffered
 }
-if { $rebuffered > 0 } {
-  detailed_placement
-}
+
+set rebuffered [buffer_gated_inputs $::clock_ports]
 utl::info FLW 1018 "top_cts_prepare.tcl: $rebuffered input ports buffered again at their pins"
