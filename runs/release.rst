@@ -15,6 +15,10 @@ folder, and its record below names the commit.
      - f94af29
      - 2026-12-20, 5 h 10 min, exit code 2 (both tops OPEN on the static
        drop's ``tool:`` rows)
+   * - 1.1
+     - not yet chosen
+     - not yet made; the candidate's own runs (slice-v6, top-v14) are in
+       the README, section Release 1.1
 
 Release 1.0
 -----------

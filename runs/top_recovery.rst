@@ -365,7 +365,23 @@ placed standard cells.
      - slice-v6
      - inputs with a gate among their loads buffered again before the tree
      - 35,317
-     - TOP_V13_RESULT
+     - block 298,853 cells; sign-off's slack passes, electrical fails on
+       ``ing1_bytes[8]``, which a rebuilt cone of the tree's repair took
+       straight from its port; not kept
+   * - top-v14
+     - slice-v6
+     - as top-v13, and the top's repairs rebuild no cones and swap no pins
+     - 35,484
+     - setup -31.1 ps at SS, slew over its limit at a port buffer, and
+       ``ing1_bytes[10]`` on logic; not kept
+   * - top-v15
+     - slice-v6
+     - as top-v13, inputs checked again after the tree's repair and every
+       input net held from then on
+     - 35,882
+     - block 299,418 cells and 77.67 mW at full load (7.99 mW idle);
+       sign-off's slack and electrical checks pass (setup +23.8 ps at SS,
+       hold +10.1 ps at FF); flat setup -7.9 ps
 
 The electrical failure of top-v11::
 
@@ -375,7 +391,14 @@ At placement ``ing1_bytes[7]`` drove a repeater and a gate directly. The
 inputs that drive only flops at placement are left alone, because the hold
 repair after the tree puts its hold cells there. ``top_cts_prepare.tcl`` now
 buffers, at its pin, every input with a gate among its loads (two in
-top-v13) and holds the buffer from then on.
+top-v13) and holds the buffer from then on. In top-v13 the repair after the
+tree then rebuilt a cone of logic with ``ing1_bytes[8]`` taken from the
+port itself (``remap16096``, an AND3). Top-v14 set the flow's
+``SKIP_PIN_SWAP`` for the top, which keeps the repairs from rebuilding
+logic, and lost 31 ps of setup on the ingress inputs. Top-v15 instead checks
+the inputs again after the tree's repair (one more input buffered) and
+holds every input's net from then on, so that the repairs at global
+routing cannot put logic on a port.
 
 Not done or not checked
 -----------------------
