@@ -380,8 +380,9 @@ placed standard cells.
        input net held from then on
      - 35,882
      - block 299,418 cells and 77.67 mW at full load (7.99 mW idle);
-       sign-off's slack and electrical checks pass (setup +23.8 ps at SS,
-       hold +10.1 ps at FF); flat setup -7.9 ps
+       sign-off's slack, electrical and clock checks pass (setup +23.8 ps
+       at SS, hold +10.1 ps at FF, port skew 12.6 ps, clock slew 31.3 ps
+       at TT); flat setup -7.9 ps
 
 The electrical failure of top-v11::
 
