@@ -432,41 +432,53 @@ check-own-idle-power-bad:
 	  $(ROOT)/scripts/check_idle_power.py $(OWN_CHECKS)/power_bad $(POWER_INPUTS) --open-root-gate)
 
 # RELEASE TARGETS
-# The cells of all levels and the full-load power that the idle-power check
-# measured on the routed netlists. The bad case has release 1.0's power
-# report and a block of 325,000 cells.
+# The cells of all levels, the full-load power that the idle-power check
+# measured on the routed netlists, and the slack margins of every level's
+# sign-off and of flat timing. The bad case has release 1.0's power report,
+# a block of 325,000 cells and slack short of both margins.
 RELEASE_MAX_CELLS = 300000
 RELEASE_MAX_FULL_LOAD_MW = 84.7
+RELEASE_MIN_SETUP_PS = 15
+RELEASE_MIN_HOLD_PS = 5
+RELEASE_LEVELS = voq_slice voq_top voq_top_rev_b
 TARGETS_BAD = $(ROOT)/tests/cases/targets_bad
 
 check-own-targets:
 	$(PYTHON) $(ROOT)/scripts/check_targets.py $(call own_latest,$(TOP_RESULTS),$(TOP_NETLIST)) \
 	  $(call own_latest,$(SLICE_RESULTS),$(SLICE_NETLIST)):8 --power-report $(OWN_CHECKS)/power_final/workload_power.txt \
-	  --max-cells $(RELEASE_MAX_CELLS) --max-full-load-mw $(RELEASE_MAX_FULL_LOAD_MW)
+	  --max-cells $(RELEASE_MAX_CELLS) --max-full-load-mw $(RELEASE_MAX_FULL_LOAD_MW) \
+	  $(foreach level,$(RELEASE_LEVELS),--level-report $(level):$(SIGNOFF_OUT)/$(level)/report.json) \
+	  --flat-logs $(foreach mode,func shift,$(foreach corner,slow fast,$(OWN_CHECKS)/flat_final/$(mode)_$(corner).log)) \
+	  --min-setup-ps $(RELEASE_MIN_SETUP_PS) --min-hold-ps $(RELEASE_MIN_HOLD_PS)
 
 check-own-targets-bad:
 	@mkdir -p $(OWN_CHECKS)/targets_bad
 	$(call own_bad,release targets,$(PYTHON) $(ROOT)/scripts/check_targets.py $(TARGETS_BAD)/voq_five_cells.v:65000 \
 	  --power-report $(TARGETS_BAD)/workload_power.txt --max-cells $(RELEASE_MAX_CELLS) \
-	  --max-full-load-mw $(RELEASE_MAX_FULL_LOAD_MW) > $(OWN_CHECKS)/targets_bad/check.log)
-	@test $$(grep -c '^FAIL: release targets' $(OWN_CHECKS)/targets_bad/check.log) -eq 2 \
-	  || { echo "FAIL: the release targets check did not fail both targets of its bad case"; exit 1; }
+	  --max-full-load-mw $(RELEASE_MAX_FULL_LOAD_MW) --level-report voq_slice:$(TARGETS_BAD)/report.json \
+	  --flat-logs $(TARGETS_BAD)/func_slow.log $(TARGETS_BAD)/func_fast.log \
+	  --min-setup-ps $(RELEASE_MIN_SETUP_PS) --min-hold-ps $(RELEASE_MIN_HOLD_PS) > $(OWN_CHECKS)/targets_bad/check.log)
+	@test $$(grep -c '^FAIL: release targets' $(OWN_CHECKS)/targets_bad/check.log) -eq 4 \
+	  || { echo "FAIL: the release targets check did not fail all four targets of its bad case"; exit 1; }
 
 # FLAT TIMING
-# Both routed levels with the sign-off's parasitics of each, so that the
-# check runs after the levels' sign-off. Each mode runs in a session of its
-# own. The placed variant only tries the script, with ideal clocks and no
-# wires.
-# flat_timing TOP_NETLIST SLICE_NETLIST TOP_PARASITICS SLICE_PARASITICS WITH_SPEF REPORT_DIR
+# Both routed levels with the sign-off's parasitics of each and the top's
+# port references as its sign-off chose them, so that the check runs after
+# the levels' sign-off. Each mode and corner runs in a session of its own,
+# as in the sign-off. The placed variant only tries the script, with ideal
+# clocks and no wires.
+# flat_timing TOP_NETLIST SLICE_NETLIST TOP_PARASITICS SLICE_PARASITICS WITH_SPEF REPORT_DIR TOP_TIMING
 define flat_timing
 	@mkdir -p $(6)
-	@failed=0; for mode in func shift; do \
-	  rm -f $(6)/$$mode.rpt; \
-	  FLAT_ROOT=$(ROOT) FLAT_MODE=$$mode FLAT_TOP_NETLIST=$(1) FLAT_SLICE_NETLIST=$(2) FLAT_TOP_PARASITICS=$(3) \
-	    FLAT_SLICE_PARASITICS=$(4) FLAT_SPEF=$(5) FLAT_REPORT=$(6)/$$mode.rpt \
-	    $(OWN_TIMER) $(ROOT)/scripts/flat_timing.tcl > $(6)/$$mode.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|note):' $(6)/$$mode.log || { echo "FAIL: flat timing $$mode: no result, log $(6)/$$mode.log"; failed=1; }; \
-	done; test $$failed = 0
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	  rm -f $(6)/$${mode}_$$corner.rpt; \
+	  FLAT_ROOT=$(ROOT) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_NETLIST=$(1) FLAT_SLICE_NETLIST=$(2) \
+	    FLAT_TOP_PARASITICS=$(3) FLAT_SLICE_PARASITICS=$(4) FLAT_SPEF=$(5) FLAT_TOP_TIMING=$(7) \
+	    FLAT_REPORT=$(6)/$${mode}_$$corner.rpt \
+	    $(OWN_TIMER) $(ROOT)/scripts/flat_timing.tcl > $(6)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|note):' $(6)/$${mode}_$$corner.log || \
+	    { echo "FAIL: flat timing $$mode $$corner: no result, log $(6)/$${mode}_$$corner.log"; failed=1; }; \
+	done; done; test $$failed = 0
 endef
 
 TOP_FINAL = $(TOP_RESULTS)/6_final
@@ -476,33 +488,42 @@ SLICE_FINAL = $(SLICE_RESULTS)/6_final
 FLAT_TOP_LEVEL = $(if $(filter $(REV_B_RESULTS),$(TOP_RESULTS)),voq_top_rev_b,voq_top)
 FLAT_TOP_PARASITICS = $(SIGNOFF_OUT)/$(FLAT_TOP_LEVEL)/parasitics
 FLAT_SLICE_PARASITICS = $(SIGNOFF_OUT)/voq_slice/parasitics
+FLAT_TOP_TIMING = $(SIGNOFF_OUT)/$(FLAT_TOP_LEVEL)/timing
 
 check-own-flat-timing:
-	$(call flat_timing,$(TOP_FINAL:%=%.v),$(SLICE_FINAL:%=%.v),$(FLAT_TOP_PARASITICS),$(FLAT_SLICE_PARASITICS),1,$(OWN_CHECKS)/flat_final)
+	$(call flat_timing,$(TOP_FINAL:%=%.v),$(SLICE_FINAL:%=%.v),$(FLAT_TOP_PARASITICS),$(FLAT_SLICE_PARASITICS),1,$(OWN_CHECKS)/flat_final,$(FLAT_TOP_TIMING))
 
 check-own-flat-timing-placed: $(TOP_PLACED_NETLIST) $(SLICE_PLACED_NETLIST)
 	$(call flat_timing,$(TOP_PLACED_NETLIST),$(SLICE_PLACED_NETLIST),,,0,$(OWN_CHECKS)/flat_placed)
 
-# Two bad cases in mission mode: the top read with the slice's parasitics
-# must fail on its bare nets, and a 960 ps clock must fail on setup.
+# Three bad cases in mission mode at the slow corner: the top read with the
+# slice's parasitics must fail on its bare nets, the slice's port
+# references on their missing registers, and a 960 ps clock on setup.
 FLAT_BAD = $(OWN_CHECKS)/flat_bad
-flat_bad_run = FLAT_ROOT=$(ROOT) FLAT_MODE=func FLAT_TOP_NETLIST=$(TOP_FINAL).v FLAT_SLICE_NETLIST=$(SLICE_FINAL).v \
-  FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) FLAT_SPEF=1 $(1) $(OWN_TIMER) $(ROOT)/scripts/flat_timing.tcl \
-  > $(FLAT_BAD)/$(2).log 2>&1
+flat_bad_run = FLAT_ROOT=$(ROOT) FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP_NETLIST=$(TOP_FINAL).v \
+  FLAT_SLICE_NETLIST=$(SLICE_FINAL).v FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) FLAT_SPEF=1 $(1) \
+  $(OWN_TIMER) $(ROOT)/scripts/flat_timing.tcl > $(FLAT_BAD)/$(2).log 2>&1
 
 .PHONY: check-own-flat-timing-bad
 check-own-bad: check-own-flat-timing-bad
 
 check-own-flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
-	@if $(call flat_bad_run,FLAT_TOP_PARASITICS=$(FLAT_SLICE_PARASITICS),parasitics); then \
+	@if $(call flat_bad_run,FLAT_TOP_PARASITICS=$(FLAT_SLICE_PARASITICS) FLAT_TOP_TIMING=$(FLAT_TOP_TIMING),parasitics); then \
 	  echo "FAIL: the flat timing check passed the top with the slice's parasitics"; exit 1; \
 	elif ! grep -q '^FAIL: flat timing: [0-9]* loaded nets have no parasitics' $(FLAT_BAD)/parasitics.log; then \
 	  echo "FAIL: the flat timing check failed the top with the slice's parasitics, but not on its bare nets"; exit 1; \
 	else \
 	  echo "PASS: the flat timing check failed the top with the slice's parasitics, as it must"; \
 	fi
-	@if $(call flat_bad_run,FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
+	@if $(call flat_bad_run,FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_TOP_TIMING=$(SIGNOFF_OUT)/voq_slice/timing,reference); then \
+	  echo "FAIL: the flat timing check passed the top with the slice's port references"; exit 1; \
+	elif ! grep -q '^FAIL: flat timing: no pin .*, the reference register of clk' $(FLAT_BAD)/reference.log; then \
+	  echo "FAIL: the flat timing check failed the top with the slice's port references, but not on their registers"; exit 1; \
+	else \
+	  echo "PASS: the flat timing check failed the top with the slice's port references, as it must"; \
+	fi
+	@if $(call flat_bad_run,FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_TOP_TIMING=$(FLAT_TOP_TIMING) \
 	    FLAT_SDC=$(ROOT)/tests/cases/flat_timing_bad/voq_top.func.sdc,clock); then \
 	  echo "FAIL: the flat timing check passed a 960 ps clock"; exit 1; \
 	elif ! grep -q '^FAIL: flat timing func slow setup' $(FLAT_BAD)/clock.log; then \

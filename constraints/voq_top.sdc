@@ -23,8 +23,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# Flat timing names the registers that the top's sign-off counted from, since there the slices' registers would move the mean
+if {[info exists ::port_reference_pins]} {
+    set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+    set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference_pins ring_clk]]]
+} else {
+    set core [at_mean_arrival clk]
+    set ring [at_mean_arrival ring_clk]
+}
 
 # INGRESS
 set ingress_inputs [get_ports ing* -filter "direction == input"]

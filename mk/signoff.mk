@@ -88,13 +88,14 @@ endif
 	@$(call signoff_check,check-own-scan-shift-top,slice-final top-gds,$(SIGNOFF_ROUTED),)
 	@$(call signoff_check,check-own-reset-x,top-gds,$(TOP_NETLIST) $(SLICE_NETLIST),)
 	@$(call signoff_check,check-own-flat-timing,top-gds,$(SIGNOFF_ROUTED) \
-	  $(foreach corner,SS FF,$(FLAT_TOP_PARASITICS)/$(corner).spef $(FLAT_SLICE_PARASITICS)/$(corner).spef),)
+	  $(foreach corner,SS FF,$(FLAT_TOP_PARASITICS)/$(corner).spef $(FLAT_SLICE_PARASITICS)/$(corner).spef \
+	    $(foreach mode,func shift,$(FLAT_TOP_TIMING)/$(mode)/$(corner)/effective.sdc)),)
 	@$(call signoff_check,check-floorplan,slice-final,$(SLICE_RESULTS)/3_place.def,)
 	@$(call signoff_check,check-floorplan-top,top-gds,$(TOP_RESULTS)/3_place.def $(SLICE_VIEWS)/voq_slice.lef,)
 	@$(call signoff_check,check-own-slvt,top-gds,$(SIGNOFF_ROUTED),)
 	@$(call signoff_check,check-own-idle-power,top-gds,$(SIGNOFF_ROUTED) $(SIGNOFF_PARASITICS),POWER_STAGE=final)
-	@$(call signoff_check,check-own-targets,top-gds check-own-idle-power,$(SIGNOFF_ROUTED) \
-	  $(OWN_CHECKS)/power_final/workload_power.txt,)
+	@$(call signoff_check,check-own-targets,top-gds check-own-idle-power check-own-flat-timing,$(SIGNOFF_ROUTED) \
+	  $(OWN_CHECKS)/power_final/workload_power.txt $(RELEASE_LEVELS:%=$(SIGNOFF_OUT)/%/report.json),)
 	@$(call signoff_check,check-own-probes,,,)
 	@$(call signoff_check,check-own-top-ir,top-gds,$(SIGNOFF_TOP_POWER) $(TOP_FINAL).def $(SLICE_VIEWS)/voq_slice.lef, \
 	  TOP_IR_POWER=$(SIGNOFF_TOP_POWER))

@@ -3,12 +3,17 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {FLAT_ROOT FLAT_MODE FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SPEF} {
+foreach name {FLAT_ROOT FLAT_MODE FLAT_CORNER FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_SPEF} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
 }
 set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+if {![dict exists {slow SS fast FF} $corner]} {
+    fail "no corner $corner"
+}
+set process [dict get {slow SS fast FF} $corner]
 set with_spef $::env(FLAT_SPEF)
 set sdc $::env(FLAT_ROOT)/constraints/voq_top.$mode.sdc
 if {[info exists ::env(FLAT_SDC)]} {
@@ -19,22 +24,30 @@ set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_SLICE_NETLIST) $sdc]
 # PARASITICS
 # Each level's parasitics are the sign-off's own extraction, one file a
 # corner. A file older than its netlist belongs to an earlier layout.
-set processes {slow SS fast FF}
 set spefs {}
 if {$with_spef} {
     foreach {level netlist} [list TOP $::env(FLAT_TOP_NETLIST) SLICE $::env(FLAT_SLICE_NETLIST)] {
         if {![info exists ::env(FLAT_${level}_PARASITICS)]} {
             fail "FLAT_${level}_PARASITICS is not set"
         }
-        foreach {corner name} $processes {
-            set file $::env(FLAT_${level}_PARASITICS)/$name.spef
-            lappend inputs $file
-            dict set spefs $level $corner $file
-            if {[file exists $file] && [file exists $netlist] && [file mtime $file] < [file mtime $netlist]} {
-                fail "$file is older than $netlist"
-            }
+        set file $::env(FLAT_${level}_PARASITICS)/$process.spef
+        lappend inputs $file
+        dict set spefs $level $file
+        if {[file exists $file] && [file exists $netlist] && [file mtime $file] < [file mtime $netlist]} {
+            fail "$file is older than $netlist"
         }
     }
+
+    # The top's sign-off times each slice as a macro, so it counts the port
+    # delays from the register nearest the mean arrival of the top's own
+    # registers, one corner a session. Flat, the slices' registers would
+    # join that mean and move the reference, so the check counts from the
+    # registers that the sign-off chose, read from its constraints as read.
+    if {![info exists ::env(FLAT_TOP_TIMING)]} {
+        fail "FLAT_TOP_TIMING is not set"
+    }
+    set effective $::env(FLAT_TOP_TIMING)/$mode/$process/effective.sdc
+    lappend inputs $effective
 }
 foreach file $inputs {
     if {![file exists $file] || [file size $file] == 0} {
@@ -43,24 +56,21 @@ foreach file $inputs {
 }
 
 # LIBRARIES
-# The macros have one view, read at both corners.
+# The macros have one view, read at every corner.
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set macro_libs {}
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_128x64 fakeram7_64x256} {
     lappend macro_libs $library_dir/$macro.lib
 }
-define_corners slow fast
-foreach {corner name} $processes {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        foreach flavour {RVT LVT SLVT} {
-            foreach file [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${name}_nldm_*.lib*] {
-                read_liberty -corner $corner $file
-            }
+foreach group {INVBUF SIMPLE AO OA SEQ} {
+    foreach flavour {RVT LVT SLVT} {
+        foreach file [glob $library_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib*] {
+            read_liberty $file
         }
     }
-    foreach file $macro_libs {
-        read_liberty -corner $corner $file
-    }
+}
+foreach file $macro_libs {
+    read_liberty $file
 }
 
 # NETLISTS AND PARASITICS
@@ -90,11 +100,9 @@ for {set index 0} {$index < 8} {incr index} {
     lappend slices u_slice_$index
 }
 if {$with_spef} {
-    foreach corner {slow fast} {
-        read_spef -corner $corner [dict get $spefs TOP $corner]
-        foreach slice $slices {
-            read_spef -corner $corner -path $slice [dict get $spefs SLICE $corner]
-        }
+    read_spef [dict get $spefs TOP]
+    foreach slice $slices {
+        read_spef -path $slice [dict get $spefs SLICE]
     }
 
     # Parasitics of another layout leave loaded nets bare, and read_spef
@@ -128,28 +136,41 @@ if {$with_spef} {
 }
 
 # CONSTRAINTS
+if {$with_spef} {
+    set handle [open $effective]
+    set text [read $handle]
+    close $handle
+    set ::port_reference_pins {}
+    foreach clock {clk ring_clk} {
+        set pattern [format {set_input_delay [^\n]*-clock \[get_clocks \{%s\}\] [^\n]*-reference_pin \[get_pins \{([^\}]*)\}\]} $clock]
+        if {![regexp $pattern $text -> name]} {
+            fail "$effective gives $clock no reference register"
+        }
+        if {[get_pins -quiet $name] eq ""} {
+            fail "no pin $name, the reference register of $clock in $effective"
+        }
+        dict set ::port_reference_pins $clock $name
+        puts "note: flat timing $mode $corner: ports on $clock count from $name"
+    }
+}
 source $sdc
 
 # SLACK
 set failed 0
-foreach corner {slow fast} {
-    foreach {check delay} {setup max hold min} {
-        set worst [worst_slack -$delay -corner $corner]
-        set total [total_negative_slack -$delay -corner $corner]
-        set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
-        if {$worst < 0} {
-            incr failed
-        }
-        puts [format "%s: flat timing %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $mode $corner $check \
-            $worst $total]
+foreach {check delay} {setup max hold min} {
+    set worst [worst_slack -$delay]
+    set total [total_negative_slack -$delay]
+    set verdict [expr {$worst >= 0 ? "PASS" : "FAIL"}]
+    if {$worst < 0} {
+        incr failed
     }
+    puts [format "%s: flat timing %s %s %s: WNS %.1f ps, TNS %.1f ps" $verdict $mode $corner $check \
+        $worst $total]
 }
 if {[info exists ::env(FLAT_REPORT)]} {
-    foreach corner {slow fast} {
-        report_checks -scenes $corner -path_delay max -group_path_count 5 -format end >> $::env(FLAT_REPORT)
-        report_checks -scenes $corner -path_delay min -group_path_count 5 -format end >> $::env(FLAT_REPORT)
-        report_checks -scenes $corner -path_delay max -fields {slew cap} >> $::env(FLAT_REPORT)
-        report_checks -scenes $corner -path_delay min >> $::env(FLAT_REPORT)
-    }
+    report_checks -path_delay max -group_path_count 5 -format end >> $::env(FLAT_REPORT)
+    report_checks -path_delay min -group_path_count 5 -format end >> $::env(FLAT_REPORT)
+    report_checks -path_delay max -fields {slew cap} >> $::env(FLAT_REPORT)
+    report_checks -path_delay min >> $::env(FLAT_REPORT)
 }
 exit [expr {$failed ? 1 : 0}]
