@@ -219,20 +219,77 @@ Shift setup now equals the sign-off's. Its worst path runs from
 ``set_max_delay``, and it arrived 33 ps later on the flow's extraction than
 on the sign-off's.
 
-The flat check still reads 14.6 ps less setup than the top's sign-off. About
+The flat check still read 14.6 ps less setup than the top's sign-off. About
 13.6 ps of that is the reference register, which the constraints and the
 sign-off's port helper choose (flat-ref-spef against the check), and 1 ps is
-the router's timer. We leave both as they are,
-so flat port paths must be read against their own reference.
+the router's timer.
+
+Port references
+---------------
+
+On the release 1.1 candidate (slice-v6 with top-v15) the gap grew to
+31.7 ps. The flat check read -7.9 ps of setup on ``ing0_sop`` to
+``u_ingress_0.count[1]``, where the top's sign-off reads +23.8 ps on the
+same path. The input registers of that layout sit early on the top's tree
+(capture at 463 ps), and the slices' registers, which sit late, pulled the
+flat mean and its reference register to 555 ps.
+
+The port budgets of the specification are the top's, and its sign-off
+counts them from the register nearest the mean arrival of the top's own
+registers, since it reads each slice as a macro. It chooses that register
+at each corner in a session of its own, and writes it into its constraints
+as read (``timing/MODE/CORNER/effective.sdc`` under the level's output).
+The check now does the same. Each mode and corner runs in a session of its
+own with that corner's libraries and parasitics, reads the reference
+register of ``clk`` and of ``ring_clk`` from the sign-off's constraints for
+that mode and corner, and hands both to the top's constraints, which use
+them in place of the mean when they are given. Its log names them, for
+example::
+
+    note: flat timing func slow: ports on clk count from u_port_arb.available[1][0]$_DFF_P_/CLK
+    note: flat timing func fast: ports on clk count from g_spine[0].u_spine.g_stream[0].payload_q[54]$_DFF_P_/CLK
+
+Results on the candidate's files (flat-ref-v15, 76 s for the four sessions
+on four threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flat mean as reference
+     - Sign-off's reference
+     - Top's sign-off
+   * - mission setup, slow corner
+     - -7.9 ps
+     - +22.4 ps
+     - +23.8 ps
+   * - mission hold, fast corner
+     - +9.1 ps
+     - +9.1 ps
+     - +10.1 ps (slice +9.1 ps)
+   * - shift setup, slow corner
+     - +124.2 ps
+     - +124.2 ps
+     - +124.1 ps
+
+The worst setup path is the sign-off's own, and the remaining 1.4 ps is the
+router's timer. A third bad case now gives the check the slice's
+constraints as read, whose registers the flat design doesn't have, and it
+failed as it must::
+
+    FAIL: flat timing: no pin u_staging.g_entry[5].data[153]$_DFF_P_/CLK, the reference register of clk in
+      .../voq_slice/timing/func/SS/effective.sdc
+
+The two earlier bad cases still fail as they must. The release targets
+check (``check-own-targets``) reads the worst setup and hold of every flat
+session and of every level's sign-off report, and holds each to +15 ps of
+setup and +5 ps of hold.
 
 Not checked
 -----------
 
 - A whole ``make signoff`` with the new rule was not run. The check ran on
   the release build's files with the folders given on the command line.
-- The sign-off step of ``make signoff`` still lists the flow's parasitics as
-  the check's input files. A missing sign-off file therefore ends as the
-  check's own FAIL and not as CANNOT RUN.
 - The typical corner is not timed flat.
 - Which arc of AO221x1 each timer takes was not traced.
 - The router's timer and OpenROAD pick different registers nearest the mean

@@ -430,12 +430,17 @@ did not change.
 Release targets
 ---------------
 
-Release 1.1 sets two targets of its own beside the specification's limits:
+Release 1.1 sets targets of its own beside the specification's limits:
 at most 300,000 standard cells in all levels (eight slices and the top,
-taps, fill and macros aside) and at most 84.7 mW of standard-cell power at
-full load, 10% below release 1.0. ``check-own-targets`` counts the cells in
-the routed netlists as the SLVT check does and reads the full-load report
-that ``check-own-idle-power`` writes on the routed netlists with their
-parasitics. Its bad case is a block of 325,000 cells and release 1.0's
-full-load report (94.13 mW), and it fails on both targets. On the layouts
-of the release 1.0 run it fails too, with 323,126 cells and 94.13 mW.
+taps, fill and macros aside), at most 84.7 mW of standard-cell power at
+full load, 10% below release 1.0, and at least +15 ps of setup and +5 ps of
+hold at every level and in flat timing. ``check-own-targets`` counts the
+cells in the routed netlists as the SLVT check does, reads the full-load
+report that ``check-own-idle-power`` writes on the routed netlists with
+their parasitics, takes the worst setup and hold figures of each level's
+sign-off report (``report.json`` of the slice and both tops) and the worst
+of the flat timing check's sessions. Its bad case is a block of 325,000
+cells, release 1.0's full-load report (94.13 mW), a slice report with
++14.9 ps of setup and flat logs with +4.9 ps of hold, and it fails on all
+four. On the layouts of the release 1.0 run it fails too, with 323,126
+cells and 94.13 mW.
