@@ -339,7 +339,7 @@ OWN_CHECKS = $(BUILD)/own_checks
   check-own-floorplan-top-bad check-own-scan-shift check-own-scan-shift-bad check-own-scan-shift-top \
   check-own-scan-shift-top-bad check-own-idle-power check-own-idle-power-bad check-own-flat-timing \
   check-own-flat-timing-placed check-own-probes check-own-probes-bad check-own-top-ir check-own-top-ir-bad \
-  check-own-targets check-own-targets-bad
+  check-own-targets check-own-targets-bad check-own-slice-coverage check-own-slice-coverage-bad
 
 # own_bad NAME COMMAND
 define own_bad
@@ -349,6 +349,26 @@ define own_bad
 	  echo "PASS: the $(1) check failed its bad case, as it must"; \
 	fi
 endef
+
+# SLICE COVERAGE ALONE
+# Stands in for the slice's coverage check while its whole run is open on
+# the simulator's build of the bench (signoff/pending): the same check, run
+# alone. Its bad case removes the guard before a null handle in a copy of
+# the bench, so that one run stops.
+SLICE_COVERAGE_BAD = $(OWN_CHECKS)/slice_coverage_bad
+
+check-own-slice-coverage:
+	$(ROOT)/scripts/check_slice_coverage.sh $(ROOT) $(OWN_CHECKS)/slice_coverage $(SIGNOFF_JOBS)
+
+check-own-slice-coverage-bad:
+	@rm -rf $(SLICE_COVERAGE_BAD) && mkdir -p $(SLICE_COVERAGE_BAD)/src
+	@for f in $(ROOT)/*; do case $$(basename $$f) in tb|build) ;; *) ln -s $$f $(SLICE_COVERAGE_BAD)/src/ ;; esac; done
+	@cp -r $(ROOT)/tb $(SLICE_COVERAGE_BAD)/src/tb
+	@sed -i 's/(i >= 1 && sent\[i - 1\]\.state/(sent[i - 1].state/' $(SLICE_COVERAGE_BAD)/src/tb/voq_tb.sv
+	@if cmp -s $(ROOT)/tb/voq_tb.sv $(SLICE_COVERAGE_BAD)/src/tb/voq_tb.sv; then \
+	  echo "FAIL: slice coverage bad case: the guard to remove was not found in the bench"; exit 1; fi
+	$(call own_bad,slice coverage alone,$(ROOT)/scripts/check_slice_coverage.sh $(SLICE_COVERAGE_BAD)/src \
+	  $(SLICE_COVERAGE_BAD)/run $(SIGNOFF_JOBS))
 
 # FOUR-STATE RESET
 # The RTL always, and the synthesized netlists of both levels once they exist.

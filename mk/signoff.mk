@@ -12,7 +12,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_ONLY ?=
 SIGNOFF_ALL_CHECKS = check-own-scan-shift check-own-scan-shift-top check-own-reset-x check-own-flat-timing \
   check-floorplan check-floorplan-top check-own-slvt check-own-idle-power check-own-targets check-own-probes check-own-top-ir \
-  check-bump-sources check-own-slice-feed check-own-rev-b
+  check-bump-sources check-own-slice-feed check-own-rev-b check-own-slice-coverage
 SIGNOFF_CHECKS ?= $(SIGNOFF_ALL_CHECKS)
 SIGNOFF_LEFT_OUT = $(filter-out $(SIGNOFF_CHECKS),$(SIGNOFF_ALL_CHECKS))
 SIGNOFF_PARTIAL = $(strip $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) $(if $(SIGNOFF_LEFT_OUT),fewer own checks))
@@ -102,6 +102,7 @@ endif
 	@$(call signoff_check,check-bump-sources,,,)
 	@$(call signoff_check,check-own-slice-feed,top-gds,$(TOP_FINAL).def $(SLICE_VIEWS)/voq_slice.lef,)
 	@$(call signoff_check,check-own-rev-b,rev-b,,)
+	@$(call signoff_check,check-own-slice-coverage,,,)
 
 # SUMMARY
 	@echo
