@@ -436,6 +436,20 @@ count each case in the runs named.
      - Equivalent. A strobe is only sent for a packet that the reader
        holds, so the core is busy in every cycle with a registered strobe.
      - every run; the probes fail a strobe that finds its slice's core idle
+   * - slice 92 (control), release 1.1's draw
+     - The enable of the clock gate of free-page group 12 (pages 192 to 207
+       of a slice) loses its reset term: the gate is open in every cycle
+       out of reset, and shut during reset unless a free or an allocation
+       names the group.
+     - A miss, from a reading of the RTL; no run was made on the mutant.
+       Out of reset the group is clocked every cycle, which changes power
+       and not function. In reset, the group's bitmap keeps the value it
+       had instead of marking its sixteen pages free, so pages of the
+       group that were allocated when a core reset came are not returned,
+       and after power-on the group holds its start value. No run counts
+       the pages that admission can use after a reset.
+     - none; the bench is locked for release 1.1, so the test waits for the
+       next functional job
    * - top 6 (all)
      - Slice 3 compares the second fill entry's page with the release entry
        two places behind the head.
@@ -461,6 +475,12 @@ count each case in the runs named.
      - Unreachable. A dequeue is taken only with fewer than two fills and
        dequeues ahead of it, so no fill joins while both entries are busy.
      - every run; the probes fail a fill pushed into a full fill queue
+
+In release 1.1's run (slice-r8) the slice's control draw left the five
+survivors above, numbered one higher (95, 97, 99, 100 and 110), and
+mutant 92, a new one in the clock gates' enables; the all-module draw left
+slice 22 alone. The top's draws
+left top 6, top 10 and top 96, as at release 1.0.
 
 Two survivors of the top's control draw in run mut_top_before, mutants 98 (the
 page of slice 4's second fill entry reloaded while the entry waits) and 109 (slot 5 of

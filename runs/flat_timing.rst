@@ -288,8 +288,11 @@ setup and +5 ps of hold.
 Not checked
 -----------
 
-- A whole ``make signoff`` with the new rule was not run. The check ran on
-  the release build's files with the folders given on the command line.
+- No ``make signoff`` with the new rule ran to its end. In run r11 the
+  check ran by the release run's own step command on r11's build, with the
+  references read from the top's slack check of that run, and gave the
+  candidate's figures: setup +22.4 ps, hold +9.1 ps (run record Release
+  runs, section Release 1.1).
 - The typical corner is not timed flat.
 - Which arc of AO221x1 each timer takes was not traced.
 - The router's timer and OpenROAD pick different registers nearest the mean

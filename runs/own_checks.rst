@@ -444,3 +444,34 @@ cells, release 1.0's full-load report (94.13 mW), a slice report with
 +14.9 ps of setup and flat logs with +4.9 ps of hold, and it fails on all
 four. On the layouts of the release 1.0 run it fails too, with 323,126
 cells and 94.13 mW.
+
+Slice coverage alone
+--------------------
+
+In every whole run of the slice's sign-off made so far for release 1.1,
+the coverage check stops one bench run, ``egress_alternate`` with seed 5,
+on a null dereference at the guarded read
+``(i >= 1 && sent[i - 1].state < PACKET_LANDED)`` of the bench. The
+simulator's C++ for that line reads the handle through a bitwise AND, so
+the read is made at ``i = 0`` as well. The same check run alone
+(``signoff run signoff/voq_slice.toml --only coverage``), from the same
+sources and the same simulator options, emits the ``&&`` as written, and
+every run passes. The run record Release runs, section Release 1.1, gives
+the runs and the emitted lines. The item stays open in ``signoff/pending``
+with a ``tool:`` reason, and ``check-own-slice-coverage`` stands in: it runs
+that check alone and passes only on its PASS line, with the line and branch
+figures of its report.
+
+Its bad case (``check-own-slice-coverage-bad``) runs the check on a copy of
+the sources whose bench lacks the guard ``i >= 1``, so that the run stops at
+``i = 0`` for a real reason. It failed, as it must::
+
+    FAIL: slice coverage alone: ERROR coverage     1 of 2 items passed, 76 s
+            error run: run test=egress_alternate,seed=5 of voq_tb does not pass: %Error: tb/voq_tb.sv:1316: Null pointer dereferenced; ...
+    PASS: the slice coverage alone check failed its bad case, as it must
+
+Four runs of the check alone at commit 51bbfd8, before the own check was
+written, from three checkouts and at 4, 8 and 14 jobs, all passed with
+lines 97.9% (826 of 844) and branches 98.0% (341 of 348).
+In run r11, at commit 5b278b1, the own check passed with the same figures
+(run record Release runs, section Release 1.1).

@@ -16,9 +16,272 @@ folder, and its record below names the commit.
      - 2026-12-20, 5 h 10 min, exit code 2 (both tops OPEN on the static
        drop's ``tool:`` rows)
    * - 1.1
-     - not yet chosen
-     - not yet made; the candidate's own runs (slice-v6, top-v14) are in
-       the README, section Release 1.1
+     - 5b278b1 (not made)
+     - 2026-12-21, run r11, stopped in the tops' DRC after 1 h 55 min; the
+       rest run alone on its build folder (section Release 1.1)
+
+Release 1.1
+-----------
+
+Release 1.1 is not made yet. Its release run was started, and stopped in
+the tops' DRC, as told below. The figures in this section are those of that
+run (named r11) and of the checks that were then run alone on its build
+folder. Its layouts are named slice-r8, top-r14 and rev-b-r3.
+
+Run r11
+~~~~~~~
+
+``make signoff`` started from a fresh clone of commit 5b278b1 with an empty
+build folder, with ``SIGNOFF_ARGS=--record`` and
+``SIGNOFF_TOPS_TOGETHER=1``, at 11:58 on a machine with 15 cores and 47 GB.
+The CI command (``.ci/run``) of the same commit shared the machine, at a
+lower priority, from about 12:20 until it passed at 13:08. The steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Started
+     - Wall
+     - Result
+   * - build slice-final
+     - 11:58:24
+     - 0:05:15
+     - PASS: every constraint of voq_slice matches
+   * - build slice-views
+     - 12:03:39
+     - 0:00:38
+     - PASS
+   * - build top-gds
+     - 12:04:17
+     - 0:07:08
+     - PASS: every constraint of voq_top matches
+   * - build rev-b
+     - 12:11:25
+     - 0:01:53
+     - PASS
+   * - level voq_slice
+     - 12:13:18
+     - 0:31:36
+     - SIGNOFF OPEN voq_slice (not signed off): 27 passed; open: coverage;
+       not applicable: frozen, antenna, rebuilt, levels, faults, record
+   * - level voq_top
+     - 12:44:54
+     - stopped at 13:53
+     - 25 checks passed, ir open on its ``tool:`` row; DRC at 89 of 833
+       windows; levels and goals not reached
+   * - level voq_top_rev_b
+     - 12:44:54
+     - stopped at 13:53
+     - 26 checks passed, frozen among them, ir open on its ``tool:`` row;
+       DRC at 84 of 765 windows; levels and goals not reached
+
+With the two tops side by side on seven jobs each, each top's DRC covered
+3.5 and 4 windows a minute, half the rate of release 1.0's top on fourteen
+jobs (833 windows in 6,964 s, about 7 a minute). DRC is bound by the cores,
+so running the tops together saves no time: at those rates both would have
+ended after 17:15, and the own checks after 18:00. The run was stopped at 13:53, and the
+rest was run on the same build folder:
+
+- Base top: ``signoff run signoff/voq_top.toml --only
+  parasitics,slack,power,drc,levels,goals -j 14 --record``, into the top's
+  own sign-off folder, from 13:53 to 15:43.
+- Revision B: ``signoff run signoff/voq_top_rev_b.toml --only
+  parasitics,slack,power,levels,goals -j 4 --record``, from 13:53. Its DRC
+  was not run.
+- Both tops: ``--only bench,placement,levels,goals -j 2``, each into a
+  folder of its own, since the goals need the bench's and the placement's
+  figures.
+- Base top: ``--only slack -j 2`` into a folder of its own, for the release
+  targets check, and ``--only size`` for the synthesized cell count.
+- The own checks, each by the same step command as ``make signoff`` gives
+  it (``scripts/signoff_step.sh``, with the same needs and input files),
+  from 13:53 to 15:05, at a lower priority than the tops' runs. The
+  release targets check ran first by ``make check-own-targets`` with
+  ``SIGNOFF_OUT`` at a folder that links the slice's report, revision B's
+  and that of the top's slack run, because the top's rest run writes its
+  report only at its end, and again by its step command once that report
+  was written at 15:43, with the same figures.
+
+Starts that stopped
+~~~~~~~~~~~~~~~~~~~
+
+Three earlier starts of the release run did not finish:
+
+- At commit ecca7b3, on another machine, the slice's level gave SIGNOFF
+  FAIL on one item, a coverage run that stopped on a null dereference in
+  the bench (below), and the machine was restarted during the top's level.
+- At commit 51bbfd8, from two fresh clones on this machine, the slice's
+  level failed on the same item. Both runs were stopped during the slice's
+  level, after that item had failed, because the tops' levels check reads
+  the slice's verdict and would have failed with it.
+
+The failing item is run ``egress_alternate`` with seed 5 of the slice's
+coverage check, which stops with ``%Error: tb/voq_tb.sv:1316: Null pointer
+dereferenced``. Line 1316 of the bench is the loop condition::
+
+    while ((i >= 2 && sent[i - 2].state < PACKET_EGRESS) || (i >= 1 && sent[i - 1].state < PACKET_LANDED)) begin
+
+At ``i = 0`` the queue ``sent`` is empty, and the guard ``i >= 1`` keeps the
+read from being made, since ``&&`` evaluates its right operand only when the
+left one is true (IEEE 1800-2017, section 11.4.7). In the whole runs of the
+slice's level, r11 among them, the C++ that the simulator emitted joins the
+second pair with a bitwise AND, which reads the handle at ``i = 0``::
+
+    || (VL_LTES_III(32, 1U, ...__unnamedblk52__DOT__i)
+        & VL_GTS_III(32, 2U, VL_NULL_CHECK(...__sent.at(... - (IData)(1U))), ".../tb/voq_tb.sv", 1316)
+
+The coverage check run alone (``--only coverage``) from the same sources,
+with the same simulator command line but for the folders, emits
+``&& VL_GTS_III(...)`` at the same place, and its run passes. Five such runs
+passed: four from three checkouts at 4, 8 and 14 jobs, and the stand-in own
+check of r11. Replays of the whole run's simulator command, in the same
+folders and with the environment that the sign-off command was started
+with, with the stack limit at 8 MB, 1 GB and unlimited, also kept the
+``&&``. The cause of the difference was not found. The bench is locked for
+this release and correct as written, and the RTL plays no part in that
+line, so the item stands in ``signoff/pending`` under a ``tool:`` row, as do
+the levels items of both tops, which stay open while the slice is. The
+check run alone stands in (``check-own-slice-coverage``, run record Own
+sign-off checks, section Slice coverage alone). In the tops' whole runs the
+coverage check passed.
+
+Levels
+~~~~~~
+
+The slice passes every check but coverage. Its figures: setup +33.1 ps at
+SS, hold +9.1 ps at FF, port skew 43.9 ps at SS (50 ps at most), clock
+skew 61.4 ps, static drop 0.67% fed where the top's vias land, 32,942
+placed cells (28,162 synthesized), 67.6 mW on the workload, die 201.96 x
+192.24 um (38,825 um²), DRC clean outside the rules that stock blocks break
+(84 of 420 windows), mutants 29 of 30 in the all-module draw and 14 of 20
+in the control draw (26 and 14 needed)::
+
+    OPEN  coverage     1 of 2 items passed, 277 s
+            error run: run test=egress_alternate,seed=5 of voq_tb does not pass: %Error: tb/voq_tb.sv:1316: Null pointer dereferenced; ... [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 1456 s
+    PASS  ir           2 of 2 items passed, 1887 s
+    SIGNOFF OPEN voq_slice (not signed off): 27 passed; open: coverage; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The control draw's survivors are those of release 1.0, numbered one
+higher, and one new one in the clock gates' enables (mutant 92). The
+Esztergom-VOQ design review, section Surviving mutants, lists them.
+
+The base top's whole run passed 25 checks before it was stopped, and its
+static drop was open under its ``tool:`` row with release 1.0's figures::
+
+    OPEN  ir           0 of 2 items passed, 2564 s
+            fail drop/VDD: 2.1164 % (at most 1.2), 14.8 mV at u_slice_3 (744.66, 98.124) [open: tool: ...]
+            fail drop/VSS: 2.3019 % (at most 1.2), 16.1 mV at u_slice_0 (103.14, 97.74) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 2640 s
+
+The checks it had not reached ran alone on the same files. In that run
+parasitics, slack, power and DRC passed. DRC ran on the 833 of 4,165 windows that the sign-off command
+draws and found no marker outside the rules that stock blocks break; those
+held 505,494 markers in 14 rules, one rule more than at release 1.0; which
+rule was added was not looked into. Levels was open on its ``tool:`` row, and goals could
+not be judged, since that run measured no bench or placement figures, so
+it ended SIGNOFF FAIL on goals alone::
+
+    PASS  drc          3 of 3 items passed, 6370 s
+            note: the deck ran on 833 of the die's 4165 windows; --seed draws others
+            note: 505494 markers lie in 14 rules that stock blocks break too, and are not judged
+    OPEN  levels       0 of 1 items passed, 0 s
+    ERROR goals        0 of 3 items passed, 0 s
+            error bench_ingress_gbps: this run measured no figure bench_ingress_gbps; ...
+    SIGNOFF FAIL voq_top (not signed off): 4 passed; failed: goals; open: levels; ...
+
+Goals need the bench's and the placement's figures, so they passed in a
+run of their own with bench and placement (3 of 3), where levels was open
+on its ``tool:`` row::
+
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail voq_slice: build/signoff/voq_slice/report.json says OPEN [open: tool: ...]
+    PASS  goals        3 of 3 items passed, 0 s
+
+Its figures: setup +23.8 ps at SS, hold +10.1 ps at FF, 35,882 placed
+cells (21,761 synthesized), 578.35 mW on the workload, die 847.80 x 483.84
+um (410,201 um²), mutants as at release 1.0 (survivors top 6, 10 and 96).
+
+Revision B's whole run passed 26 checks before it was stopped, the frozen
+check among them, which holds its logic, pins and pin order to the routed
+base, and its static drop was open under its own ``tool:`` row with the
+base's figures. Parasitics, slack and power then passed alone (setup
++23.8 ps, hold +10.1 ps, 578.35 mW, as the base), and goals passed with
+bench and placement (4 of 4), with levels open on its ``tool:`` row. Its
+DRC was not run.
+
+Own checks
+~~~~~~~~~~
+
+Every own check passed on the layouts of r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, slice (``check-own-scan-shift``)
+     - both chains of the routed slice shift (10,014 and 233 stages)
+   * - Scan shift, top (``check-own-scan-shift-top``)
+     - all nine chains through the routed slices, 2,002 to 11,261 stages
+   * - Four-state reset (``check-own-reset-x``)
+     - every control output known from release, on the RTL and the netlist
+   * - Flat timing (``check-own-flat-timing``)
+     - setup +22.4 ps at SS, hold +9.1 ps at FF in mission mode; shift setup
+       +124.2 ps, hold +9.1 ps; ports counted from the top sign-off's
+       reference registers, read from the effective constraints of r11's
+       slack check at the top
+   * - Floorplan, slice and top (``check-floorplan``, ``check-floorplan-top``)
+     - 13 and 27 items passed; the placed slice's utilization is 52.3% of
+       its core (54% within 3 points), the widest channel 11.88 um, the
+       north strip 38.88 um and empty
+   * - SLVT share (``check-own-slvt``)
+     - 26,506 of 299,418 cells, 8.9% (28% at most); 9.4% in the slice, 4.9%
+       at the top
+   * - Idle power (``check-own-idle-power``)
+     - 7.99 mW idle against 77.67 mW at full load, 10.3% (15% at most)
+   * - Release targets (``check-own-targets``)
+     - 299,418 cells (300,000 at most), 77.67 mW at full load (84.7 mW at
+       most), setup and hold slice +33.1 and +9.1 ps, top and revision B
+       +23.8 and +10.1 ps, flat +22.4 and +9.1 ps (+15 and +5 ps at least)
+   * - Bench probes (``check-own-probes``)
+     - all twelve runs
+   * - Top's drop from the bumps (``check-own-top-ir``)
+     - 2.77 mV (0.40%) on VDD, 3.46 mV (0.49%) on VSS, 1.2% at most
+   * - Feed files (``check-bump-sources``, ``check-own-slice-feed``)
+     - the committed bump feed and the slice's landing feed equal those
+       made from the settings and the routed top
+   * - Revision B (``check-own-rev-b``)
+     - 42 items on rev-b-r3: its floorplan (outline 847.80 x 444.96 um,
+       1,250 signal pins as in the base) and that check's bad case, flat
+       timing (+22.4 ps setup, +9.1 ps hold), scan shift through the nine
+       chains, idle power 10.3%, SLVT share 4.9% at the top, and the drop
+       from the bumps, 0.40% on VDD and 0.49% on VSS
+   * - Slice coverage alone (``check-own-slice-coverage``)
+     - lines 97.9%, branches 98.0%, every run passed
+
+What r11 does not cover
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.1 is not made: no single ``make signoff`` ran to its end. The
+  tops' whole runs stopped in DRC, and the checks that they had not reached
+  ran alone on the same build folder, as listed above.
+- Revision B's DRC was not run on rev-b-r3.
+- The runs with ``--record`` wrote their figures into the clone's
+  ``runs/signoff.csv``. The repository's copy keeps release 1.0's, since
+  no whole run of the tops ended.
+- The slice's coverage item is open on its ``tool:`` row; its figures come
+  from the check run alone. The levels items of both tops are open while
+  the slice is.
+- The sign-off's static drop at both tops stays open on its ``tool:`` row,
+  with the same figures as at release 1.0 (2.1164% on VDD, 2.3019% on VSS).
+  The project's own drop check, fed at the bumps, stands in (run record Top
+  power grid).
+- DRC ran on the windows that the sign-off command draws, not on the whole
+  die.
+- The memories' timing and power come from abstract, typical-only views, so
+  slack through them, power and drop are estimates.
 
 Release 1.0
 -----------

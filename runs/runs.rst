@@ -523,6 +523,43 @@ of its own netlist.
      - 377,237
      - 21,497, 41,654
      - :doc:`rev_b`, :doc:`release`
+   * - slice-r8
+     - slice
+     - GDS, whole sign-off in run r11 (OPEN on one coverage item alone,
+       27 passed)
+     - +33.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 38,825
+     - 28,162, 32,942
+     - :doc:`release`
+   * - top-r14
+     - top
+     - GDS, whole sign-off in run r11 stopped in DRC (25 passed, ir open);
+       the rest run alone: parasitics, slack, power, DRC (833 windows) pass,
+       levels open; goals pass with bench and placement
+     - +23.8
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 0 (sign-off, run alone)
+     - 410,201
+     - 21,761, 35,882
+     - :doc:`release`
+   * - rev-b-r3
+     - top, revision B
+     - GDS, whole sign-off in run r11 stopped in DRC (26 passed, ir open);
+       slack, power, levels and goals run alone; DRC not run
+     - as top-r14
+     - 0
+     - as top-r14
+     - n/a
+     - 0 (router)
+     - 377,237
+     - 21,761, 35,882
+     - :doc:`release`
    * - top-v1
      - top
      - final database; hold cells from the tree on, leaves at 60 ps of
@@ -636,10 +673,10 @@ registers, so the placer gathers them in the middle band and under the pins.
    :alt: Placed slice of run slice-p5, page banks along the south edge
 
 .. image:: slice_routed.png
-   :alt: Routed slice of run slice-r7, signal wires without supply straps
+   :alt: Routed slice of run slice-r8, signal wires without supply straps
 
 .. image:: top_placed.png
    :alt: Placed top of run top-p3, eight slices about the spine
 
 .. image:: top_routed.png
-   :alt: Routed top of run top-r13, signal wires without supply straps
+   :alt: Routed top of run top-r14, signal wires without supply straps
