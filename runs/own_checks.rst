@@ -448,19 +448,23 @@ cells and 94.13 mW.
 Slice coverage alone
 --------------------
 
-In every whole run of the slice's sign-off made so far for release 1.1,
-the coverage check stops one bench run, ``egress_alternate`` with seed 5,
-on a null dereference at the guarded read
+In four whole runs of the slice's sign-off made for release 1.1 before its
+release run, the coverage check stopped one bench run, ``egress_alternate``
+with seed 5, on a null dereference at the guarded read
 ``(i >= 1 && sent[i - 1].state < PACKET_LANDED)`` of the bench. The
-simulator's C++ for that line reads the handle through a bitwise AND, so
-the read is made at ``i = 0`` as well. The same check run alone
-(``signoff run signoff/voq_slice.toml --only coverage``), from the same
-sources and the same simulator options, emits the ``&&`` as written, and
-every run passes. The run record Release runs, section Release 1.1, gives
-the runs and the emitted lines. The item stays open in ``signoff/pending``
-with a ``tool:`` reason, and ``check-own-slice-coverage`` stands in: it runs
-that check alone and passes only on its PASS line, with the line and branch
-figures of its report.
+simulator's C++ for that line read the handle through a bitwise AND, so the
+read was made at ``i = 0`` as well. Whether the simulator emits the ``&&``
+as written or the AND turns on the paths of the build's output folder and
+of the models file that the sign-off command generates, not on the sources,
+options or environment: replays of one failing build that change only those
+paths give either. The run record Release runs, section Release 1.1, gives
+the runs, the replays and the emitted lines. The item stays open in
+``signoff/pending`` with a ``tool:`` reason, and ``check-own-slice-coverage``
+stands in: it runs that check alone (``signoff run signoff/voq_slice.toml
+--only coverage``) and passes only on its PASS line, with the line and
+branch figures of its report. Its own output folder lies under the build
+folder, so a checkout at another path could meet the same fault in it too;
+no run of it has so far.
 
 Its bad case (``check-own-slice-coverage-bad``) runs the check on a copy of
 the sources whose bench lacks the guard ``i >= 1``, so that the run stops at
@@ -473,5 +477,6 @@ the sources whose bench lacks the guard ``i >= 1``, so that the run stops at
 Four runs of the check alone at commit 51bbfd8, before the own check was
 written, from three checkouts and at 4, 8 and 14 jobs, all passed with
 lines 97.9% (826 of 844) and branches 98.0% (341 of 348).
-In run r11, at commit 5b278b1, the own check passed with the same figures
-(run record Release runs, section Release 1.1).
+In run r11, at commit 5b278b1, and in the release run r12 of release 1.1,
+at commit c73dbca, the own check passed with the same figures (run record
+Release runs, section Release 1.1).

@@ -525,8 +525,8 @@ of its own netlist.
      - :doc:`rev_b`, :doc:`release`
    * - slice-r8
      - slice
-     - GDS, whole sign-off in run r11 (OPEN on one coverage item alone,
-       27 passed)
+     - GDS, whole sign-off in the release run r12 of release 1.1 (PASS,
+       28 passed); in run r11 OPEN on one coverage item alone
      - +33.1
      - 0
      - +9.1
@@ -537,26 +537,25 @@ of its own netlist.
      - :doc:`release`
    * - top-r14
      - top
-     - GDS, whole sign-off in run r11 stopped in DRC (25 passed, ir open);
-       the rest run alone: parasitics, slack, power, DRC (833 windows) pass,
-       levels open; goals pass with bench and placement
+     - GDS, whole sign-off in the release run r12 of release 1.1 (OPEN on
+       ir alone, 28 passed); in run r11 stopped in DRC
      - +23.8
      - 0
      - +10.1
      - 0
-     - 0 (router), 0 (sign-off, run alone)
+     - 0 (router), 0 (sign-off)
      - 410,201
      - 21,761, 35,882
      - :doc:`release`
    * - rev-b-r3
      - top, revision B
-     - GDS, whole sign-off in run r11 stopped in DRC (26 passed, ir open);
-       slack, power, levels and goals run alone; DRC not run
+     - GDS, whole sign-off in the release run r12 of release 1.1 (OPEN on
+       ir alone, 29 passed); in run r11 stopped in DRC
      - as top-r14
      - 0
      - as top-r14
      - n/a
-     - 0 (router)
+     - 0 (router), 0 (sign-off)
      - 377,237
      - 21,761, 35,882
      - :doc:`release`

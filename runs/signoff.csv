@@ -24,19 +24,19 @@ voq_slice,bench_same_queue_pair_latency_cycles,36
 voq_slice,bench_same_queue_stream_latency_cycles,554
 voq_slice,bench_workload_end_ns,2778.5
 voq_slice,bench_workload_start_ns,778.5
-voq_slice,cell_area_um2,6380.35
+voq_slice,cell_area_um2,6219.04
 voq_slice,core_area_um2,37978
 voq_slice,die_area_um2,38824.8
 voq_slice,excepted_endpoints,1344
 voq_slice,exceptions,6
-voq_slice,hold_slack_ns,0.009361
+voq_slice,hold_slack_ns,0.009127
 voq_slice,max_delays_ns,1
 voq_slice,period_ns,1
-voq_slice,power_mw,69.378
-voq_slice,setup_slack_ns,0.024859
-voq_slice,synth_cells,28146
-voq_slice,timed_endpoints,45652
-voq_slice,wire_length_um,482618
+voq_slice,power_mw,67.6368
+voq_slice,setup_slack_ns,0.03308
+voq_slice,synth_cells,28162
+voq_slice,timed_endpoints,45908
+voq_slice,wire_length_um,461197
 voq_top,bench_alternate_egress_gbps,510.933
 voq_top,bench_bank_conflict_egress_cycles,32
 voq_top,bench_bank_conflict_ingress_pause_cycles,35
@@ -62,19 +62,19 @@ voq_top,bench_same_queue_pair_latency_cycles,36
 voq_top,bench_same_queue_stream_latency_cycles,554
 voq_top,bench_workload_end_ns,2778.5
 voq_top,bench_workload_start_ns,778.5
-voq_top,cell_area_um2,5743.37
+voq_top,cell_area_um2,5254.14
 voq_top,core_area_um2,47034.5
 voq_top,die_area_um2,410200
 voq_top,excepted_endpoints,210
 voq_top,exceptions,10
-voq_top,hold_slack_ns,0.01019
+voq_top,hold_slack_ns,0.010081
 voq_top,max_delays_ns,1
 voq_top,period_ns,1
-voq_top,power_mw,580.22
-voq_top,setup_slack_ns,0.033163
-voq_top,synth_cells,21497
-voq_top,timed_endpoints,35350
-voq_top,wire_length_um,1.29644e+06
+voq_top,power_mw,578.353
+voq_top,setup_slack_ns,0.023775
+voq_top,synth_cells,21761
+voq_top,timed_endpoints,35352
+voq_top,wire_length_um,1.25533e+06
 voq_top_rev_b,bench_alternate_egress_gbps,510.933
 voq_top_rev_b,bench_bank_conflict_egress_cycles,32
 voq_top_rev_b,bench_bank_conflict_ingress_pause_cycles,35
@@ -100,16 +100,16 @@ voq_top_rev_b,bench_same_queue_pair_latency_cycles,36
 voq_top_rev_b,bench_same_queue_stream_latency_cycles,554
 voq_top_rev_b,bench_workload_end_ns,2778.5
 voq_top_rev_b,bench_workload_start_ns,778.5
-voq_top_rev_b,cell_area_um2,5743.37
+voq_top_rev_b,cell_area_um2,5254.14
 voq_top_rev_b,core_area_um2,47034.5
 voq_top_rev_b,die_area_um2,377237
 voq_top_rev_b,excepted_endpoints,210
 voq_top_rev_b,exceptions,10
-voq_top_rev_b,hold_slack_ns,0.01019
+voq_top_rev_b,hold_slack_ns,0.010081
 voq_top_rev_b,max_delays_ns,1
 voq_top_rev_b,period_ns,1
-voq_top_rev_b,power_mw,580.22
-voq_top_rev_b,setup_slack_ns,0.033163
-voq_top_rev_b,synth_cells,21497
-voq_top_rev_b,timed_endpoints,35350
-voq_top_rev_b,wire_length_um,1.29644e+06
+voq_top_rev_b,power_mw,578.353
+voq_top_rev_b,setup_slack_ns,0.023775
+voq_top_rev_b,synth_cells,21761
+voq_top_rev_b,timed_endpoints,35352
+voq_top_rev_b,wire_length_um,1.25533e+06
