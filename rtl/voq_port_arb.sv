@@ -89,54 +89,104 @@ module voq_port_arb (
   logic [2:0]       next_slice    [2];
   logic [8:0]       next_beats    [2];
   logic [2:0]       last_choice   [2];
-  logic             start_priority;        // port 1 wins the next start on a shared slice
+  logic             claim_priority;        // port 1 wins the next equal claim
   logic [11:0]      credit_count  [2];     // power-on reset only
   logic [11:0]      credit_next   [2];
   logic [11:0]      available     [2];
 
   logic [1:0]       has_credit;
-  logic             same_current;
-  logic [1:0]       wants_start;
-  logic [1:0]       start_blocked;
+  logic [1:0]       current_level [2];
+  logic [1:0]       next_level    [2];
+  logic [1:0]       other_on_current [2];
+  logic [1:0]       other_on_next    [2];
+  logic [1:0]       wins_tie;
+  logic [1:0]       drop_current;
+  logic [1:0]       drop_next;
+  logic [1:0]       next_kept;
+  logic             equal_claim;
   logic [1:0]       issue;
   logic [1:0]       finishing;
   logic [1:0]       free;
   logic [1:0]       promote;
+  logic [1:0]       wants_choice;
+  logic [1:0]       yield;
   logic [1:0]       direct;
   logic [1:0]       load;
   logic [7:0]       repel     [2];
+  logic [7:0]       reserved  [2];
   logic [7:0]       candidate [2];
   logic [2:0]       choice    [2];
   logic [1:0]       found;
 
-  // SLICE SHARING
-  // A slice changes port only between packets. A port that has started a
-  // packet on a slice keeps it to the last strobe, and two ports that would
-  // start on one slice in the same cycle take turns. A port without credits
-  // does not keep the other port off the slices it has picked.
-  assign same_current = current_valid[0] & current_valid[1] & (current_slice[0] == current_slice[1]);
+  // SLICE CLAIMS
+  // A slice changes port only between packets, and a port that has started a
+  // packet on a slice keeps it to the last strobe. A packet that has not
+  // started still holds its request in the FIFO, so the port can give it up
+  // and pick again without breaking the order of the slice's requests. Each
+  // port gives up such a packet as soon as the other port's claim on the
+  // slice is stronger: started (3), current with a credit (2), next with a
+  // credit (1). A port without credits claims nothing, so it never holds up
+  // the other port. Equal claims alternate.
+  for (genvar p = 0; p < 2; p++) begin : g_level
+    assign has_credit[p] = available[p] != 12'd0;
 
-  for (genvar p = 0; p < 2; p++) begin : g_share
-    assign has_credit[p]  = available[p] != 12'd0;
-    assign wants_start[p] = current_valid[p] & ~current_started[p] & has_credit[p];
+    always_comb begin
+      current_level[p] = 2'd0;
+      if (current_valid[p] & current_started[p]) begin
+        current_level[p] = 2'd3;
+      end else if (current_valid[p] & has_credit[p]) begin
+        current_level[p] = 2'd2;
+      end
+      next_level[p] = {1'b0, next_valid[p] & has_credit[p]};
+    end
   end
 
-  assign start_blocked[0] = same_current & (current_started[1] | (wants_start[1] & start_priority));
-  assign start_blocked[1] = same_current & (current_started[0] | (wants_start[0] & ~start_priority));
+  for (genvar p = 0; p < 2; p++) begin : g_claim
+    always_comb begin
+      other_on_current[p] = 2'd0;
+      if (current_level[1-p] != 2'd0 && current_slice[1-p] == current_slice[p]) begin
+        other_on_current[p] = current_level[1-p];
+      end else if (next_slice[1-p] == current_slice[p]) begin
+        other_on_current[p] = next_level[1-p];
+      end
+
+      other_on_next[p] = 2'd0;
+      if (current_level[1-p] != 2'd0 && current_slice[1-p] == next_slice[p]) begin
+        other_on_next[p] = current_level[1-p];
+      end else if (next_slice[1-p] == next_slice[p]) begin
+        other_on_next[p] = next_level[1-p];
+      end
+    end
+
+    assign wins_tie[p] = claim_priority == 1'(p);
+
+    assign drop_current[p] = current_valid[p] & ~current_started[p]
+                           & ((other_on_current[p] > current_level[p])
+                           |  (other_on_current[p] == current_level[p] & current_level[p] != 2'd0 & ~wins_tie[p]));
+    assign drop_next[p]    = next_valid[p]
+                           & ((other_on_next[p] > next_level[p])
+                           |  (other_on_next[p] == next_level[p] & next_level[p] != 2'd0 & ~wins_tie[p]));
+    assign next_kept[p]    = next_valid[p] & ~drop_next[p];
+  end
+
+  assign equal_claim = (current_level[0] == 2'd2 & current_level[1] == 2'd2 & current_slice[0] == current_slice[1])
+                     | (next_level[0] == 2'd1 & next_level[1] == 2'd1 & next_slice[0] == next_slice[1]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      start_priority <= 1'b0;
-    end else if (same_current & wants_start[0] & wants_start[1]) begin
-      start_priority <= ~start_priority;
+      claim_priority <= 1'b0;
+    end else if (equal_claim) begin
+      claim_priority <= ~claim_priority;
     end
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    for (genvar s = 0; s < 8; s++) begin : g_repel
-      assign repel[p][s] = (current_valid[p] & (current_slice[p] == 3'(s)) & (current_started[p] | has_credit[p]))
-                         | (next_valid[p] & (next_slice[p] == 3'(s)) & has_credit[p]);
-      assign candidate[p][s] = request_valid[s][p] & slice_ready[s] & ~repel[1-p][s];
+    for (genvar s = 0; s < 8; s++) begin : g_candidate
+      assign repel[p][s]     = (current_level[p] != 2'd0 & current_slice[p] == 3'(s))
+                             | (next_level[p] != 2'd0 & next_slice[p] == 3'(s));
+      assign reserved[p][s]  = (current_valid[p] & ~current_started[p] & current_slice[p] == 3'(s))
+                             | (next_valid[p] & next_slice[p] == 3'(s));
+      assign candidate[p][s] = request_valid[s][p] & slice_ready[s] & ~reserved[p][s] & ~repel[1-p][s];
     end
 
     // round robin after the last choice
@@ -153,12 +203,21 @@ module voq_port_arb (
 
     // A choice goes straight to the current packet when the port would
     // otherwise idle, and to the next packet while the current one is busy.
-    assign issue[p]     = current_valid[p] & has_credit[p] & (current_started[p] | ~start_blocked[p]);
-    assign finishing[p] = issue[p] & (current_left[p] == 9'd1);
-    assign free[p]      = ~current_valid[p] | finishing[p];
-    assign promote[p]   = next_valid[p] & free[p];
-    assign direct[p]    = found[p] & ~next_valid[p] & free[p];
-    assign load[p]      = found[p] & (next_valid[p] ? promote[p] : ~free[p]);
+    assign issue[p]        = current_valid[p] & has_credit[p] & ~drop_current[p];
+    assign finishing[p]    = issue[p] & (current_left[p] == 9'd1);
+    assign free[p]         = ~current_valid[p] | finishing[p] | drop_current[p];
+    assign promote[p]      = next_kept[p] & free[p];
+    assign wants_choice[p] = found[p] & (~next_kept[p] | promote[p]);
+  end
+
+  // Both ports can pick one slice in the same cycle, before either sees the
+  // other's claim. Port 1 then waits a cycle and picks again.
+  assign yield[0] = 1'b0;
+  assign yield[1] = wants_choice[0] & wants_choice[1] & (choice[0] == choice[1]);
+
+  for (genvar p = 0; p < 2; p++) begin : g_packet
+    assign direct[p] = wants_choice[p] & ~yield[p] & ~next_kept[p] & free[p];
+    assign load[p]   = wants_choice[p] & ~yield[p] & ~direct[p];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -177,7 +236,7 @@ module voq_port_arb (
           current_started[p] <= 1'b0;
           current_slice[p]   <= choice[p];
           current_left[p]    <= request_beats[choice[p]][p];
-        end else if (finishing[p]) begin
+        end else if (finishing[p] | drop_current[p]) begin
           current_valid[p]   <= 1'b0;
         end else if (issue[p]) begin
           current_started[p] <= 1'b1;
@@ -188,7 +247,7 @@ module voq_port_arb (
           next_valid[p] <= 1'b1;
           next_slice[p] <= choice[p];
           next_beats[p] <= request_beats[choice[p]][p];
-        end else if (promote[p]) begin
+        end else if (promote[p] | drop_next[p]) begin
           next_valid[p] <= 1'b0;
         end
 
@@ -198,8 +257,9 @@ module voq_port_arb (
       end
     end
 
+    // A request leaves its FIFO with the first strobe of its packet.
     for (genvar s = 0; s < 8; s++) begin : g_pop
-      assign request_pop[s][p] = (load[p] | direct[p]) & (choice[p] == 3'(s));
+      assign request_pop[s][p] = issue[p] & ~current_started[p] & (current_slice[p] == 3'(s));
     end
 
     // CREDITS
@@ -243,6 +303,10 @@ module voq_port_arb (
       end
     end
   end
+
+  logic same_current;
+
+  assign same_current = current_valid[0] & current_valid[1] & (current_slice[0] == current_slice[1]);
 
   always_ff @(posedge clk) begin
     if (reset_n && checks_on) begin

@@ -48,19 +48,39 @@ module voq_top_ring (
   end
 
   // SNAPSHOT, RING SIDE
+  // The copy is cleared only at power-on. A ring reset alone keeps it,
+  // because the first word that the node serves after the reset can meet the
+  // first copy at the same edge and would read a cleared value.
+  logic ring_power_on;
+  logic copy;
+
   voq_sync u_request_sync (
     .clk (ring_clk),
     .d   (request_toggle),
     .q   (request_sync)
   );
 
+  voq_sync u_power_on_sync (
+    .clk (ring_clk),
+    .d   (power_on),
+    .q   (ring_power_on)
+  );
+
+  assign copy = ring_reset_n & (request_sync != acknowledge_toggle);
+
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       acknowledge_toggle <= 1'b0;
-      ring_snapshot      <= '0;
-    end else if (request_sync != acknowledge_toggle) begin
+    end else if (copy) begin
       acknowledge_toggle <= request_sync;
-      ring_snapshot      <= core_snapshot;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_power_on) begin
+      ring_snapshot <= '0;
+    end else if (copy) begin
+      ring_snapshot <= core_snapshot;
     end
   end
 

@@ -1358,6 +1358,141 @@ module voq_tb;
     end
     drain(8000);
     check_top();
+
+    port_independence();
+  endtask
+
+  // EACH EGRESS PORT INDEPENDENT OF THE OTHER
+  // Power-on with both receivers silent, so that the ports pick their packets before either
+  // has a credit.
+  task automatic cold_start();
+    drain(4000);
+    ring_idle();
+    @(negedge clk);
+    rst_n      = 0;
+    ring_rst_n = 0;
+    step(64);
+    model.power_on();
+    rst_n      = 1;
+    ring_rst_n = 1;
+    wait_ready("power-on");
+    step(QUIET_CYCLES);
+  endtask
+
+  // Cycles without a beat on a port from the start beat of the first packet to the end beat
+  // of the last.
+  function automatic int idle_cycles(voq_packet packets[$], output int beats);
+    longint first;
+    longint last;
+    first = -1;
+    last  = -1;
+    beats = 0;
+    foreach (packets[i]) begin
+      beats += packets[i].beats;
+      if (first < 0 || packets[i].out_sop_cycle < first)
+        first = packets[i].out_sop_cycle;
+      if (packets[i].out_eop_cycle > last)
+        last = packets[i].out_eop_cycle;
+    end
+    return int'(last - first + 1) - beats;
+  endfunction
+
+  // A jumbo packet for port 1 in one slice, then short packets for port 0 in every slice.
+  // Port 1 gets four credits and stops in mid-packet, as behind a receiver whose buffer
+  // stays full. Port 0 must then send everything outside that slice at one beat a cycle.
+  task automatic starved_neighbour(int held_slice);
+    voq_packet lone;
+    voq_packet others[$];
+    voq_packet free_slices[$];
+    int        beats;
+    int        idle;
+
+    cold_start();
+    lone = send(1, queue_id(held_slice, 128 + random.range(0, 127)), 9216, 0, FATE_PASS);
+    for (int i = 0; i < 64; i++)
+      others.push_back(send(0, queue_id(i % SLICES, random.range(0, 127)), random.range(64, 700), 0, FATE_PASS));
+    wait_sources(4000);
+    step(20);
+
+    receiver[1].drain = 0;
+    receiver[1].owed  = 4;
+    wait_state(lone, PACKET_EGRESS, 200);
+    step(20);
+    receiver[0].owed = RECEIVER_BEATS;
+
+    foreach (others[i])
+      if (others[i].queue % SLICES != held_slice)
+        free_slices.push_back(others[i]);
+    foreach (free_slices[i])
+      wait_done(free_slices[i], 3000);
+    idle = idle_cycles(free_slices, beats);
+    $display("FIGURE starved_neighbour_slice%0d_idle_cycles %0d", held_slice, idle);
+    if (idle != 0)
+      model.error($sformatf("egress 0 idled %0d cycles over %0d beats from slices that port 1 does not hold, while port 1 was stopped in mid-packet on slice %0d",
+                            idle, beats, held_slice));
+
+    receiver[1].normal();
+    receiver[1].owed = RECEIVER_BEATS - 4;
+    drain(6000);
+    check_top();
+  endtask
+
+  // Both ports backlogged in every slice before their receivers return the first credit.
+  // While every slice holds packets of a port, the port must send a beat in every cycle.
+  task automatic both_backlogged();
+    voq_packet backlog[2][$];
+    voq_packet counted[$];
+    int        left[SLICES];
+    int        beats;
+    int        idle;
+    bit        busy;
+
+    cold_start();
+    for (int i = 0; i < 120; i++)
+      for (int p = 0; p < 2; p++)
+        backlog[p].push_back(send(p, queue_id(i % SLICES, p * 128 + 16 * p + random.range(0, 15)),
+                                  random.range(128, 900), 0, FATE_PASS));
+    wait_sources(6000);
+    step(20);
+    receiver[0].owed = RECEIVER_BEATS;
+    receiver[1].owed = RECEIVER_BEATS;
+    foreach (backlog[0][i])
+      wait_done(backlog[0][i], 6000);
+    foreach (backlog[1][i])
+      wait_done(backlog[1][i], 6000);
+
+    // count the packets that started while the port still had packets waiting in every slice
+    for (int p = 0; p < 2; p++) begin
+      counted.delete();
+      backlog[p].sort() with (item.out_sop_cycle);
+      foreach (left[s])
+        left[s] = 0;
+      foreach (backlog[p][i])
+        left[backlog[p][i].queue % SLICES]++;
+      foreach (backlog[p][i]) begin
+        busy = 1;
+        foreach (left[s])
+          if (left[s] < 2)
+            busy = 0;
+        if (!busy)
+          break;
+        counted.push_back(backlog[p][i]);
+        left[backlog[p][i].queue % SLICES]--;
+      end
+      idle = idle_cycles(counted, beats);
+      $display("FIGURE both_backlogged_egress%0d_idle_cycles %0d", p, idle);
+      $display("FIGURE both_backlogged_egress%0d_cycles %0d", p, idle + beats);
+      if (idle != 0)
+        model.error($sformatf("egress %0d idled %0d cycles over %0d beats while every slice held its packets", p, idle, beats));
+    end
+    drain(6000);
+    check_top();
+  endtask
+
+  task automatic port_independence();
+    both_backlogged();
+    starved_neighbour(0);
+    starved_neighbour(1);
   endtask
 
   // RUN: ENQUEUE AGAINST DEQUEUE ON A ONE-PACKET QUEUE
@@ -1658,10 +1793,50 @@ module voq_tb;
     check_slices(8'hff);
     check_top();
 
+    top_reads_after_ring_reset(8);
+    top_reads_after_ring_reset(15);
     limit_after_ring_reset();
     for (int offset = -2; offset <= 2; offset++)
       power_on_credits(offset, 0);
     power_on_credits(0, 1);
+  endtask
+
+  // At rest, a ring reset alone of some ring cycles, and a top-node read offered in every ring
+  // cycle from the rise on. The first four are dropped, and every read served must return the
+  // core's values, which the ring reset does not touch.
+  task automatic top_reads_after_ring_reset(int length);
+    int          seqs[$];
+    int          seq;
+    logic [41:0] word;
+    logic [31:0] expected;
+    bit          ok;
+    int          dropped_before;
+
+    ring_idle();
+    dropped_before = ring_dropped;
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    model.ring_reset_assert();
+    repeat (length)
+      @(negedge ring_clk);
+    ring_rst_n = 1;
+    for (int i = 0; i < 12; i++) begin
+      ring_force(ring_word(0, 0, i % 3, 0), i < 4, seq);
+      if (i >= 4)
+        seqs.push_back(seq);
+      @(negedge ring_clk);
+    end
+    foreach (seqs[i]) begin
+      ring_collect(seqs[i], word, ok);
+      expected = (i + 1) % 3 == 2 ? 32'hff : 32'(model.credits_held((i + 1) % 3));
+      if (ok && word[31:0] !== expected)
+        model.error($sformatf("ring: top register %0d reads 0x%0h in read %0d served after a ring reset of %0d ring cycles, expected 0x%0h",
+                              (i + 1) % 3, word[31:0], i + 1, length, expected));
+    end
+    if (ring_dropped - dropped_before != 4)
+      model.error($sformatf("%0d of 4 ring words dropped after the ring reset of %0d ring cycles", ring_dropped - dropped_before, length));
+    step(2 * QUIET_CYCLES);
+    model.thresholds_settled();
   endtask
 
   // The queue page limit of slice 4 is 40 pages. A ring reset alone returns the register
