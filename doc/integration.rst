@@ -140,16 +140,18 @@ Both resets are active low and asynchronous, and each is synchronized beside
 its pin. Their only timing is a bound of one core period (1 ns) from the pin,
 which the constraints carry and the timing views do not.
 
-- ``rst_n`` must be low for at least two ``clk`` cycles and ``ring_rst_n`` for
-  at least eight ``ring_clk`` cycles.
-- At power-on both pins are held low together for at least eight
-  ``ring_clk`` cycles, and may then rise in either order. This is the only
-  event that clears the egress credit counts. Ingress opens only when the
-  core has initialised and the ring's first copy of the thresholds has
-  reached it, so it waits for both resets.
-- At any other time the two resets must not overlap. An overlap is taken as
-  power-on and clears the credits while the receiver holds none back, so
-  the egress ports stop.
+- ``rst_n`` must be low for at least six ``clk`` cycles (L_reset) and
+  ``ring_rst_n`` for at least eight ``ring_clk`` cycles.
+- Power-on is both pins low together, held for at least eight ``ring_clk``
+  cycles, after which the pins may rise in either order. This is the only event
+  that clears the egress credit counts. Ingress opens only when the core has
+  initialised and the ring's first copy of the thresholds has reached it, so
+  it waits for both resets.
+- At any other time the pins must not be low together, and neither pin may
+  fall until 24 ``clk`` cycles and eight ``ring_clk`` cycles after the other
+  has risen. Resets closer than that can be taken as power-on, which clears
+  the credits while the receiver holds none back, so the egress ports stop,
+  and clears the slices' counters.
 - After a core reset alone, ``ingN_ready`` can first rise 34 cycles after
   ``rst_n`` rises at the pin (L_init). A ring word is served from the fifth
   ``ring_clk`` edge after ``ring_rst_n`` rises.
@@ -162,9 +164,10 @@ Egress credits
 
 Egress has no ready. The block counts credits per port, starting at zero at
 power-on, and the receiver returns its whole buffer of B beats as credit
-pulses from the first cycle after both reset pins have risen. It must not
-pulse ``egrN_credit`` while either reset pin is low. For a beat every cycle
-the receiver's buffer must hold at least
+pulses from the first cycle after both reset pins have risen. The receiver
+must not pulse ``egrN_credit`` during power-on. Pulses during a core reset
+alone or a ring reset alone are counted. For a beat every cycle the
+receiver's buffer must hold at least
 
     B_min = L_issue + L_credit + T_rx = 8 + 6 + T_rx
 

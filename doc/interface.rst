@@ -198,7 +198,7 @@ A beat is on port N in a cycle in which ``egrN_valid`` is high. The receiver
 must take every beat. On one port, packets leave one after another without
 interleaving, and a packet's beats leave in order. ``egrN_sop`` marks the first
 beat and ``egrN_eop`` the last, and ``egrN_queue`` and ``egrN_bytes`` are valid
-on every beat. Idle cycles can appear between two beats of one packet when
+on every beat. Idle cycles appear between two beats of one packet only when
 credits run short. Packets of one queue leave in the order in which their
 start beats left the ingress FIFOs. Packets of one stream to one queue
 therefore keep their order. When two streams send to one queue, launch from
@@ -266,9 +266,9 @@ thresholds are taken only when the toggle has crossed.
      - write data, or read data filled in by the serving node
 
 Nodes are in this order: the top node (hop 0), ``u_slice_0`` (hop 1) to
-``u_slice_7`` (hop 8), then ``ring_out``. Every node registers the word for one
-ring cycle, and one more register after ``u_slice_7`` drives ``ring_out``. At
-a node:
+``u_slice_7`` (hop 8), then ``ring_out``. The top node registers the word for
+one ring cycle and each slice for two, and one more register after
+``u_slice_7`` drives ``ring_out``. At a node:
 
 - A word with done = 1 passes unchanged.
 - A word with done = 0 and hop = 0 is served: a write updates the register, a
@@ -338,13 +338,15 @@ Slice registers (hop 1 to 8):
      -
      - reads return 0, writes are ignored
 
-A write to any of addresses 2 to 5 clears all four counters of that slice,
-whatever the data. The counters wrap at their width. The high-water mark
-follows the charged total from the cycle after a clear. Thresholds (addresses 0
-and 1) are in the ring domain and return to their defaults on a ring reset.
-The counters are in the core domain and are cleared only at power-on or by a
-clearing write. Counter reads return a snapshot that is at most a few ring
-cycles old.
+A threshold write keeps data bits 8:0. A write to any of addresses 2 to 5
+clears all four counters of that slice, whatever the data. The counters wrap
+at their width. The high-water mark follows the charged total from the cycle
+after a clear. Thresholds (addresses 0 and 1) are in the ring domain and
+return to their defaults on a ring reset. The counters are in the core domain
+and are cleared only at power-on or by a clearing write. A clearing write
+clears the counters at most three ``ring_clk`` cycles and six ``clk`` cycles
+after it reaches its node, and events before then may be counted. Counter
+reads served after the clearing write return the counts from the clear on.
 
 Top node registers (hop 0):
 
@@ -382,7 +384,10 @@ Top node registers (hop 0):
      -
      - reads return 0, writes are ignored
 
-Top-node reads are snapshots of the core domain, as for the counters.
+A counter or top-node read returns a snapshot taken at most six ``ring_clk``
+cycles and three ``clk`` cycles before the word reached its node. A word that
+reaches its node less than nine ``ring_clk`` cycles and three ``clk`` cycles
+after ``ring_rst_n`` rises can read an older snapshot, taken before the rise.
 
 Where requests meet
 -------------------
@@ -394,7 +399,9 @@ Where requests meet
      - Requests
      - Outcome
    * - one slice
-     - start beats of both streams in one cycle
+     - start beats of both streams at the heads of their FIFOs in one cycle
+       (two start beats taken at the pins in one cycle with both FIFOs empty
+       meet so)
      - the stream that lost the previous collision for any slice goes first,
        the other waits at the head of its FIFO
    * - one slice
@@ -492,26 +499,28 @@ Where requests meet
 Resets
 ------
 
-``rst_n`` must be held low for at least two ``clk`` cycles, and ``ring_rst_n``
-for at least eight ``ring_clk`` cycles. No port takes a transfer while the
-logic behind it is in reset: ``ingN_ready`` is low, egress credits are counted
-by logic outside the core reset, and ring words are dropped while the ring is
-in reset.
+``rst_n`` must be held low for at least six ``clk`` cycles (L_reset), and
+``ring_rst_n`` for at least eight ``ring_clk`` cycles. No port takes a
+transfer while the logic behind it is in reset: ``ingN_ready`` is low, egress
+credits are counted by logic outside the core reset, and ring words are
+dropped while the ring is in reset.
 
-Power-on is a ``clk`` cycle in which both resets, each after its synchronizer,
-are low together. To power on, both pins are held low together for at least
-eight ``ring_clk`` cycles. At any other time the two resets must not overlap.
-An overlap is taken as power-on and clears the credits, while the receiver,
-which is not reset, holds none back, so the egress ports stop.
+Power-on is both pins low together, held for at least eight ``ring_clk``
+cycles. At any other time they must not be low together, and neither pin may
+fall until 24 ``clk`` cycles and eight ``ring_clk`` cycles after the other has
+risen. Resets closer than that can be taken as power-on. The top then clears
+the credits while the receiver, which is not reset, holds none back, so the
+egress ports stop, and a slice clears its counters.
 
 Power-on:
 
 - Everything returns to its reset value: queues empty, every page free,
   thresholds at their defaults, counters and ``credit_count`` at zero.
-- The receiver must not pulse ``egrN_credit`` while either reset pin is low.
-  Pulses up to two cycles before the first pin rises are lost, a pulse in
-  the last cycle before it may be counted or lost, and a pulse in the first
-  cycle after both pins have risen is counted.
+- The receiver must not pulse ``egrN_credit`` during power-on. Pulses during
+  a core reset alone or a ring reset alone are counted. Pulses up to two
+  cycles before the first pin rises are lost, a pulse in the last cycle before
+  it may be counted or lost, and a pulse in the first cycle after both pins
+  have risen is counted.
 - In the first cycle after both resets end, ``ingN_ready`` and ``egrN_valid``
   are low, both credits-available registers read 0, and the ring behaves as
   after a ring reset alone.
@@ -548,13 +557,15 @@ Ring reset alone (``ring_rst_n``):
 
 - The ring nodes and thresholds return to their defaults. Counters and traffic
   are not affected. The thresholds are sent to the core domain again and
-  again over a handshake, so the defaults reach the core within about
-  25 ``clk`` cycles after ``ring_rst_n`` rises (bench run ring_reset).
-  Start beats that reach a slice before then use the old values.
+  again over a handshake. The defaults reach the core at some time from the
+  fall of ``ring_rst_n`` to six ``ring_clk`` cycles and three ``clk`` cycles
+  after its rise, and until then a start beat can follow the old values.
+- ``ring_out_valid`` is low from the fifth ``ring_clk`` edge after
+  ``ring_rst_n`` falls. A word that leaves before then was served normally,
+  and a word that is dropped may still have been served at its node.
 - A word offered on ``ring_in`` is served only from the fifth ``ring_clk``
-  edge after ``ring_rst_n`` rises at the pin. Words offered earlier, including
-  words inside the ring when the reset is asserted, are dropped, and
-  ``ring_out_valid`` stays low for them.
+  edge after ``ring_rst_n`` rises at the pin. Words offered from its fall
+  until then are dropped.
 
 Slice ports
 -----------
@@ -715,7 +726,11 @@ Rules at the slice edge:
   a packet only when the slice has a free slot and at least ceil(bytes/128)
   free pages, and charges them at launch. The slice returns a slot when the
   packet is enqueued or dropped, and pages one by one as the reader frees them,
-  or all of a dropped packet's pages at once.
+  or all of a dropped packet's pages at once. A page is uncharged from its
+  queue and the slice, and returned on ``ret_pages``, at most eight cycles
+  after the strobe of its last row. The reader frees pages in that order, but
+  holds the last page of a packet until the head fill has read its link word,
+  and a page behind it then waits longer.
 - Packets in flight. INFLIGHT is 8, but at most seven packets of a slice are
   in its enqueue tracker at once, from the start beat at the slice to the
   enqueue. The staging hold, not the slots, sets this bound (Esztergom-VOQ
@@ -724,9 +739,10 @@ Rules at the slice edge:
 - Requests. ``req_valid`` is a one-cycle pulse that carries ``req_port`` and
   ``req_beats`` of a packet that the slice has dequeued. Requests of one port
   are served in the order in which they were made, and the two ports are
-  independent. At most N_request requests of each port are outstanding
-  (requested, and the first strobe not yet at the slice). The top keeps a
-  FIFO of N_request entries for each slice and port.
+  independent. At most N_request requests of each port are outstanding (from
+  the ``req_valid`` pulse up to and including the cycle in which its first
+  strobe reaches the slice). The top keeps a FIFO of N_request entries for
+  each slice and port.
 - Strobes. The slice has no output buffer, and a strobe reads its beat's row
   from the bank on demand. ``send[p]`` high in cycle t puts the next beat of
   port p's current packet on ``out_*`` in cycle t + L_strobe exactly. The first
@@ -737,6 +753,8 @@ Rules at the slice edge:
   every cycle without a beat.
 - Reset. While ``rst_n`` is low and until ``ready`` rises, the top sends no
   beat and no strobe to the slice.
+- Ring reset. A word on ``ring_in_*`` is served from the second ``ring_clk``
+  edge that samples ``ring_rst_n`` high. Earlier words are dropped.
 - Eligibility. A packet whose last row is written in cycle t can be selected
   for dequeue in cycle t+5 at the latest when there is no contention.
 

@@ -39,9 +39,12 @@ of ``voq_slice``, and its allowed range is 8 to 24. The top instantiates the
 slices without a parameter override, because the slice is hardened once.
 INFLIGHT is set after the first placement so that the placed slice comes
 nearest 24,000 cells, provided the sustained workload still reaches 512 Gb/s
-each way. The first placements put the slice above 24,000 cells at every
-setting, and the workload reaches 512 Gb/s at 8, so INFLIGHT is 8 (run record
-Slice cell count and INFLIGHT).
+each way. The sustained workload has both streams send back to back at full
+rate, each to random queues of its own egress port in four slices of its own,
+with packets of one length (64 to 9,216 bytes) or of mixed lengths, and
+receivers of B_min beats. The first placements put the slice above 24,000
+cells at every setting, and the workload reaches 512 Gb/s at 8, so INFLIGHT
+is 8 (run record Slice cell count and INFLIGHT).
 
 Admission uses all eight slots, but the tracker never holds more than seven
 packets, so its eighth slot (slot 7, 33 flops and their logic) is never busy.
@@ -365,6 +368,20 @@ counters (core domain). Thresholds cross to the core domain, and counter
 snapshots to the ring domain, as qualified data with a two-flop synchronized
 handshake.
 
+The top node's snapshot of the credits and the ready bitmap crosses the same
+way. A toggle is taken by the other side within three cycles of its clock,
+one at most until the first synchronizer flop holds it, one for the second
+and one for the capture. A round of a handshake therefore takes at most three
+``clk`` and three ``ring_clk`` cycles. A snapshot is read until the round
+after the one that carried it ends, so it is at most six ``ring_clk`` and
+three ``clk`` cycles old. A clearing write waits at most for the round in
+flight and then crosses once, at most three ``ring_clk`` and six ``clk``
+cycles in all. After a ring reset a slice's node starts a round with the
+defaults at the sixth ``ring_clk`` edge after the pin rises, and the top node
+at the fifth. Their first copies after the reset carry snapshots from about
+when it began, and the next ones, at most nine ``ring_clk`` and three ``clk``
+cycles after the rise, are current again.
+
 Memories
 --------
 
@@ -446,19 +463,26 @@ Resets:
   or none, because the kit's scan flops have no asynchronous reset. In test
   (``test_mode`` high) the reset synchronizers pass the pin straight through,
   so resets are controllable.
-- ``rst_n`` must be low for at least two ``clk`` cycles. Inside the block the
-  core reset is held for 16 more cycles after its synchronized rise, so that
-  slot and page returns and requests still on their way from the slices are
-  flushed before the top leaves reset.
+- ``rst_n`` must be low for at least six ``clk`` cycles (L_reset). Inside the
+  block the core reset is held for 16 more cycles after its synchronized
+  rise, so that slot and page returns and requests still on their way from
+  the slices are flushed before the top leaves reset.
 - A core reset alone empties every queue, frees every page and drops every
   packet in flight. ``credit_count`` and the ring registers keep their values.
 - A ring reset alone returns the ring nodes and thresholds to their defaults,
   and traffic goes on.
-- Power-on is a ``clk`` cycle in which both resets, each after its
-  synchronizer, are low together. It is the only event that clears
-  ``credit_count``. At any other time the two resets must not overlap,
-  because an overlap is taken as power-on and clears the credits while the
-  receiver, which is not reset, holds none back.
+- Power-on is both pins low together, and it is the only event that clears
+  ``credit_count``. At any other time they must not be low together, and
+  neither pin may fall until 24 ``clk`` cycles and eight ``ring_clk`` cycles
+  after the other has risen. The top and each slice take power-on as a
+  ``clk`` cycle in which their own copies of the two resets are both low.
+  A slice's copies arrive later than the top's. Its core reset falls five
+  ``clk`` edges after ``rst_n`` and rises 21 edges after it, and its
+  ``clk``-domain copy of the ring reset follows ``ring_rst_n`` by five
+  ``ring_clk`` edges and two ``clk`` edges. The rule covers both with margin,
+  whatever the ratio of the clocks. Closer resets can be taken as power-on by
+  the top, which clears the credits while the receiver, which is not reset,
+  holds none back, or by a slice, which clears its counters.
 - After power-on the receiver may start returning credits in the first cycle
   after both resets have risen. Credit pulses pass five registers without
   reset at the east edge, one more than power-on takes to end after a reset
