@@ -478,7 +478,9 @@ Where requests meet
      - packets for both egress ports
      - each port serves the slice's requests for it in order, independently of
        the other port. The slice is strobed for one port at a time and changes
-       ports only at packet boundaries
+       ports only at packet boundaries. A port that has a request in another
+       slice waits at most one cycle for a slice that the other port holds,
+       and which port starts first on a slice that both can take is free
    * - credits of one port
      - a credit pulse and a spend in one cycle
      - both are applied

@@ -139,6 +139,17 @@ on the spine's long nets and hold buffers (section Cell counts).
   the one before without an idle cycle. A slice is strobed for one port at a
   time and changes ports only at packet boundaries, because each port's
   scheduler masks the slices held by the other.
+- Each scheduler holds a current and a next packet. A request leaves its
+  FIFO only with the packet's first strobe, so a packet that has not started
+  can be given up without changing the order of the slice's requests. A port
+  claims a slice by a started packet, by a current packet while it has a
+  credit, or by a next packet while it has a credit, in that order of
+  strength. A port gives up an unstarted packet as soon as the other port's
+  claim on its slice is stronger, and equal claims alternate. A port without
+  credits claims nothing, so it never keeps the other port off a slice, and a
+  port that has requests in other slices loses at most one cycle to a slice
+  that the other port holds. When both ports pick one slice in the same
+  cycle, port 1 picks again in the next.
 - The credits of a port are two counts. ``credit_count`` is outside the core
   reset. It adds each credit pulse and subtracts each beat that leaves the
   pins. ``in_flight`` is inside the core reset and counts the beats whose
