@@ -79,6 +79,11 @@ reason = "asynchronous reset pins, each taken through a two-flop synchronizer be
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["power_on"]
+reason = "power-on reaches the ring node through a two-flop synchronizer, which clears the node's snapshot; both resets are held low for at least eight ring cycles"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_top_ring.request_toggle"]
 reason = "the snapshot request toggle reaches the ring through a two-flop synchronizer"
 

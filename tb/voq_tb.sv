@@ -134,6 +134,7 @@ module voq_tb;
   bit           keep_going;
 
   longint       cycle;
+  longint       watchdog;
   longint       first_error_cycle;
   bit           checks_on;
   bit           reset_acted;     // the first core reset has reached the outputs
@@ -150,6 +151,7 @@ module voq_tb;
   longint       window_to;
   longint       window_in;
   longint       window_out;
+  longint       window_stall[2];
   real          window_from_ns;
   real          window_to_ns;
 
@@ -231,8 +233,8 @@ module voq_tb;
 
     cycle++;
     model.cycle = cycle;
-    if (cycle > WATCHDOG)
-      fail_now($sformatf("watchdog: the run passed %0d cycles", WATCHDOG));
+    if (cycle > watchdog)
+      fail_now($sformatf("watchdog: the run passed %0d cycles", watchdog));
     error_limit();
 
     // core reset entry and exit
@@ -321,6 +323,8 @@ module voq_tb;
     if (cycle >= window_from && cycle < window_to) begin
       window_in  += longint'(take[0]) + longint'(take[1]);
       window_out += longint'(egr0_valid === 1'b1) + longint'(egr1_valid === 1'b1);
+      for (int s = 0; s < 2; s++)
+        window_stall[s] += longint'(source[s].valid && !take[s]);
     end
 
     // next cycle
@@ -723,6 +727,8 @@ module voq_tb;
     window_to   = from + length;
     window_in   = 0;
     window_out  = 0;
+    window_stall[0] = 0;
+    window_stall[1] = 0;
   endtask
 
   // RUN: SUSTAINED WORKLOAD
@@ -775,6 +781,78 @@ module voq_tb;
     if (window_out * 256.0 < 512.0 * WINDOW * period_ns)
       model.error($sformatf("egress %0.3f Gb/s over the window, below 512", egress_gbps));
     drain(8000);
+  endtask
+
+  // RUN: SUSTAINED STREAMS
+  // Both streams offer a beat in every cycle, to random queues of their own port in slices
+  // of their own: stream 0 to port 0 of slices 0 to 3, stream 1 to port 1 of slices 4 to 7.
+  // +length picks one packet length in bytes, and +length=0 draws each length from
+  // +shortest to +longest. The mixed window holds a hundred packets of the longest length
+  // on each stream, so that the mix, not the phase of a few long packets, sets the figure.
+  // A port can never send faster than its stream arrives, and it idles whenever the next
+  // packet has not yet landed, so each stream opens with a packet of the longest length.
+  // That stores enough during the warm-up to cover store-and-forward on every later packet.
+  task automatic run_sustained();
+    localparam int WARMUP = 3000;
+    int     length;
+    int     shortest;
+    int     longest;
+    int     window;
+    int     bytes;
+    int     sent[2];
+    longint first;
+    real    ingress_gbps;
+    real    egress_gbps;
+
+    length   = 1500;
+    shortest = 64;
+    longest  = 9216;
+    void'($value$plusargs("length=%d", length));
+    void'($value$plusargs("shortest=%d", shortest));
+    void'($value$plusargs("longest=%d", longest));
+    window = length == 0 ? 100 * ((longest + 31) / 32) : 17000;
+    if (window < 17000)
+      window = 17000;
+    watchdog = cycle + WARMUP + window + 40000;
+
+    first = -1;
+    sent  = '{0, 0};
+    forever begin
+      for (int s = 0; s < 2; s++)
+        if (source[s].pending.size() < 2) begin
+          if (length != 0)
+            bytes = length;
+          else if (sent[s] == 0)
+            bytes = longest;
+          else
+            bytes = random.range(shortest, longest);
+          void'(send(s, queue_id(4 * s + random.range(0, 3), 128 * s + random.range(0, 127)), bytes));
+          sent[s]++;
+        end
+      step(1);
+      if (first < 0 && source[0].beats > 0) begin
+        first = cycle;
+        throughput_window(first + WARMUP, window);
+      end
+      if (first >= 0 && cycle >= window_to + 2)
+        break;
+    end
+
+    ingress_gbps = real'(window_in) * 256.0 / (real'(window) * period_ns);
+    egress_gbps  = real'(window_out) * 256.0 / (real'(window) * period_ns);
+    $display("FIGURE sustained_window_cycles %0d", window);
+    $display("FIGURE sustained_ingress_beats %0d", window_in);
+    $display("FIGURE sustained_egress_beats %0d", window_out);
+    $display("FIGURE sustained_ingress_gbps %0.3f", ingress_gbps);
+    $display("FIGURE sustained_egress_gbps %0.3f", egress_gbps);
+    $display("FIGURE sustained_stall_cycles %0d %0d", window_stall[0], window_stall[1]);
+
+    // every packet is checked before the rates are judged
+    drain(20000);
+    if (window_in < 2 * window)
+      model.error($sformatf("ingress %0.3f Gb/s over the window, below 512", ingress_gbps));
+    if (window_out < 2 * window)
+      model.error($sformatf("egress %0.3f Gb/s over the window, below 512", egress_gbps));
   endtask
 
   // RUN: RANDOM TRAFFIC
@@ -2298,6 +2376,7 @@ module voq_tb;
     verdict_given     = 0;
     seed              = 1;
     cycle             = 0;
+    watchdog          = WATCHDOG;
     first_error_cycle = -1;
     checks_on         = 0;
     reset_acted       = 0;
@@ -2340,6 +2419,7 @@ module voq_tb;
     power_on();
     case (test_name)
       "workload":         run_workload();
+      "sustained":        run_sustained();
       "random":           run_random();
       "same_queue":       run_same_queue();
       "full_buffer":      run_full_buffer();
