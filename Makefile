@@ -261,6 +261,27 @@ check-function:
 	signoff run signoff/voq_top.toml --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/voq_top.function
 	signoff run signoff/voq_slice.toml --only lock,design,bench --out $(CHECK_OUT)/voq_slice.function
 
+# SUSTAINED WORKLOAD
+# Full-rate streams, each to random queues of its own port in four slices of
+# its own, for five seeds of each length: 1,500 bytes, 9,216 bytes, mixed
+# lengths of 64 to 9,216 bytes, and mixed lengths of 64 to 256 bytes. A run
+# fails below 512 Gb/s either way. Outside CI and sign-off, whose bench holds
+# twelve runs at most.
+SUSTAINED_SEEDS = 1 2 3 4 5
+SUSTAINED_RUNS = $(foreach seed,$(SUSTAINED_SEEDS),test=sustained,seed=$(seed),length=1500 \
+  test=sustained,seed=$(seed),length=9216 test=sustained,seed=$(seed),length=0 \
+  test=sustained,seed=$(seed),length=0,shortest=64,longest=256)
+
+.PHONY: sim-sustained
+sim-sustained:
+	-$(MAKE) --no-print-directory sim SIM_RUNS='$(SUSTAINED_RUNS)'
+	@for run in $(SUSTAINED_RUNS); do \
+	  log=$(SIM_DIR)/verilator/$$run.log; \
+	  printf '%-52s in %8s  out %8s Gb/s\n' $$run \
+	    "$$(sed -n 's/^FIGURE sustained_ingress_gbps //p' $$log)" "$$(sed -n 's/^FIGURE sustained_egress_gbps //p' $$log)"; \
+	done
+	@! grep -L '^BENCH PASS$$' $(SUSTAINED_RUNS:%=$(SIM_DIR)/verilator/%.log) | grep -q .
+
 # The top's early run times its paths into the slices by the routed slice's views.
 check-early: slice-place slice-views synth-top
 	signoff run signoff/voq_slice.toml --early $(SLICE_RESULTS)/3_place.def --out $(CHECK_OUT)/voq_slice.early

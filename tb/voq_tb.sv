@@ -845,7 +845,8 @@ module voq_tb;
     $display("FIGURE sustained_egress_beats %0d", window_out);
     $display("FIGURE sustained_ingress_gbps %0.3f", ingress_gbps);
     $display("FIGURE sustained_egress_gbps %0.3f", egress_gbps);
-    $display("FIGURE sustained_stall_cycles %0d %0d", window_stall[0], window_stall[1]);
+    $display("FIGURE sustained_stream0_stall_cycles %0d", window_stall[0]);
+    $display("FIGURE sustained_stream1_stall_cycles %0d", window_stall[1]);
 
     // every packet is checked before the rates are judged
     drain(20000);
@@ -1519,6 +1520,7 @@ module voq_tb;
   // While every slice holds packets of a port, the port must send a beat in every cycle.
   task automatic both_backlogged();
     voq_packet backlog[2][$];
+    voq_packet packets[$];
     voq_packet counted[$];
     int        left[SLICES];
     int        beats;
@@ -1534,28 +1536,30 @@ module voq_tb;
     step(20);
     receiver[0].owed = RECEIVER_BEATS;
     receiver[1].owed = RECEIVER_BEATS;
-    foreach (backlog[0][i])
-      wait_done(backlog[0][i], 6000);
-    foreach (backlog[1][i])
-      wait_done(backlog[1][i], 6000);
+    for (int p = 0; p < 2; p++) begin
+      packets = backlog[p];
+      foreach (packets[i])
+        wait_done(packets[i], 6000);
+    end
 
     // count the packets that started while the port still had packets waiting in every slice
     for (int p = 0; p < 2; p++) begin
       counted.delete();
-      backlog[p].sort() with (item.out_sop_cycle);
+      packets = backlog[p];
+      packets.sort() with (item.out_sop_cycle);
       foreach (left[s])
         left[s] = 0;
-      foreach (backlog[p][i])
-        left[backlog[p][i].queue % SLICES]++;
-      foreach (backlog[p][i]) begin
+      foreach (packets[i])
+        left[packets[i].queue % SLICES]++;
+      foreach (packets[i]) begin
         busy = 1;
         foreach (left[s])
           if (left[s] < 2)
             busy = 0;
         if (!busy)
           break;
-        counted.push_back(backlog[p][i]);
-        left[backlog[p][i].queue % SLICES]--;
+        counted.push_back(packets[i]);
+        left[packets[i].queue % SLICES]--;
       end
       idle = idle_cycles(counted, beats);
       $display("FIGURE both_backlogged_egress%0d_idle_cycles %0d", p, idle);
