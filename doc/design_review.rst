@@ -513,3 +513,16 @@ table.
 - The slice synthesizes to about 30,000 cells and the top to about 21,000,
   against the planned 24,000 and 14,000. Both are inside the specification's
   ceilings of 48,000 and 28,000.
+- The bench's core_reset run reads both credits-available registers 20
+  cycles after the receiver's last credit during the reset, sooner than the
+  snapshot age of the Esztergom-VOQ interface (section Register ring)
+  allows, and compares them with the credits held at that moment. On 10 of
+  the 20 seeds 32 to 51 the read returned 14 for egress 0 where 15 were
+  held, and every later check of the run passed. The listed seed 8 passes.
+- When both ports have a credit and pick one slice whose claims are equal,
+  the port that loses the turn gives up its packet and loses one cycle
+  before it starts another.
+
+The sustained workload misses 512 Gb/s by 0.4% to 1.2%, which breaks the
+specification's throughput and is stated in the plan (section Dequeue
+scheduler and reader) and among the README's open items.

@@ -43,8 +43,10 @@ each way. The sustained workload has both streams send back to back at full
 rate, each to random queues of its own egress port in four slices of its own,
 with packets of one length (64 to 9,216 bytes) or of mixed lengths, and
 receivers of B_min beats. The first placements put the slice above 24,000
-cells at every setting, and the workload reaches 512 Gb/s at 8, so INFLIGHT
-is 8 (run record Slice cell count and INFLIGHT).
+cells at every setting, so INFLIGHT is 8, the lowest (run record Slice cell
+count and INFLIGHT). At 8 the sustained workload misses 512 Gb/s by 0.4% to
+1.2% with packets of 1,500 or 9,216 bytes or of mixed lengths, for a cause
+that INFLIGHT does not touch (section Dequeue scheduler and reader).
 
 Admission uses all eight slots, but the tracker never holds more than seven
 packets, so its eighth slot (slot 7, 33 flops and their logic) is never busy.
@@ -368,8 +370,40 @@ The writer avoids, where it can, the banks of the reader's current page, of
 its next two pages and, when the packet ends within the next page, of the
 first page of the port's next packet. Without the pages ahead the writer
 chose blind for half of every page, its rows then waited behind the reads,
-and the staging hold cost about 4% of the sustained workload (run record
-Workload throughput).
+and the staging hold cost about 4% of the bench's lockstep workload (run
+record Workload throughput).
+
+The pages ahead are still too few for a stream that never pauses. A link
+read is granted only every other cycle and the reader waits for each to
+return, so its chain of link reads runs at one page in four cycles, the rate
+at which a packet's strobes use up pages. Once a packet has started, the
+reader rarely knows a page ahead, and the writer then avoids only the bank of
+the current page. A page that goes to the bank that the reader enters next
+waits four cycles behind the reads, its four rows with the arriving row and
+the row in the write stage reach the staging high mark, and ``in_hold``
+pauses the stream for four to seven cycles. On the sustained workload this
+gives the figures below (``make sim-sustained``, seeds 1 to 5, 17,000 cycles
+after 3,000 of warm-up, or a hundred packets of the longest length for
+mixed lengths), so the target of 512 Gb/s each way is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Ingress (Gb/s)
+     - Egress (Gb/s)
+   * - 1,500 bytes
+     - 506.7 to 508.5
+     - 506.6 to 508.5
+   * - 9,216 bytes
+     - 506.3 to 509.3
+     - 505.9 to 509.4
+   * - mixed, 64 to 9,216 bytes
+     - 508.9 to 509.8
+     - 508.8 to 510.0
+   * - mixed, 64 to 256 bytes
+     - 511.9 to 512.0
+     - 511.9 to 512.0
 
 Ring node
 ~~~~~~~~~

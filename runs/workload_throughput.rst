@@ -55,3 +55,64 @@ holds; that seed was not looked into. One queue of 64-byte packets still
 drains at about one packet in 10 cycles, because each dequeue waits for the
 successor's link word; no limit is stated for it, and it is listed as a
 weakness in the design review notes.
+
+Sustained workload
+------------------
+
+The bench's run workload sends packets of equal length in lockstep to
+opposite ports with a fixed rotation over the slices, which is narrower than
+the sustained workload that the plan defines (section Levels and names). The
+bench's run sustained sends that workload: both streams offer a beat in every
+cycle, stream 0 to random port-0 queues of slices 0 to 3 and stream 1 to
+random port-1 queues of slices 4 to 7, with receivers of 15 beats, and
+checks every packet against the model. ``make sim-sustained`` ran it on
+seeds 1 to 5 for each length, on the RTL of commit 22f4d8f, whose slice is
+release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Window (cycles)
+     - Ingress (Gb/s)
+     - Egress (Gb/s)
+   * - 1,500 bytes
+     - 17,000
+     - 506.7 to 508.5
+     - 506.6 to 508.5
+   * - 9,216 bytes
+     - 17,000
+     - 506.3 to 509.3
+     - 505.9 to 509.4
+   * - mixed, 64 to 9,216 bytes
+     - 28,800
+     - 508.9 to 509.8
+     - 508.8 to 510.0
+   * - mixed, 64 to 256 bytes
+     - 17,000
+     - 511.9 to 512.0
+     - 511.9 to 512.0
+
+Every run fails its 512 Gb/s check, and no other check. The cause is the
+bank conflict of the section above, which the pages read ahead no longer
+prevent once a stream never pauses: the reader's chain of link reads runs at
+one page in four cycles, as fast as the strobes use pages up, so it seldom
+knows a page ahead and the writer avoids only the current page's bank. In
+one 1,500-byte run, slice 0 put a page in bank 1 at cycle 3,991 with only
+bank 0 avoided, the reader read bank 1 from 3,994 to 3,997, and ``in_hold``
+rose at 3,998; stream 1 lost 206 cycles in 20,000 that way, stream 0 59.
+
+Two trials on a scratch copy, neither adopted:
+
+- A staging buffer of 20 rows, with the high mark four rows later, gave
+  510.7 to 511.6 Gb/s at 1,500 bytes.
+- A write cycle of the link macro port with no write pending serving a read,
+  the reader fetching the next packet's second page once the current chain
+  is read, and that page's bank avoided, reached 512.000 in on all 20 runs.
+  Egress stayed 1 to 4 beats short on 9 of them, each gap before a packet
+  whose latency and length together exceed every earlier packet's. The
+  change needs a new slice layout and moved the core_reset run's seed 8 into
+  the snapshot race of the design review's weaknesses.
+
+The miss stands in the README's targets table and open items and in the
+plan (section Dequeue scheduler and reader).
