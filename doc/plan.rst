@@ -1409,6 +1409,11 @@ flags, the count-valid flags and the free-page bitmaps. Each group of
 sixteen bits now has its own clock gate, enabled by a write that names the
 group or by reset (run record Slice vector clock gates).
 
+After release 1.1 the top's RTL changed for two failing tests at the ports.
+Each egress scheduler now gives up a packet that has not started on a slice
+that the other port claims, and the top ring node keeps its snapshot through
+a ring reset alone (run record Egress schedulers and the top ring node).
+
 Revision B
 ----------
 

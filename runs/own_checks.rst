@@ -443,7 +443,10 @@ of the flat timing check's sessions. Its bad case is a block of 325,000
 cells, release 1.0's full-load report (94.13 mW), a slice report with
 +14.9 ps of setup and flat logs with +4.9 ps of hold, and it fails on all
 four. On the layouts of the release 1.0 run it fails too, with 323,126
-cells and 94.13 mW.
+cells and 94.13 mW. In run r14, on slice-r8, top-r15 and rev-b-r4, it
+fails on 300,893 cells and on +11.6 ps of setup at both tops and flat, and
+passes on power (77.91 mW) and hold (run record Egress schedulers and the
+top ring node, section Run r14).
 
 Slice coverage alone
 --------------------
@@ -479,4 +482,6 @@ written, from three checkouts and at 4, 8 and 14 jobs, all passed with
 lines 97.9% (826 of 844) and branches 98.0% (341 of 348).
 In run r11, at commit 5b278b1, and in the release run r12 of release 1.1,
 at commit c73dbca, the own check passed with the same figures (run record
-Release runs, section Release 1.1).
+Release runs, section Release 1.1), and again in run r14 from the layouts
+of commit 74aedbc (run record Egress schedulers and the top ring node,
+section Run r14).

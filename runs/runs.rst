@@ -526,7 +526,8 @@ of its own netlist.
    * - slice-r8
      - slice
      - GDS, whole sign-off in the release run r12 of release 1.1 (PASS,
-       28 passed); in run r11 OPEN on one coverage item alone
+       28 passed) and again in runs r13 and r14 with the same figures; in run r11
+       OPEN on one coverage item alone
      - +33.1
      - 0
      - +9.1
@@ -559,6 +560,29 @@ of its own netlist.
      - 377,237
      - 21,761, 35,882
      - :doc:`release`
+   * - top-r15
+     - top
+     - GDS, whole sign-off in run r14 (OPEN on ir alone, 28 passed); the
+       schedulers and ring node of commit 22f4d8f
+     - +11.6
+     - 0
+     - +9.7
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 410,201
+     - 21,519, 37,357
+     - :doc:`egress_schedulers`
+   * - rev-b-r4
+     - top, revision B
+     - GDS, whole sign-off in run r14 (OPEN on ir alone, 29 passed)
+     - as top-r15
+     - 0
+     - as top-r15
+     - n/a
+     - 0 (router), 0 (sign-off)
+     - 377,237
+     - 21,519, 37,357
+     - :doc:`egress_schedulers`
    * - top-v1
      - top
      - final database; hold cells from the tree on, leaves at 60 ps of
@@ -675,7 +699,7 @@ registers, so the placer gathers them in the middle band and under the pins.
    :alt: Routed slice of run slice-r8, signal wires without supply straps
 
 .. image:: top_placed.png
-   :alt: Placed top of run top-p3, eight slices about the spine
+   :alt: Placed top of run top-r15, eight slices about the spine
 
 .. image:: top_routed.png
-   :alt: Routed top of run top-r14, signal wires without supply straps
+   :alt: Routed top of run top-r15, signal wires without supply straps

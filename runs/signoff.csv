@@ -2,6 +2,10 @@ name,figure,value
 voq_slice,bench_alternate_egress_gbps,510.933
 voq_slice,bench_bank_conflict_egress_cycles,32
 voq_slice,bench_bank_conflict_ingress_pause_cycles,35
+voq_slice,bench_both_backlogged_egress0_cycles,1209
+voq_slice,bench_both_backlogged_egress0_idle_cycles,0
+voq_slice,bench_both_backlogged_egress1_cycles,1433
+voq_slice,bench_both_backlogged_egress1_idle_cycles,0
 voq_slice,bench_claim_launch_cycles,300
 voq_slice,bench_claim_resume_cycles,1
 voq_slice,bench_core_reset_cut_packets,1
@@ -22,6 +26,8 @@ voq_slice,bench_ring_latency_cycles,18
 voq_slice,bench_same_queue_lone_latency_cycles,28
 voq_slice,bench_same_queue_pair_latency_cycles,36
 voq_slice,bench_same_queue_stream_latency_cycles,554
+voq_slice,bench_starved_neighbour_slice0_idle_cycles,0
+voq_slice,bench_starved_neighbour_slice1_idle_cycles,0
 voq_slice,bench_workload_end_ns,2778.5
 voq_slice,bench_workload_start_ns,778.5
 voq_slice,cell_area_um2,6219.04
@@ -40,6 +46,10 @@ voq_slice,wire_length_um,461197
 voq_top,bench_alternate_egress_gbps,510.933
 voq_top,bench_bank_conflict_egress_cycles,32
 voq_top,bench_bank_conflict_ingress_pause_cycles,35
+voq_top,bench_both_backlogged_egress0_cycles,1209
+voq_top,bench_both_backlogged_egress0_idle_cycles,0
+voq_top,bench_both_backlogged_egress1_cycles,1433
+voq_top,bench_both_backlogged_egress1_idle_cycles,0
 voq_top,bench_claim_launch_cycles,300
 voq_top,bench_claim_resume_cycles,1
 voq_top,bench_core_reset_cut_packets,1
@@ -60,24 +70,30 @@ voq_top,bench_ring_latency_cycles,18
 voq_top,bench_same_queue_lone_latency_cycles,28
 voq_top,bench_same_queue_pair_latency_cycles,36
 voq_top,bench_same_queue_stream_latency_cycles,554
+voq_top,bench_starved_neighbour_slice0_idle_cycles,0
+voq_top,bench_starved_neighbour_slice1_idle_cycles,0
 voq_top,bench_workload_end_ns,2778.5
 voq_top,bench_workload_start_ns,778.5
-voq_top,cell_area_um2,5254.14
+voq_top,cell_area_um2,5403.77
 voq_top,core_area_um2,47034.5
 voq_top,die_area_um2,410200
-voq_top,excepted_endpoints,210
+voq_top,excepted_endpoints,214
 voq_top,exceptions,10
-voq_top,hold_slack_ns,0.010081
+voq_top,hold_slack_ns,0.009728
 voq_top,max_delays_ns,1
 voq_top,period_ns,1
-voq_top,power_mw,578.353
-voq_top,setup_slack_ns,0.023775
-voq_top,synth_cells,21761
-voq_top,timed_endpoints,35352
-voq_top,wire_length_um,1.25533e+06
+voq_top,power_mw,578.395
+voq_top,setup_slack_ns,0.011648
+voq_top,synth_cells,21519
+voq_top,timed_endpoints,35366
+voq_top,wire_length_um,1.3113e+06
 voq_top_rev_b,bench_alternate_egress_gbps,510.933
 voq_top_rev_b,bench_bank_conflict_egress_cycles,32
 voq_top_rev_b,bench_bank_conflict_ingress_pause_cycles,35
+voq_top_rev_b,bench_both_backlogged_egress0_cycles,1209
+voq_top_rev_b,bench_both_backlogged_egress0_idle_cycles,0
+voq_top_rev_b,bench_both_backlogged_egress1_cycles,1433
+voq_top_rev_b,bench_both_backlogged_egress1_idle_cycles,0
 voq_top_rev_b,bench_claim_launch_cycles,300
 voq_top_rev_b,bench_claim_resume_cycles,1
 voq_top_rev_b,bench_core_reset_cut_packets,1
@@ -98,18 +114,20 @@ voq_top_rev_b,bench_ring_latency_cycles,18
 voq_top_rev_b,bench_same_queue_lone_latency_cycles,28
 voq_top_rev_b,bench_same_queue_pair_latency_cycles,36
 voq_top_rev_b,bench_same_queue_stream_latency_cycles,554
+voq_top_rev_b,bench_starved_neighbour_slice0_idle_cycles,0
+voq_top_rev_b,bench_starved_neighbour_slice1_idle_cycles,0
 voq_top_rev_b,bench_workload_end_ns,2778.5
 voq_top_rev_b,bench_workload_start_ns,778.5
-voq_top_rev_b,cell_area_um2,5254.14
+voq_top_rev_b,cell_area_um2,5403.77
 voq_top_rev_b,core_area_um2,47034.5
 voq_top_rev_b,die_area_um2,377237
-voq_top_rev_b,excepted_endpoints,210
+voq_top_rev_b,excepted_endpoints,214
 voq_top_rev_b,exceptions,10
-voq_top_rev_b,hold_slack_ns,0.010081
+voq_top_rev_b,hold_slack_ns,0.009728
 voq_top_rev_b,max_delays_ns,1
 voq_top_rev_b,period_ns,1
-voq_top_rev_b,power_mw,578.353
-voq_top_rev_b,setup_slack_ns,0.023775
-voq_top_rev_b,synth_cells,21761
-voq_top_rev_b,timed_endpoints,35352
-voq_top_rev_b,wire_length_um,1.25533e+06
+voq_top_rev_b,power_mw,578.395
+voq_top_rev_b,setup_slack_ns,0.011648
+voq_top_rev_b,synth_cells,21519
+voq_top_rev_b,timed_endpoints,35366
+voq_top_rev_b,wire_length_um,1.3113e+06

@@ -65,4 +65,4 @@ and for the slice::
     scan.tcl: chain 1 on ring_clk: 233 flops, 1 branches, 1 lockup latches, scan_in[1] to scan_out[1]
 
 The own scan shift check flushes all nine top chains through the routed top
-with the routed slice under every instance (runs/own_checks.rst).
+with the routed slice under every instance (run record Own sign-off checks).
