@@ -218,8 +218,15 @@ The worst setup path at SS in mission mode, from the same run
        1.4442 ^ u_ingress_0.head_control[12]$_DFF_P_/CLK
        0.0116   slack (MET)
 
-Two hold buffers carry 96 ps of this path. Which hold paths they were put
-in for was not traced.
+Two hold buffers carry 96 ps of this path. A reading of run r14's fast
+parasitics and effective mission-mode constraints of the base top in
+OpenROAD, outside the sign-off, gives 22.8 and 52.8 ps of hold slack at FF
+on the worst hold paths through these two buffers, into entry and head
+registers of ``u_ingress_0``. Every one of the top's 1,935 hold buffers lay
+on paths with at least 12.3 ps of hold slack at FF in that reading, and 333
+on paths with 40 ps or more, more than the delay of one HB1xp67. Hold at SS
+was not read this way, and why the layout's hold repair put these buffers in
+was not traced.
 
 Flat timing and the checks of revision B were first started beside the
 slice's sign-off. Flat timing could not run there, since it reads the top's
