@@ -240,7 +240,9 @@ Register ring
 A ring word is 42 bits on ``ring_clk``. Every value that crosses between
 ``ring_clk`` and ``clk`` is held while a toggle crosses through two-flop
 synchronizers, so the ring works whatever the ratio of the two clocks. The
-bench also runs the ring at 1.75 ns, faster than ``clk``, to check that the
+testbench runs the ring at 4 ns, and in part of run ring_access at 1.75 ns.
+That period is still longer than the ``clk`` period, but shorter than the two
+``clk`` cycles that a toggle takes to cross, and the run checks that the
 thresholds are taken only when the toggle has crossed.
 
 .. list-table::
@@ -489,8 +491,9 @@ Where requests meet
      - served in the order sent
    * - one threshold
      - a ring write and a start-beat decision
-     - the order is free until the write has crossed to the core domain
-       (table of latencies)
+     - a start beat that reaches the slice's ``in_*`` pins less than
+       L_threshold after the write reaches its node can be decided with
+       either value, and every later start beat is decided with the new value
    * - one counter
      - a clearing write and an increment in one core cycle
      - the increment is lost, and counting resumes in the next cycle
@@ -731,8 +734,12 @@ Rules at the slice edge:
   or all of a dropped packet's pages at once. A page is uncharged from its
   queue and the slice, and returned on ``ret_pages``, at most eight cycles
   after the strobe of its last row. The reader frees pages in that order, but
-  holds the last page of a packet until the head fill has read its link word,
-  and a page behind it then waits longer.
+  holds the last page of a packet until the head fill has read its link word.
+  That read shares the link macro's read cycles with the reader's prefetches
+  and waits behind at most one older fill, but it never waits for strobes or
+  credits. A held page, and every page behind it, is therefore uncharged and
+  returned on ``ret_pages`` at most 49 cycles after the strobe of its own last
+  row, provided the top keeps L_request.
 - Packets in flight. INFLIGHT is 8, but at most seven packets of a slice are
   in its enqueue tracker at once, from the start beat at the slice to the
   enqueue. The staging hold, not the slots, sets this bound (Esztergom-VOQ
@@ -822,6 +829,8 @@ values (bench run idle).
      - same word on ``ring_out`` (ring cycles)
      - 18 (bench run ring_access)
    * - L_threshold
-     - threshold write served
-     - first start beat that uses the new value
-     - not measured; the bench allows 64 cycles
+     - threshold write reaches its slice's node
+     - first start beat at the slice's ``in_*`` pins that is decided with the
+       new value
+     - at most 4 ``ring_clk`` cycles and 6 ``clk`` cycles after the write
+       reaches its node
