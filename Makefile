@@ -263,11 +263,12 @@ check-function:
 
 # SUSTAINED WORKLOAD
 # Full-rate streams, each to random queues of its own port in four slices of
-# its own, for five seeds of each length: 1,500 bytes, 9,216 bytes, mixed
+# its own, on seeds 1 to 200 of each length: 1,500 bytes, 9,216 bytes, mixed
 # lengths of 64 to 9,216 bytes, and mixed lengths of 64 to 256 bytes. A run
-# fails below 512 Gb/s either way. Outside CI and sign-off, whose bench holds
-# twelve runs at most.
-SUSTAINED_SEEDS = 1 2 3 4 5
+# fails below 512 Gb/s either way. The 800 runs go one after another and take
+# about 3 h 20 min, so SUSTAINED_SEEDS can name fewer for a quick look. Outside
+# CI and sign-off, whose bench holds twelve runs at most.
+SUSTAINED_SEEDS = $(shell seq 1 200)
 SUSTAINED_RUNS = $(foreach seed,$(SUSTAINED_SEEDS),test=sustained,seed=$(seed),length=1500 \
   test=sustained,seed=$(seed),length=9216 test=sustained,seed=$(seed),length=0 \
   test=sustained,seed=$(seed),length=0,shortest=64,longest=256)

@@ -523,6 +523,8 @@ table.
   the port that loses the turn gives up its packet and loses one cycle
   before it starts another.
 
-The sustained workload misses 512 Gb/s by 0.4% to 1.2%, which breaks the
-specification's throughput and is stated in the plan (section Dequeue
-scheduler and reader) and among the README's open items.
+The sustained workload misses 512 Gb/s by up to 1.78%, at 502.9 Gb/s in
+and 503.0 out with 9,216-byte packets on seeds 1 to 200 of
+``make sim-sustained``. This breaks the specification's throughput and is
+stated in the plan (section Dequeue scheduler and reader) and among the
+README's open items.

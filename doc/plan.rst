@@ -44,9 +44,10 @@ rate, each to random queues of its own egress port in four slices of its own,
 with packets of one length (64 to 9,216 bytes) or of mixed lengths, and
 receivers of B_min beats. The first placements put the slice above 24,000
 cells at every setting, so INFLIGHT is 8, the lowest (run record Slice cell
-count and INFLIGHT). At 8 the sustained workload misses 512 Gb/s by 0.4% to
-1.2% with packets of 1,500 or 9,216 bytes or of mixed lengths, for a cause
-that INFLIGHT does not touch (section Dequeue scheduler and reader).
+count and INFLIGHT). At 8 the sustained workload misses 512 Gb/s by up to
+1.78%, with 9,216-byte packets on seeds 1 to 200 of ``make sim-sustained``,
+for a cause that INFLIGHT does not touch (section Dequeue scheduler and
+reader).
 
 Admission uses all eight slots, but the tracker never holds more than seven
 packets, so its eighth slot (slot 7, 33 flops and their logic) is never busy.
@@ -381,29 +382,40 @@ reader rarely knows a page ahead, and the writer then avoids only the bank of
 the current page. A page that goes to the bank that the reader enters next
 waits four cycles behind the reads, its four rows with the arriving row and
 the row in the write stage reach the staging high mark, and ``in_hold``
-pauses the stream for four to seven cycles. On the sustained workload this
-gives the figures below (``make sim-sustained``, seeds 1 to 5, 17,000 cycles
-after 3,000 of warm-up, or a hundred packets of the longest length for
-mixed lengths), so the target of 512 Gb/s each way is missed.
+pauses the stream for four to seven cycles. The target of 512 Gb/s each way
+is therefore missed. The table gives the lowest figures of the sustained
+workload over seeds 1 to 200 of each length (``make sim-sustained``). Beats
+are counted after 3,000 cycles of warm-up, over 17,000 cycles or over a
+hundred packets of the longest length where that is longer.
 
 .. list-table::
    :header-rows: 1
 
    * - Packets
-     - Ingress (Gb/s)
-     - Egress (Gb/s)
+     - Window (cycles)
+     - Lowest ingress (Gb/s)
+     - Lowest egress (Gb/s)
+     - Largest shortfall
    * - 1,500 bytes
-     - 506.7 to 508.5
-     - 506.6 to 508.5
+     - 17,000
+     - 504.1
+     - 504.3
+     - 1.54%
    * - 9,216 bytes
-     - 506.3 to 509.3
-     - 505.9 to 509.4
+     - 17,000
+     - 502.9
+     - 503.0
+     - 1.78%
    * - mixed, 64 to 9,216 bytes
-     - 508.9 to 509.8
-     - 508.8 to 510.0
+     - 28,800
+     - 505.3
+     - 505.4
+     - 1.30%
    * - mixed, 64 to 256 bytes
-     - 511.9 to 512.0
-     - 511.9 to 512.0
+     - 17,000
+     - 511.7
+     - 511.7
+     - 0.05%
 
 Ring node
 ~~~~~~~~~

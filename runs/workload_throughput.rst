@@ -116,3 +116,99 @@ Two trials on a scratch copy, neither adopted:
 
 The miss stands in the README's targets table and open items and in the
 plan (section Dequeue scheduler and reader).
+
+Sustained workload on 200 seeds
+-------------------------------
+
+Seeds 1 to 5 give the spread of five draws and not the lowest figure that
+the workload reaches, and other seeds went lower. We therefore ran seeds 1
+to 200 of every length on the same RTL (commit 22f4d8f) and testbench
+(commit 22c312a), on 22 December 2026 on a machine of 15 cores. The bench's
+run sustained matches the plan's workload and was not changed.
+``make sim-sustained`` now runs these 800 runs by default, one after
+another, in about 3 h 20 min. Here they ran six at a time, one run to each
+call of the form::
+
+    make sim SIM_DIR=<scratch folder> SIM_RUNS=test=sustained,seed=58,length=1500
+
+with ``length=9216``, ``length=0`` and ``length=0,shortest=64,longest=256``
+for the other lengths. A seed gives the same figures either way. Seeds 1 to
+5 repeat the table of the section above to the last digit, and
+``make sim-sustained SUSTAINED_SEEDS=20`` repeats seed 20 of every length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Window (cycles)
+     - Ingress (Gb/s)
+     - Egress (Gb/s)
+     - Lowest at seed
+   * - 1,500 bytes
+     - 17,000
+     - 504.139 to 510.615
+     - 504.260 to 510.584
+     - 58
+   * - 9,216 bytes
+     - 17,000
+     - 502.889 to 511.593
+     - 503.010 to 511.593
+     - 25
+   * - mixed, 64 to 9,216 bytes
+     - 28,800
+     - 505.333 to 510.764
+     - 505.369 to 510.853
+     - 71
+   * - mixed, 64 to 256 bytes
+     - 17,000
+     - 511.744 to 512.000
+     - 511.729 to 512.000
+     - 73 in, 66 out
+
+The lowest run, seed 25 with 9,216-byte packets, ends::
+
+    FIGURE sustained_ingress_gbps 502.889
+    FIGURE sustained_egress_gbps 503.010
+    FIGURE sustained_stream0_stall_cycles 306
+    FIGURE sustained_stream1_stall_cycles 299
+    ERROR cycle 21351: ingress 502.889 Gb/s over the window, below 512
+    ERROR cycle 21351: egress 503.010 Gb/s over the window, below 512
+    BENCH FAIL sustained: 2 errors
+
+Its 605 missing ingress beats are exactly the cycles in which the two
+streams were held. Of the 800 runs, 797 fail on throughput and on nothing
+else. Three runs of 64 to 256 bytes (seeds 20, 72 and 192) reach 512.0 each
+way and pass. No packet was dropped, and every packet matched the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Lowest in / out, seeds 1 to 5 (Gb/s)
+     - Lowest in / out, seeds 1 to 200 (Gb/s)
+     - Largest shortfall, seeds 1 to 5 and 1 to 200
+   * - 1,500 bytes
+     - 506.7 / 506.6
+     - 504.1 / 504.3
+     - 1.06%, 1.54%
+   * - 9,216 bytes
+     - 506.3 / 505.9
+     - 502.9 / 503.0
+     - 1.20%, 1.78%
+   * - mixed, 64 to 9,216 bytes
+     - 508.9 / 508.8
+     - 505.3 / 505.4
+     - 0.62%, 1.30%
+   * - mixed, 64 to 256 bytes
+     - 511.9 / 511.9
+     - 511.7 / 511.7
+     - 0.03%, 0.05%
+
+Over seeds 41 to 120 the lowest figure of every length but 9,216 bytes
+fell further, at seeds 45 to 73, and over seeds 121 to 200 none fell. The
+lowest of 200 draws is not a bound, and more seeds can still go lower.
+
+Not run: seeds above 200, single lengths other than 1,500 and 9,216 bytes,
+receivers deeper than 15 beats, longer windows, and the workload on a
+netlist. The holds of these runs were not traced to their bank conflicts
+again, since the RTL is the one diagnosed above.
