@@ -295,10 +295,12 @@ check: check-function layout-ci equiv-slice-placed check-early check-bump-source
 # Each stage goes on from the database that the stage before it saved. The
 # tree is balanced against the slices' timing views in SLICE_VIEWS, and the
 # GDS waits for the routed slice's own.
-TOP_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,top_cts_prepare.tcl top_cts_finish.tcl)
+TOP_CTS_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,top_cts_prepare.tcl top_cts_finish.tcl port_references.tcl)
 $(eval $(call content_stamp,$(BUILD)/top/cts.inputs,$(TOP_CTS_SCRIPTS)))
 $(eval $(call content_stamp,$(BUILD)/top/grt.inputs,$(ROOT)/tools/hold_padding.tcl \
   $(addprefix $(ROOT)/flow/scripts/,top_ring_spacing.tcl top_scan_enable.tcl)))
+$(eval $(call content_stamp,$(BUILD)/top/eco.inputs,$(addprefix $(ROOT)/flow/scripts/,top_eco.tcl \
+  port_references.tcl)))
 TOP_SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
 
 # top_stage NAME TARGETS
@@ -319,18 +321,23 @@ $(BUILD)/top/grt.done: $(BUILD)/top/cts.done $(BUILD)/top/grt.inputs
 $(BUILD)/top/route.done: $(BUILD)/top/grt.done
 	$(call top_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The last hold misses on the extracted wires, mended in place.
+$(BUILD)/top/eco.done: $(BUILD)/top/route.done $(BUILD)/top/eco.inputs
+	$(call top_stage,eco,run RUN_SCRIPT=$(ROOT)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
 # The final database with its DEF, netlist and parasitics.
-$(BUILD)/top/finish.done: $(BUILD)/top/route.done
+$(BUILD)/top/finish.done: $(BUILD)/top/eco.done
 	$(call top_stage,finish,do-finish)
 
 # The slices' cells come from the routed slice's GDS.
 $(BUILD)/top/gds.done: $(BUILD)/top/finish.done $(TOP_SLICE_GDS)
 	$(call top_stage,gds,do-gds ADDITIONAL_GDS=$(TOP_SLICE_GDS))
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-clocks
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-clocks
 top-cts: $(BUILD)/top/cts.done
 top-grt: $(BUILD)/top/grt.done
 top-route: $(BUILD)/top/route.done
+top-eco: $(BUILD)/top/eco.done
 top-final: $(BUILD)/top/finish.done
 top-gds: $(BUILD)/top/gds.done
 

@@ -2,6 +2,8 @@
 # Port delays follow the tree's mean arrival, so the constraints are read
 # again now that the tree stands.
 set ::clock_tree_built 1
+
+source [file join [file dirname [info script]] port_references.tcl]
 source $::env(TOP_TREE_SDC)
 estimate_parasitics -placement
 repair_timing_helper

@@ -94,10 +94,15 @@ export TOP_SLICE_CLOCK_SLEW = 20
 # REPAIR AFTER THE TREE
 # Port delays count from the tree's mean arrival, so the flow's own repair
 # after the tree is skipped and top_cts_finish.tcl reads the constraints
-# again and repairs setup and hold at both corners.
+# again, with each corner's own reference register, and repairs setup and
+# hold at both corners. The estimates before routing put the fast corner's
+# port and register paths 10 to 60 ps short of the routed wires' hold slack,
+# so a 5 ps margin is kept and the routed top's last misses are mended by
+# the ECO below.
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_TREE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+export CLOCK_ARRIVAL_TCL = /opt/signoff/sdc.tcl
+export HOLD_SLACK_MARGIN = 5
 
 # REPORTS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
@@ -109,6 +114,12 @@ export MAX_ROUTING_LAYER = M7
 # The hook sets the hold repair of this stage and then spaces the ring's port nets.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/hold_padding.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_enable.tcl
+
+# REPAIR AFTER ROUTING
+# Hold misses left on the extracted wires get hold cells before the input
+# pins of their paths that have the most setup slack (top_eco.tcl), in ps.
+export TOP_ECO_HOLD_FLOOR = 8
+export TOP_ECO_SETUP_FLOOR = 25
 
 # SCAN
 # Chains 0 to 7 on clk run through their slice, chain 8 on ring_clk through
