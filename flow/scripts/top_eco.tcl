@@ -47,7 +47,7 @@ proc pin_slack { pin side } {
 
 global_route -start_incremental
 remove_fillers
-for { set round 0 } { $round < 100 } { incr round } {
+for { set round 0 } { $round < 1000 } { incr round } {
   set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor]
   set paths [lmap path $paths {
     if { [dict exists $tried [get_full_name [get_property $path endpoint]]] } continue

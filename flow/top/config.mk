@@ -118,7 +118,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_scan_enable.tcl
 # REPAIR AFTER ROUTING
 # Hold misses left on the extracted wires get hold cells before the input
 # pins of their paths that have the most setup slack (top_eco.tcl), in ps.
-export TOP_ECO_HOLD_FLOOR = 8
+export TOP_ECO_HOLD_FLOOR = 15
 export TOP_ECO_SETUP_FLOOR = 25
 
 # SCAN
