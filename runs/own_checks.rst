@@ -444,9 +444,13 @@ cells, release 1.0's full-load report (94.13 mW), a slice report with
 +14.9 ps of setup and flat logs with +4.9 ps of hold, and it fails on all
 four. On the layouts of the release 1.0 run it fails too, with 323,126
 cells and 94.13 mW. In run r14, on slice-r8, top-r15 and rev-b-r4, it
-fails on 300,893 cells and on +11.6 ps of setup at both tops and flat, and
-passes on power (77.91 mW) and hold (run record Egress schedulers and the
-top ring node, section Run r14).
+failed on 300,893 cells and on +11.6 ps of setup at both tops and flat, and
+passed on power (77.91 mW) and hold (run record Egress schedulers and the
+top ring node, section Run r14). In run r15, on slice-r8, top-r16 and
+rev-b-r5, it passes on all of them: 299,697 cells, 78.22 mW, setup +33.1 ps
+at the slice, +38.2 ps at both tops and +38.3 ps flat, and hold +9.1, +11.8
+and +9.1 ps (run record Top hold repair and port references, section Run
+r15).
 
 Slice coverage alone
 --------------------

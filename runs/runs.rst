@@ -583,6 +583,113 @@ of its own netlist.
      - 377,237
      - 21,519, 37,357
      - :doc:`egress_schedulers`
+   * - top-h1
+     - top
+     - final database from top-r15's placement; hold margin 0 ps; timed one corner
+       a session on the flow's extraction
+     - +7.0
+     - not read
+     - +7.6, 1,418 hold buffers
+     - not read
+     - not read
+     - 410,201
+     - 21,519, 36,000
+     - :doc:`top_hold_repair`
+   * - top-h2
+     - top
+     - final database from top-r15's placement; hold margin 0 ps at global routing; timed one corner
+       a session on the flow's extraction
+     - +10.0
+     - not read
+     - +8.5, 1,490 hold buffers
+     - not read
+     - not read
+     - 410,201
+     - 21,519, 36,904
+     - :doc:`top_hold_repair`
+   * - top-h3
+     - top
+     - final database from top-r15's placement; hold repair keeps 25 ps of setup; timed one corner
+       a session on the flow's extraction
+     - +11.6
+     - not read
+     - +11.5, 1,844 hold buffers
+     - not read
+     - not read
+     - 410,201
+     - 21,519, 37,294
+     - :doc:`top_hold_repair`
+   * - top-h4
+     - top
+     - final database from top-r15's placement; as top-h3, hold margin 0 ps; timed one corner
+       a session on the flow's extraction
+     - -4.4
+     - not read
+     - +10.1, 1,441 hold buffers
+     - not read
+     - not read
+     - 410,201
+     - 21,519, 36,844
+     - :doc:`top_hold_repair`
+   * - top-h5
+     - top
+     - final database from top-r15's placement; each corner's own port reference, hold margin 10 ps; timed one corner
+       a session on the flow's extraction
+     - +47.0
+     - not read
+     - -13.3, 1,767 hold buffers
+     - not read
+     - not read
+     - 410,201
+     - 21,519, 37,342
+     - :doc:`top_hold_repair`
+   * - top-h6
+     - top
+     - final database from top-r15's placement; each corner's own port reference, hold margin 5 ps; timed one corner
+       a session on the flow's extraction
+     - +42.0
+     - not read
+     - -7.2, 1,413 hold buffers
+     - not read
+     - not read
+     - 410,201
+     - 21,519, 35,982
+     - :doc:`top_hold_repair`
+   * - top-h7
+     - top
+     - final database from top-r15's placement; each corner's own port reference, hold margin 0 ps; timed one corner
+       a session on the flow's extraction
+     - +41.8
+     - not read
+     - -8.0, 1,471 hold buffers
+     - not read
+     - not read
+     - 410,201
+     - 21,519, 36,057
+     - :doc:`top_hold_repair`
+   * - top-r16
+     - top
+     - GDS, whole sign-off in run r15 (OPEN on ir alone, 28 passed);
+       top-h6 with the routed top's hold ECO (179 hold cells)
+     - +38.2
+     - 0
+     - +11.8, 1,592 hold buffers
+     - 2 gcell edges (global routing)
+     - 0 (router), 0 (sign-off)
+     - 410,201
+     - 21,519, 36,161
+     - :doc:`top_hold_repair`
+   * - rev-b-r5
+     - top, revision B
+     - GDS, whole sign-off in run r15 (OPEN on ir alone, 29 passed)
+     - as top-r16
+     - 0
+     - as top-r16
+     - n/a
+     - 0 (router), 0 (sign-off)
+     - 377,237
+     - 21,519, 36,161
+     - :doc:`top_hold_repair`
    * - top-v1
      - top
      - final database; hold cells from the tree on, leaves at 60 ps of
@@ -699,7 +806,7 @@ registers, so the placer gathers them in the middle band and under the pins.
    :alt: Routed slice of run slice-r8, signal wires without supply straps
 
 .. image:: top_placed.png
-   :alt: Placed top of run top-r15, eight slices about the spine
+   :alt: Placed top of runs top-r15 and top-r16, eight slices about the spine
 
 .. image:: top_routed.png
-   :alt: Routed top of run top-r15, signal wires without supply straps
+   :alt: Routed top of run top-r16, signal wires without supply straps

@@ -74,19 +74,19 @@ voq_top,bench_starved_neighbour_slice0_idle_cycles,0
 voq_top,bench_starved_neighbour_slice1_idle_cycles,0
 voq_top,bench_workload_end_ns,2778.5
 voq_top,bench_workload_start_ns,778.5
-voq_top,cell_area_um2,5403.77
+voq_top,cell_area_um2,5449.25
 voq_top,core_area_um2,47034.5
 voq_top,die_area_um2,410200
 voq_top,excepted_endpoints,214
 voq_top,exceptions,10
-voq_top,hold_slack_ns,0.009728
+voq_top,hold_slack_ns,0.011849
 voq_top,max_delays_ns,1
 voq_top,period_ns,1
-voq_top,power_mw,578.395
-voq_top,setup_slack_ns,0.011648
+voq_top,power_mw,578.689
+voq_top,setup_slack_ns,0.038246
 voq_top,synth_cells,21519
 voq_top,timed_endpoints,35366
-voq_top,wire_length_um,1.3113e+06
+voq_top,wire_length_um,1.30705e+06
 voq_top_rev_b,bench_alternate_egress_gbps,510.933
 voq_top_rev_b,bench_bank_conflict_egress_cycles,32
 voq_top_rev_b,bench_bank_conflict_ingress_pause_cycles,35
@@ -118,16 +118,16 @@ voq_top_rev_b,bench_starved_neighbour_slice0_idle_cycles,0
 voq_top_rev_b,bench_starved_neighbour_slice1_idle_cycles,0
 voq_top_rev_b,bench_workload_end_ns,2778.5
 voq_top_rev_b,bench_workload_start_ns,778.5
-voq_top_rev_b,cell_area_um2,5403.77
+voq_top_rev_b,cell_area_um2,5449.25
 voq_top_rev_b,core_area_um2,47034.5
 voq_top_rev_b,die_area_um2,377237
 voq_top_rev_b,excepted_endpoints,214
 voq_top_rev_b,exceptions,10
-voq_top_rev_b,hold_slack_ns,0.009728
+voq_top_rev_b,hold_slack_ns,0.011849
 voq_top_rev_b,max_delays_ns,1
 voq_top_rev_b,period_ns,1
-voq_top_rev_b,power_mw,578.395
-voq_top_rev_b,setup_slack_ns,0.011648
+voq_top_rev_b,power_mw,578.689
+voq_top_rev_b,setup_slack_ns,0.038246
 voq_top_rev_b,synth_cells,21519
 voq_top_rev_b,timed_endpoints,35366
-voq_top_rev_b,wire_length_um,1.3113e+06
+voq_top_rev_b,wire_length_um,1.30705e+06
