@@ -460,8 +460,10 @@ Where requests meet
      - enqueue link write, writer link write, head fill read, reader prefetch
      - write and read cycles alternate on a fixed schedule. Writes wait in a
        four-entry queue and are made in order of issue, and a read of a page
-       whose write still waits returns the waiting word. The head fill read
-       goes before the prefetch
+       whose write still waits returns the waiting word. The reader's
+       prefetch goes before the head fill read, unless its page still has a
+       link write waiting; the head fill read takes a read cycle only when no
+       prefetch is granted in it
    * - descriptor macro port
      - a write and the enqueue's read
      - the read goes first and the write follows one cycle later
@@ -771,7 +773,8 @@ Latencies
 ---------
 
 The values at the slice edge are fixed. The others are set by the RTL and
-measured on the integrated design. Cycles are ``clk`` cycles unless ring
+measured on the integrated design, except L_threshold, which is a bound
+derived from the slice's ring node and page writer. Cycles are ``clk`` cycles unless ring
 cycles are named. No latency depends on how long the block was idle before,
 because a slice's clock stops while it is idle and its registers keep their
 values (bench run idle).

@@ -470,8 +470,8 @@ and the kit's abstract views, so they are estimates.
      - 1
      - one word per page: next page, end flag, length of the next packet
      - write and read cycles alternate on a fixed schedule from reset, writes
-       from the link write queue in order of issue, the dequeue's link read
-       before the reader's prefetch in the read cycles
+       from the link write queue in order of issue, the reader's prefetch
+       before the dequeue's head fill read in the read cycles
    * - Queue pointers
      - ``fakeregfile_128x64`` (``voq_pointer_ram``)
      - 2

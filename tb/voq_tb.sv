@@ -2113,9 +2113,10 @@ module voq_tb;
     check_slices(8'hff);
     check_top();
 
-    // With the ring clock faster than the core clock, several ring edges pass while a
-    // threshold crosses, and the value loaded must still be the one written: a packet that
-    // exactly meets each limit passes and one page more is dropped.
+    // With a ring period of 1.75 ns, longer than the core clock's but shorter than the two
+    // core cycles that a toggle takes to cross, a ring edge passes while a threshold
+    // crosses, and the value loaded must still be the one written: a packet that exactly
+    // meets each limit passes and one page more is dropped.
     ring_idle();
     ring_half_ns = 0.875;
     for (int s = 0; s < SLICES; s++)
