@@ -946,6 +946,7 @@ module voq_tb;
     drain(4000);
 
     fills_meet(4);
+    fill_after_queued_word(5);
   endtask
 
   // Dequeues of three queues of one slice meet in the head fill queue. Stream 0 keeps a
@@ -967,6 +968,30 @@ module voq_tb;
       void'(send(1, pairs, 64));
     end
     drain(4000);
+  endtask
+
+  // A dequeue can find the link word that it needs still in the link write queue while
+  // another fill waits for its link read. It then joins the head fill queue as the second
+  // entry with its word in hand, and after both entries have left, the empty first entry
+  // still holds that word-present bit high. A fill that joins the empty queue next must take
+  // its own lookup result instead. Stream 0 sends six short packets in turn to two queues of
+  // port 0, so that a dequeue of one meets the link write to its own next packet while the
+  // other's fill waits. Stream 1 sends two short packets to an empty queue of port 1, the
+  // second after a gap, so that the first is dequeued with the second already linked, just
+  // after the fill queue has emptied. The gap moves through eight values, and each round
+  // ends with a drain.
+  task automatic fill_after_queued_word(int slice);
+    int backlog;
+    int pair;
+    backlog = queue_id(slice, 30);
+    pair    = queue_id(slice, 160);
+    for (int gap = 0; gap < 8; gap++) begin
+      for (int i = 0; i < 6; i++)
+        void'(send(0, backlog + 8 * (i % 2), 64));
+      void'(send(1, pair, 64, 4));
+      void'(send(1, pair, 64, gap));
+      drain(2000);
+    end
   endtask
 
   // Short packets pile up in six queues of one slice while the receivers keep their
