@@ -590,17 +590,20 @@ check-own-flat-timing-bad:
 # slice 7 and that core_reset cuts an enqueue in slice 3's last pointer stage. In every run it
 # fails a strobe that finds its slice's core idle, a link word read twice without a write
 # between, a prefetch that meets a waiting write of its page and a fill pushed into a full
-# fill queue. core_reset must cut a port 1 strobe at a slice edge, and full_buffer must leave
+# fill queue. core_reset must cut a port 1 strobe at a slice edge, full_buffer must leave
 # slot 5 of slice 3 as the only slot ready to enqueue and release a page past an empty fill
-# entry that names it. The first bad case places pages without avoiding the reader's banks,
-# so the contention is never reached. Each of the others changes one module, runs one test
-# and must fail on its own probe message alone:
+# entry that names it, and same_queue must have a fill join an empty fill queue over a
+# word-present bit left high while its own link word is not queued. The first bad case
+# places pages without avoiding the reader's banks, so the contention is never reached. Each
+# of the others changes one module, runs one test and must fail on its own probe message
+# alone:
 #   probes_tracker_bad        staging high mark one row later, eight slots busy in slice 7
 #   probes_idle_strobe_bad    idle detect without the reader and its charged pages
 #   probes_link_reread_bad    link macro enabled on a fill's request
 #   probes_prefetch_wait_bad  last waiting link write held until another joins
 #   probes_full_fill_bad      dequeue taken with two fills and dequeues ahead
 #   probes_reset_cut_bad      edge registers cleared from the reset pin
+#   probes_fill_leftover_bad  word-present bit cleared as fill entry 0 empties
 check-own-probes:
 	PROBE_SIM='$(OWN_SIM)' $(ROOT)/scripts/check_probes.sh $(OWN_CHECKS)/probes/rtl $(addprefix --run ,$(SIM_RUNS))
 
@@ -631,6 +634,7 @@ check-own-probes-bad:
 	$(call probe_bad,probes_prefetch_wait_bad,workload,[0-9]+ prefetch requests met a waiting write of their page)
 	$(call probe_bad,probes_full_fill_bad,same_queue,slice [0-7] pushed a fill in cycle [0-9]+ while both fill entries)
 	$(call probe_bad,probes_reset_cut_bad,core_reset,no core reset reached a slice with a port 1 strobe)
+	$(call probe_bad,probes_fill_leftover_bad,same_queue,no fill joined an empty fill queue over a word-present bit left high)
 
 # BUMP FEED POINTS
 # The sign-off's static drop check and the own one feed each rail at its

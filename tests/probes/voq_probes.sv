@@ -277,11 +277,19 @@ module voq_probes;
   // only with fewer than two fills and dequeues ahead of it. Also counted: fills that join as
   // another leaves, those of them whose link word still waits in the write queue, and cycles
   // in which entry 1 waits for its word while another page passes the last pointer stage.
+  // A fill that joins an empty fill queue sets entry 0's word-present bit from its own
+  // lookup, over the bit that the entry's last occupant left. same_queue must reach a join
+  // over a bit left high whose own word is not queued, where a bit kept from before would
+  // write the head table with a word that no link read returned, unless the bench stopped
+  // on an error first.
   int fill_pushes;
   int full_pushes;
   int fill_crossings;
   int crossing_hits;
   int entry1_passed;
+  int empty_joins;
+  int joins_over_high;
+  int joins_over_low;
 
   initial begin
     fill_pushes    = 0;
@@ -289,10 +297,13 @@ module voq_probes;
     fill_crossings = 0;
     crossing_hits  = 0;
     entry1_passed  = 0;
+    empty_joins     = 0;
+    joins_over_high = 0;
+    joins_over_low  = 0;
   end
 
-  function automatic void fill_cycle(int slice, bit reset_n, bit push, bit write, bit valid0, bit valid1, bit have1,
-                                     bit hit, logic [7:0] stage_page, logic [7:0] last1);
+  function automatic void fill_cycle(int slice, bit reset_n, bit push, bit write, bit valid0, bit valid1, logic have0,
+                                     bit have1, bit hit, logic [7:0] stage_page, logic [7:0] last1);
     if (!reset_n)
       return;
     if (push) begin
@@ -306,6 +317,13 @@ module voq_probes;
         fill_crossings++;
         if (hit)
           crossing_hits++;
+      end
+      if (!write && !valid0) begin
+        empty_joins++;
+        if (have0 === 1'b1 && !hit)
+          joins_over_high++;
+        if (have0 !== 1'b1 && hit)
+          joins_over_low++;
       end
     end
     if (valid1 && !have1 && !write && !(push && valid0) && stage_page != last1)
@@ -328,43 +346,43 @@ module voq_probes;
     if (voq_tb.checks_on) begin
       fill_cycle(0, voq_tb.dut.u_slice_0.reset_n, voq_tb.dut.u_slice_0.u_pointers.push_fill,
                  voq_tb.dut.u_slice_0.u_pointers.fill_write, voq_tb.dut.u_slice_0.u_pointers.fill_valid[0],
-                 voq_tb.dut.u_slice_0.u_pointers.fill_valid[1], voq_tb.dut.u_slice_0.u_pointers.fill_have[1],
-                 voq_tb.dut.u_slice_0.u_pointers.lookup_hit, voq_tb.dut.u_slice_0.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_0.u_pointers.fill_valid[1], voq_tb.dut.u_slice_0.u_pointers.fill_have[0],
+                 voq_tb.dut.u_slice_0.u_pointers.fill_have[1], voq_tb.dut.u_slice_0.u_pointers.lookup_hit, voq_tb.dut.u_slice_0.u_pointers.s4_page,
                  voq_tb.dut.u_slice_0.u_pointers.fill_last[1]);
       fill_cycle(1, voq_tb.dut.u_slice_1.reset_n, voq_tb.dut.u_slice_1.u_pointers.push_fill,
                  voq_tb.dut.u_slice_1.u_pointers.fill_write, voq_tb.dut.u_slice_1.u_pointers.fill_valid[0],
-                 voq_tb.dut.u_slice_1.u_pointers.fill_valid[1], voq_tb.dut.u_slice_1.u_pointers.fill_have[1],
-                 voq_tb.dut.u_slice_1.u_pointers.lookup_hit, voq_tb.dut.u_slice_1.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_1.u_pointers.fill_valid[1], voq_tb.dut.u_slice_1.u_pointers.fill_have[0],
+                 voq_tb.dut.u_slice_1.u_pointers.fill_have[1], voq_tb.dut.u_slice_1.u_pointers.lookup_hit, voq_tb.dut.u_slice_1.u_pointers.s4_page,
                  voq_tb.dut.u_slice_1.u_pointers.fill_last[1]);
       fill_cycle(2, voq_tb.dut.u_slice_2.reset_n, voq_tb.dut.u_slice_2.u_pointers.push_fill,
                  voq_tb.dut.u_slice_2.u_pointers.fill_write, voq_tb.dut.u_slice_2.u_pointers.fill_valid[0],
-                 voq_tb.dut.u_slice_2.u_pointers.fill_valid[1], voq_tb.dut.u_slice_2.u_pointers.fill_have[1],
-                 voq_tb.dut.u_slice_2.u_pointers.lookup_hit, voq_tb.dut.u_slice_2.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_2.u_pointers.fill_valid[1], voq_tb.dut.u_slice_2.u_pointers.fill_have[0],
+                 voq_tb.dut.u_slice_2.u_pointers.fill_have[1], voq_tb.dut.u_slice_2.u_pointers.lookup_hit, voq_tb.dut.u_slice_2.u_pointers.s4_page,
                  voq_tb.dut.u_slice_2.u_pointers.fill_last[1]);
       fill_cycle(3, voq_tb.dut.u_slice_3.reset_n, voq_tb.dut.u_slice_3.u_pointers.push_fill,
                  voq_tb.dut.u_slice_3.u_pointers.fill_write, voq_tb.dut.u_slice_3.u_pointers.fill_valid[0],
-                 voq_tb.dut.u_slice_3.u_pointers.fill_valid[1], voq_tb.dut.u_slice_3.u_pointers.fill_have[1],
-                 voq_tb.dut.u_slice_3.u_pointers.lookup_hit, voq_tb.dut.u_slice_3.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_3.u_pointers.fill_valid[1], voq_tb.dut.u_slice_3.u_pointers.fill_have[0],
+                 voq_tb.dut.u_slice_3.u_pointers.fill_have[1], voq_tb.dut.u_slice_3.u_pointers.lookup_hit, voq_tb.dut.u_slice_3.u_pointers.s4_page,
                  voq_tb.dut.u_slice_3.u_pointers.fill_last[1]);
       fill_cycle(4, voq_tb.dut.u_slice_4.reset_n, voq_tb.dut.u_slice_4.u_pointers.push_fill,
                  voq_tb.dut.u_slice_4.u_pointers.fill_write, voq_tb.dut.u_slice_4.u_pointers.fill_valid[0],
-                 voq_tb.dut.u_slice_4.u_pointers.fill_valid[1], voq_tb.dut.u_slice_4.u_pointers.fill_have[1],
-                 voq_tb.dut.u_slice_4.u_pointers.lookup_hit, voq_tb.dut.u_slice_4.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_4.u_pointers.fill_valid[1], voq_tb.dut.u_slice_4.u_pointers.fill_have[0],
+                 voq_tb.dut.u_slice_4.u_pointers.fill_have[1], voq_tb.dut.u_slice_4.u_pointers.lookup_hit, voq_tb.dut.u_slice_4.u_pointers.s4_page,
                  voq_tb.dut.u_slice_4.u_pointers.fill_last[1]);
       fill_cycle(5, voq_tb.dut.u_slice_5.reset_n, voq_tb.dut.u_slice_5.u_pointers.push_fill,
                  voq_tb.dut.u_slice_5.u_pointers.fill_write, voq_tb.dut.u_slice_5.u_pointers.fill_valid[0],
-                 voq_tb.dut.u_slice_5.u_pointers.fill_valid[1], voq_tb.dut.u_slice_5.u_pointers.fill_have[1],
-                 voq_tb.dut.u_slice_5.u_pointers.lookup_hit, voq_tb.dut.u_slice_5.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_5.u_pointers.fill_valid[1], voq_tb.dut.u_slice_5.u_pointers.fill_have[0],
+                 voq_tb.dut.u_slice_5.u_pointers.fill_have[1], voq_tb.dut.u_slice_5.u_pointers.lookup_hit, voq_tb.dut.u_slice_5.u_pointers.s4_page,
                  voq_tb.dut.u_slice_5.u_pointers.fill_last[1]);
       fill_cycle(6, voq_tb.dut.u_slice_6.reset_n, voq_tb.dut.u_slice_6.u_pointers.push_fill,
                  voq_tb.dut.u_slice_6.u_pointers.fill_write, voq_tb.dut.u_slice_6.u_pointers.fill_valid[0],
-                 voq_tb.dut.u_slice_6.u_pointers.fill_valid[1], voq_tb.dut.u_slice_6.u_pointers.fill_have[1],
-                 voq_tb.dut.u_slice_6.u_pointers.lookup_hit, voq_tb.dut.u_slice_6.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_6.u_pointers.fill_valid[1], voq_tb.dut.u_slice_6.u_pointers.fill_have[0],
+                 voq_tb.dut.u_slice_6.u_pointers.fill_have[1], voq_tb.dut.u_slice_6.u_pointers.lookup_hit, voq_tb.dut.u_slice_6.u_pointers.s4_page,
                  voq_tb.dut.u_slice_6.u_pointers.fill_last[1]);
       fill_cycle(7, voq_tb.dut.u_slice_7.reset_n, voq_tb.dut.u_slice_7.u_pointers.push_fill,
                  voq_tb.dut.u_slice_7.u_pointers.fill_write, voq_tb.dut.u_slice_7.u_pointers.fill_valid[0],
-                 voq_tb.dut.u_slice_7.u_pointers.fill_valid[1], voq_tb.dut.u_slice_7.u_pointers.fill_have[1],
-                 voq_tb.dut.u_slice_7.u_pointers.lookup_hit, voq_tb.dut.u_slice_7.u_pointers.s4_page,
+                 voq_tb.dut.u_slice_7.u_pointers.fill_valid[1], voq_tb.dut.u_slice_7.u_pointers.fill_have[0],
+                 voq_tb.dut.u_slice_7.u_pointers.fill_have[1], voq_tb.dut.u_slice_7.u_pointers.lookup_hit, voq_tb.dut.u_slice_7.u_pointers.s4_page,
                  voq_tb.dut.u_slice_7.u_pointers.fill_last[1]);
     end
   end
@@ -616,9 +634,14 @@ module voq_probes;
              entry1_holds, stale_entry1);
     $display("PROBE fills: %0d pushed, %0d into a full queue, %0d as another left (%0d of them with the link word still queued); entry 1 passed by another page %0d cycles",
              fill_pushes, full_pushes, fill_crossings, crossing_hits, entry1_passed);
+    $display("PROBE fills into an empty queue: %0d, %0d over a word-present bit left high with their word not queued, %0d over a bit left low with their word queued",
+             empty_joins, joins_over_high, joins_over_low);
     $display("PROBE slice 3: slot 5 alone ready to enqueue in %0d cycles", lone_slot5);
     if (prefetch_waits > 0)
       probe_fail($sformatf("%0d prefetch requests met a waiting write of their page", prefetch_waits));
+    // A run stops soon after the bench's first error, so the reach is judged only without one
+    if (test_name == "same_queue" && voq_tb.model.errors == 0 && joins_over_high == 0)
+      probe_fail("no fill joined an empty fill queue over a word-present bit left high");
     if (test_name == "core_reset" && cut_strobes == 0)
       probe_fail("no core reset reached a slice with a port 1 strobe in its edge register");
     if (test_name == "core_reset") begin
