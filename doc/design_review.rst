@@ -490,6 +490,16 @@ now also sends slice 3 bursts of six short packets while its reader holds
 the only bank with free pages. The youngest packet of each burst takes slot 5
 and is the last to land.
 
+A fault outside the draws, a fill that joins an empty head fill queue keeping
+the word-present bit that the queue's last entry left instead of its own
+lookup result, is caught by same_queue's ``fill_after_queued_word`` phase in
+slice 5. There a fill that joined as the second entry with its link word in
+hand leaves the bit high, and the next fill's link word is not queued, so
+the faulty design writes the head table with a word that no link read
+returned. The probes require same_queue to reach that case (run record
+Slice mutants, section A fill's word-present bit on a join into an empty
+fill queue).
+
 Weaknesses that remain
 ----------------------
 

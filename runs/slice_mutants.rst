@@ -521,3 +521,77 @@ Not done
   (the bench item of both runs).
 - Each bad case of the probe items was run at one seed, under the four-state
   simulator only. The sign-off's bench does not run them.
+
+A fill's word-present bit on a join into an empty fill queue
+------------------------------------------------------------
+
+One fault outside the draws passed every bench run: in the pointer manager,
+the assignment of ``fill_have[0]`` from ``lookup_hit`` where a dequeue joins
+an empty head fill queue with no fill leaving, removed. Entry 0 then keeps
+the word-present bit that its last occupant left. When entry 0 empties, it
+takes the bit of the second entry, which holds the lookup result of the last
+fill that joined as the second entry. The bit differs from the joining
+fill's own lookup result in two cases:
+
+- Left low while the fill's own link word still waits in the link write
+  queue: the fill reads the link macro, which returns the same word unless
+  the write still waits behind another, so that case alone only delays the
+  queue's next packet, as slice mutant 96 does.
+- Left high while the fill's own word is not queued: the fill writes the
+  head table at once with the word at the head of the link write queue,
+  which no link read returned, and the queue's next head is wrong at the
+  pins.
+
+The second case needs a fill that joined as the second entry with its word
+in hand. A scratch monitor bound into the pointer manager (not committed),
+run with the simulator that sign-off uses and the bench of 9a2618f, found that
+case four times in slice 7 of same_queue on the unchanged RTL, in the
+``deep_queues`` phase. On the faulty RTL the first fill of the first case,
+in slice 1 at 3,435 ns, read the link macro and came later, and slice 7's
+fills then no longer met that way. Every run passed on the faulty RTL with
+that bench (run join_before, ``make sim`` with ``SIM_RTL`` naming the faulty
+copy).
+
+same_queue now ends with ``fill_after_queued_word`` in slice 5. Stream 0
+sends six 64-byte packets in turn to two queues of port 0, so that a dequeue
+of one meets the link write to its own next packet while the other's fill
+waits. Stream 1 sends two 64-byte packets to an empty queue of port 1, the
+second after a gap of 0 to 7 cycles, so that the first is dequeued with the
+second already linked, just after the fill queue has emptied. Each of the
+eight rounds ends with a drain. The scratch monitor counted the second case
+in six of the eight rounds on the unchanged RTL. On the faulty RTL
+same_queue fails in the first of them, at the pins, and the other eleven
+runs pass (run join_after)::
+
+    ERROR cycle 5947: packet 558 (stream 0, queue 0x0fd, slice 5, 64 bytes) left on egress 1
+    ERROR cycle 5947: packet 558 (stream 0, queue 0x0fd, slice 5, 64 bytes) left with queue 0x505
+
+The free-page list's assertion then fails on a page freed twice. same_queue
+grew from 5,915 to 7,057 cycles, and the sign-off's bench item passes all
+twelve runs in 15.9 s of simulation (run bench_join, ``signoff run
+signoff/voq_top.toml --only lock,design,bench``).
+
+The probes now count the fills that join an empty fill queue, and those of
+them over a bit left high with their own word not queued or over a bit left
+low with their word queued. same_queue fails without one of the first kind,
+unless the bench stopped on an error first, as it does with the bad case
+probes_full_fill_bad. Under the four-state simulator (run probes_join,
+``make check-own-probes``, all twelve runs pass)::
+
+    test=same_queue,seed=3: PROBE fills into an empty queue: 191, 10 over a word-present bit left high with their word not queued, 6 over a bit left low with their word queued
+
+The bad case ``probes_fill_leftover_bad`` clears the bit as entry 0 empties,
+which changes no output, since a joining fill always sets the bit. Its
+bench passes and the probes fail on their own message alone (run
+probes_join_bad, ``make check-own-probes-bad``, every case passes)::
+
+    PROBE fills into an empty queue: 191, 0 over a word-present bit left high with their word not queued, 7 over a bit left low with their word queued
+    PROBE FAIL no fill joined an empty fill queue over a word-present bit left high
+
+Not done, and weaknesses:
+
+- The probe item holds the unchanged RTL to reaching the case. It does not
+  show that a faulty design reaches it, as the four cases of slice 7 show.
+  The new phase was run on the faulty RTL at seed 3 only.
+- The sign-off's mutant draws, gate-level runs and the whole sign-off were
+  not run for this change; CI runs the top's function checks.
