@@ -593,5 +593,8 @@ Not done, and weaknesses:
 - The probe item holds the unchanged RTL to reaching the case. It does not
   show that a faulty design reaches it, as the four cases of slice 7 show.
   The new phase was run on the faulty RTL at seed 3 only.
-- The sign-off's mutant draws, gate-level runs and the whole sign-off were
-  not run for this change; CI runs the top's function checks.
+- ``.ci/run`` in a clean clone with an empty HOME ran ``make check`` on this
+  bench: the top's bench, coverage and mutant draw pass, and the draw's
+  survivors are top 6, 10 and 96, as before. The fault is not among the
+  draw's mutants. The slice's own draws, the gate-level runs and the whole
+  sign-off were not run for this change.
